@@ -1,0 +1,15 @@
+// Two-flop synchroniser for a single level signal.
+module fdeq_sync2 (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q <= meta;
+  end
+
+endmodule
