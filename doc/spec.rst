@@ -1,0 +1,763 @@
+==========================
+Leonids-FDEQ specification
+==========================
+
+Leonids-FDEQ equalizes 24 contiguous frequency bins of one polarization on each
+cycle of a 1.0 GHz clock (``clk``) on ASAP7. Each bin is multiplied by its
+dispersion coefficient after the two neighbouring bins have been added to it,
+each scaled by a coupling tap. A tap is the neighbour's bin frequency times the
+jitter spectrum, which a shared estimator measures on the pilot tone. The
+receiver carries twelve such blocks, six per polarization, behind a 144-point
+transform that delivers all bins of a polarization on one cycle.
+
+The block contains eight identical hardened partitions (``fdeq_part``, instances
+``u_part0`` to ``u_part7`` from west to east) of three bins each, and a top
+(``fdeq_top``) that holds the estimator, the register port on the fabric clock
+(``hclk``), the clock-domain crossings and the wiring between partitions. The
+ports and registers seen by the rest of the chip are specified in the interface
+specification. Word lengths follow Bae, Larsson-Edefors and Gustafsson, "Benefit
+of Prime Factor FFTs in Fully Parallel 60 GBaud CDC Filters" (2020), section 3.
+
+Data flow
+=========
+
+On each cycle the FFT may present one block, that is 24 bins of one transform, on
+``fft_data`` with ``fft_valid``. The block is accepted whenever ``fft_valid`` is
+high and there are no stalls. Partition p takes bins 3p to 3p+2 straight from the
+port and stores them in its alignment buffer. A block leaves the buffer when the
+block D places younger is accepted, D being the programmed depth (16 to 128).
+
+After the buffer, each partition exchanges its edge bins with its neighbours, so
+that each bin and its two neighbours come from the same transform. It then forms
+
+``y = H * (x + c_lo * x_lo + c_hi * x_hi)``
+
+where x is the bin, x_lo and x_hi are the bins below and above it, c_lo and c_hi
+are the coupling taps, and H is the dispersion coefficient from the active
+coefficient set. The neighbour correction comes before H because the jitter acts
+at the receiver, after the fiber's dispersion. The result is rounded and
+saturated to 12+12 bits and leaves on ``ifft_data``, with no top register
+between a partition and the port.
+
+The estimator in the top takes the pilot tone and its two sidebands from the
+tone tap, forms the normalized coupling estimates J_up and J_lo, smooths them
+from block to block, and broadcasts them to all partitions. Each partition turns
+them into local taps with static factors that depend only on its bin
+frequencies.
+
+Number formats
+==============
+
+All quantities are two's complement. We write ``rnd(v, k)`` for
+``(v + 2^(k-1)) >>> k`` with an arithmetic shift, and ``satN`` for a clamp to
+the N-bit signed range. Complex values are packed with the real part in the
+upper half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Quantity
+     - Bits
+     - Format
+   * - data bin x
+     - 12 + 12
+     - integer, packed ``{re[23:12], im[11:0]}``
+   * - dispersion coefficient H
+     - 8 + 8
+     - Q1.6 (code / 64), packed ``{re[15:8], im[7:0]}``, reset 0x4000 (1.0)
+   * - coupling estimate J
+     - 16 + 16
+     - Q0.16 (code / 65536), packed ``{re[31:16], im[15:0]}``
+   * - reciprocal pilot frequency ``inv_ft``
+     - 16
+     - Q1.14 (code / 16384)
+   * - static factor g(m)
+     - 16
+     - Q7.8 (code / 256)
+   * - coupling tap c
+     - 16 + 16
+     - Q1.14 (code / 16384)
+   * - sum v
+     - 16 + 16
+     - 2 fraction bits (code / 4)
+   * - smoother state s
+     - 24 per real part
+     - J with 7 extra fraction bits
+
+Bins and frequencies
+====================
+
+A polarization has global bins m = 0 to 143. The signed frequency of bin m is
+f(m) = m for m < 72 and f(m) = m - 144 otherwise. A block with base b
+(register ``BIN_BASE``) owns bins b to b+23, and partition p owns bins
+(b + 3p + i) mod 144 for i = 0 to 2. Neighbours wrap modulo 144, because bin 143
+and bin 0 are adjacent in frequency. The six blocks of a polarization therefore
+form a ring.
+
+Jitter at the sampling clock leaks bin m into bins m-1 and m+1 in proportion to
+f(m). The pilot's sidebands carry the pilot's frequency f_t, so the
+estimator normalizes by the tone and each partition rescales by f(m)/f_t:
+
+- ``g(m) = sat16(rnd(f(m) * inv_ft, 6))``, computed from ``cfg_bin_base`` and
+  ``cfg_inv_ft`` and registered, off the tap path
+- ``c_lo(n) = sat16(rnd(g(n-1) * J_up, 10))`` and
+  ``c_hi(n) = sat16(rnd(g(n+1) * J_lo, 10))``, per real part
+
+Estimator
+=========
+
+The tone tap carries the tone bin T in ``tone_data[23:0]``, the lower sideband
+S_lo in ``[47:24]`` and the upper sideband S_up in ``[71:48]``. We count
+estimator stages from the edge that samples ``tone_valid`` and ``tone_data``,
+which is stage 1. Stage k is the register loaded k-1 edges later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Operation
+   * - 1
+     - tone input register (valid, T, S_lo, S_up)
+   * - 2, 3
+     - ``P_up = S_up * conj(T)`` and ``P_lo = S_lo * conj(T)`` (26-bit signed
+       parts), and ``E = Tr^2 + Ti^2`` (24-bit unsigned)
+   * - 4
+     - lz, the leading zeros of E in 24 bits (24 for E = 0), and
+       ``M = E << lz``
+   * - 5, 6
+     - reciprocal R (17-bit unsigned) by table and linear interpolation
+   * - 7, 8
+     - ``Q = P * R`` (43-bit signed, four real parts)
+   * - 9
+     - J = sat16(floor(-Q * 2^(lz-23) + 1/2)), the update condition travelling
+       along
+   * - 10
+     - smoother, ``s <= s + (((J <<< 7) - s) >>> mu)`` when updating
+   * - 11
+     - broadcast register at the centre of the top, ``J_b = rnd(s, 7)``, or
+       zero while ``CTRL.TAP_EN`` is 0
+   * - 12
+     - tap input register in each partition
+   * - 13
+     - taps in use, ``c = g * J``
+   * - 14
+     - margin
+
+The reciprocal uses idx = M[22:17] and fr = M[16:9] with a 65-entry table
+``base[i] = (2 * 2^22 / (64 + i) + 1) div 2`` for i = 0 to 64 (so base[0] is
+65536 and base[64] is 32768), and
+``R = base[idx] - (((base[idx] - base[idx+1]) * fr + 128) >> 8)``. At stage 9,
+``J = sat16(rnd(-Q, 23 - lz))`` for lz up to 22, ``sat16(-Q)`` for lz = 23 and
+``sat16(-Q << 1)`` for lz = 24. The split of the two-stage products is free.
+
+The smoother updates when the tone was valid at stage 1, ``E >= THRESH`` and
+``CTRL.EST_EN`` is 1. Otherwise it holds. The shift mu is ``SMOOTH[2:0]``, 0 to
+7, and s carries 7 extra fraction bits, as many as the largest mu. This lets a
+constant J be reached within one LSB from either side. The state update closes
+in one cycle. A DSP reset clears s, and a fabric reset alone does not.
+
+A tone change therefore reaches the taps in use 13 registers after the tone
+port, one cycle inside the specification's bound of 14. From the taps in use to
+``out_data`` there are 6 more edges (two product stages, the sum, two
+coefficient stages and the rounding register). If the new tone is driven onto
+the port after edge t0, it is sampled at t0+1, is in use at t0+13, and first
+changes an output launched by edge t0+19. The testbench reports
+``FIGURE tap_latency_cycles`` as that output edge minus t0 minus 6, which is 13.
+
+Partition pipeline
+==================
+
+We count edges from edge a, at which the partition's input register accepts
+block k+D (``in_valid`` high). Block k is the one that leaves the buffer on that
+acceptance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Edge
+     - Register
+     - Contents
+   * - a
+     - input register
+     - block k+D, while the macros read the entry of block k
+   * - a+1
+     - buffer write, read register
+     - block k+D written with parity, block k captured through the bank mux,
+       its valid set when block k+D was accepted and the buffer is filled
+   * - a+2
+     - exchange register
+     - ``west_out`` gets the lowest SPAN bins, ``east_out`` the highest, and
+       the parity result is registered
+   * - a+3, a+4
+     - local delay stages
+     - the top's link registers move the edge bins between partitions in the
+       same two edges
+   * - a+5
+     - neighbour register
+     - x from the delay stages, x_lo and x_hi from ``west_in`` and ``east_in``
+   * - a+6, a+7
+     - neighbour products
+     - ``u_lo = c_lo * x_lo`` and ``u_hi = c_hi * x_hi`` at full precision
+   * - a+8
+     - sum
+     - ``v = sat16(rnd((x << 14) + u_lo + u_hi, 12))`` per real part
+   * - a+9, a+10
+     - coefficient product
+     - ``y = H * v`` at full precision
+   * - a+11
+     - rounding register
+     - ``out_data = sat12(rnd(y, 8))`` per real part, and ``out_valid``
+
+Block k is launched on ``out_data`` by edge a+11, so the latency is 11 edges
+after the acceptance of block k+D, including the two link stages. It is the same
+at any D and with gaps in ``in_valid``, because a gap only delays the
+acceptance that releases block k. With the taps at zero and H = 1.0 the output
+equals the input.
+
+Datapath registers carry no reset. Valids, counters, pointers and state use
+synchronous resets. The H and g registers sit behind clock gates.
+
+Buffer
+======
+
+The buffer is a ring of 128 entries over four ``fakeregfile_64x64`` two-port
+macros. Each entry holds the three bins (72 bits) and 8 parity bits. The note
+"Rebanking of the alignment buffer" gives the reasons for this arrangement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Macro
+     - Entries
+     - Entry bits stored
+   * - ``b0_lo``
+     - 0 to 63
+     - [39:0]
+   * - ``b0_hi``
+     - 0 to 63
+     - [79:40]
+   * - ``b1_lo``
+     - 64 to 127
+     - [39:0]
+   * - ``b1_hi``
+     - 64 to 127
+     - [79:40]
+
+An entry is ``{parity[7:0], data[71:0]}``. Macro bits 63 to 40 are written as
+zero and never read. Both ports run on ``clk``. The macros sit behind the
+wrapper ``fdeq_rf64x64``, which is the only module that names them.
+
+Write and read addressing
+-------------------------
+
+The write pointer counts accepted blocks modulo 128, and block j lives in entry
+j mod 128. The read address register loads the entry of the oldest block,
+(next block index - D) mod 128, on each edge, and the macros read on each edge
+as well. The bank bit of the registered read address drives the bank mux, so
+the read latency stays one cycle, as with the withdrawn macro.
+
+At D = 128 the leaving block k and the arriving block k+128 share one entry. The
+rule has two edges, and both hold for all D from 16 to 128:
+
+- The entry of block k is read at edge a, one edge before it is overwritten. A
+  read at the write edge a+1 would return undefined data, and a read after it
+  would return block k+128 with a delay of zero.
+- On any edge the row read is (n - D) mod 128 and the row written is
+  (n - 1) mod 128, n being the number of blocks accepted before that edge. They
+  are equal only for D = 1 or D = 129, so no edge reads and writes one row.
+
+The project's simulation model of the macro stops the simulation when one edge
+reads and writes the same row.
+
+Parity and fill
+---------------
+
+Parity bit g is the XOR of data bits 9g+8 to 9g, so each group of ten bits has
+even parity. Parity is checked in the read register only when its valid is
+high, because entries that were never written may hold anything. A failing
+block, whatever the number of failing groups, gives one registered pulse on
+``stat_par_err`` at edge a+2. A ``cfg_par_inject`` pulse arms a one-shot that
+inverts parity bit 0 of the next accepted block and then clears. Both resets
+clear the arm.
+
+The fill counter counts accepted blocks from 0 up to D. A block accepted while
+the counter equals D releases the block D places older with ``out_valid`` high.
+Any other accepted block increments the counter. ``rst_n``, ``cfg_rst_n`` and
+any change of ``cfg_depth`` clear the counter. ``stat_filled`` is high while the
+counter equals D.
+
+Coefficient sets and swaps
+==========================
+
+Each partition holds two sets of three coefficients, written over the
+configuration bus and reset to 1.0. A swap changes the active set for all bins
+of all blocks of a ring on the same transform, without a hit. It is armed by a
+register write and executed by the ``clk``-synchronous input ``fft_swap``,
+which is common to the ring and sampled only with ``fft_valid``.
+
+The arm travels down the register write channel behind all earlier writes and
+sets the DSP side's arm register. The first block accepted with ``fft_swap``
+high at or after the edge that sets it executes the swap. The active set then
+flips for the output block that leaves on that acceptance (block k) and for all
+later ones, in all partitions at once.
+
+The set select follows a fixed register count to each partition:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Register
+   * - a
+     - the top samples ``fft_valid`` and ``fft_swap``, with the partitions'
+       acceptance of block k+D
+   * - a+1
+     - active set register
+   * - a+2
+     - set select broadcast register
+   * - a+3
+     - ``cfg_set_sel`` input register, beside block k in the first local delay
+       stage, travelling with it to the coefficient product
+
+Coefficient writes to the active set, and all coefficient writes while a swap
+is pending, are refused at the register port. A write therefore cannot reach
+a set in use.
+
+Neighbour exchange and link stages
+==================================
+
+Each partition drives its lowest SPAN bins west and its highest SPAN bins east
+from the exchange register (edge a+2) and captures its neighbours' bins in the
+neighbour register (edge a+5). Between two partitions the top places two link
+registers in each direction, in the channel. Partition 0's west bins and
+partition 7's east bins leave and enter the block directly on ``edge_w_out``,
+``edge_w_in``, ``edge_e_out`` and ``edge_e_in``.
+
+Each link between adjacent blocks carries exactly two register stages outside
+the blocks (``LINK_STAGES`` = 2). The reason is the link that closes the ring.
+The six blocks of a polarization stand in one row of about 2,664 um, so the
+link from block 5's east edge back to block 0's west edge spans the whole row.
+That cannot be crossed in one period. With two stages at about the quarter
+points, each end segment fits in the 500 ps that the block's port budget leaves
+outside, and the middle segment has a full period. The other links carry the
+same two stages, so that all bins reach their neighbour register on edge a+5.
+Inside the block the link registers and the local delay stages give the same
+count, so the local bins and their neighbours belong to one transform.
+
+The alignment holds only if all blocks of a ring accept the same transforms on
+the same edges and hold the same D. The integration notes give the rules.
+
+Coupling span
+=============
+
+The design is built with ``SPAN`` = 1, one neighbour on each side. Both the top
+and the partition take ``SPAN`` as a parameter, and SPAN = 2 must elaborate and
+synthesize. SPAN = 2 would add:
+
+- bins n-2 and n+2, with second-order taps from ``J_up * J_up`` and
+  ``J_lo * J_lo`` scaled by ``g(n-2) * g(n-1) / 2`` and its mirror
+- one more tap stage, putting the taps in use at stage 14 with no margin
+- edge ports and link registers of 48 bits instead of 24
+- about 75% more multipliers, a partition of roughly 38,500 cells
+
+The second neighbour is accepted only if the partition stays under 30,000
+cells. Both spans are counted at the first
+synthesis and the choice is recorded in runs/. Throughput is the same either
+way. The testbench and the reference model cover SPAN = 1 only.
+
+Resets
+======
+
+Each clock domain can be reset alone. ``rst_n`` resets the DSP domain and
+``hresetn`` the fabric domain, both active low.
+
+``rst_n`` is asynchronous. The top synchronizes it in ``clk`` (asynchronous
+assertion, release through two flops), registers it once, and drives the
+partitions' synchronous ``rst_n``, which each partition registers once more. If
+``rst_n`` rises with setup before edge r1, the first block accepted is the one
+sampled by edge r5 (release count r5), and blocks at r1 to r4 are ignored. The
+top's registers that count or sample blocks use a copy of the reset released on
+the same edge. A release close to an edge can cost one more edge, so a stream
+that must lose no block starts at r6 or later.
+
+``hresetn`` is synchronous to ``hclk`` and has a 900 ps input budget. The
+register port uses it directly as a synchronous reset, so a transfer in the
+first cycle after release is served. It is also synchronized into ``clk`` as
+the fabric reset of the DSP side. ``rst_n`` is synchronized into ``hclk`` to
+tell the register port that the DSP domain is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - State
+     - ``rst_n`` alone
+     - ``hresetn`` alone
+   * - data path valids, fill counter
+     - cleared
+     - fill counter held clear (``cfg_rst_n``)
+   * - estimator state s
+     - cleared
+     - kept
+   * - parity counters, injection arm
+     - cleared
+     - cleared
+   * - registers, their DSP copies, coefficient sets
+     - kept
+     - defaults
+   * - active set, swap arm
+     - kept
+     - defaults (set 0, not armed)
+   * - write channel, configuration pipeline
+     - running
+     - reset at both ends
+   * - status channel
+     - reset at both ends
+     - reset at both ends
+
+The write channel and everything it feeds belong to the fabric reset only. This
+keeps both sides of the crossing in agreement after a DSP reset alone, and a
+write accepted during a DSP reset is not lost. Held data registers in both
+channels have no reset, so a reset during a transfer does not change the data
+that the other side captures.
+
+Depth changes
+=============
+
+D may be changed only while ``fft_valid`` is held low for the whole ring. The
+new depth reaches all partitions on the same edge and clears their fill
+counters. Blocks stored before the change do not leave, and the output resumes
+once D new blocks have been accepted. Blocks already past the buffer finish
+normally. A change with ``fft_valid`` high in one block and not in its
+neighbours misaligns the edge bins, and nothing flags it.
+
+Register port and crossings
+===========================
+
+The AHB-Lite slave runs on ``hclk`` (500 MHz, asynchronous to ``clk``). Each
+register has an ``hclk`` copy that reads return at once. Writes go to the
+``hclk`` copy and then travel in order through one toggle-handshake channel with
+held data ``{command, address, data}`` to the DSP copies. Coefficient writes,
+parity commands and swap arms share this channel, so a swap takes effect after
+all earlier writes and no write overtakes it. A free-running second channel
+returns a snapshot of fill status, parity counts, the broadcast taps, the arm
+and active set, and a 2-bit write sequence number. The register map, the
+responses and the outcome of colliding requests are given in the interface
+specification.
+
+Single-bit crossings use the two-flop synchronizer ``fdeq_sync2`` and resets use
+``fdeq_reset_sync``. Each crossing path is bounded to one ``clk`` period with a
+maximum delay that ignores clock latency, and its hold check is removed, because
+the held data is stable for at least two synchronizer cycles before its toggle
+is seen.
+
+Clocking
+========
+
+``clk`` enters at the southwest corner from the spine shared with the FFT. The
+top's trunk runs on M7 along the south strip to its centre and splits into a
+balanced tree, so that each partition's clock pin, at the middle of its south
+edge, sees the same wire length (about 430 um from the port) and the same buffer
+count. Each partition builds its own tree from that pin. LVT is the first
+threshold for the clock buffers and flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Budget
+     - Note
+   * - top trunk, port to partition pin
+     - 275 ps
+     - matched branches
+   * - partition tree, pin to sinks
+     - 275 ps
+     - includes the clock gates
+   * - insertion, total
+     - 550 ps
+     - specification's limit 595 ps
+   * - skew between partition pins
+     - 40 ps
+     -
+   * - skew inside a partition
+     - 50 ps
+     -
+   * - skew across all partitions
+     - 90 ps
+     - specification's limit 100 ps
+
+The top's registers on partition paths (broadcast, link and configuration
+registers) are balanced to the partitions' insertion taken from their timing
+views. Port registers are kept within 30 ps of the mean clock arrival. Port
+budgets count from the mean clock arrival at the registers, so the insertion
+does not consume them.
+
+``hclk`` serves only the register port and its side of the crossings. Its tree
+stays in the southwest corner of the strip.
+
+Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and
+fast (FF, 0.77 V, 0 C) corners, with 5% OCV derates, 30 ps of setup uncertainty
+and 8 ps of hold uncertainty.
+
+Floorplan
+=========
+
+The data flow sets the floorplan. The eight partitions stand as slices in one
+row, partition 0 at the west edge and partition 7 at the east edge, with
+channels of at most 12 um between them. A strip along the south edge holds the
+top's own logic. Bins enter each slice from the south, directly above their
+FFT pins, and leave it at the north, directly below their IFFT pins, so no
+576-bit bus crosses another partition.
+
+Inside a slice, the input register and the buffer write logic sit at the south.
+The four macros sit just above them, low in the slice. Each bank pair
+(``b0_lo`` with ``b1_lo``, ``b0_hi`` with ``b1_hi``) stands in one row, its two
+macros facing each other with their pin edges across the column that holds the
+bank mux and read register. The equalizer fills the upper three quarters of the
+slice up to the output register at the north edge. Macros at mid-height would
+leave the equalizer about half the slice and pack it past 90%.
+
+The strip holds the register port, the crossings and the reset synchronizers at
+the southwest corner, near their pins, and the estimator and broadcast registers
+at the centre, next to the tone pins. The link registers sit in the channels.
+
+Outline
+-------
+
+The outline follows from the first synthesis at 52% starting utilization and is
+fixed at RTL freeze. With A_cells the partition's cell area after scan insertion
+and A_top the top's cell area outside the partitions, both from that synthesis:
+
+- partition core area ``A_part = (A_cells + 4 * 234.1 um2) / 0.52``, where
+  234.1 um2 is the outline of one macro (8.36 by 28.0 um)
+- slice width w and height h with ``w * h = A_part``
+- strip height ``s = A_top / (0.52 * W)``
+- block width ``W = 8 * w + 7 * c`` and height ``H = h + s``, with channel
+  width c = 10 um and ``W = 2 * H``
+
+Eliminating w gives ``h = (7c - 2s + sqrt((7c - 2s)^2 + 64 * A_part)) / 4``.
+Because s depends on W, a second pass settles it. Widths round up to the
+0.054 um site and heights to the 0.270 um row. The figures follow from the first
+synthesis and are recorded in runs/ with its area table. The slice must also be
+at least 39 um wide for its south pins (see Pin counts).
+
+Layers and power
+----------------
+
+Partitions route on M1 to M5 and the top on M1 to M7. M8 and M9 carry the top's
+power mesh, which reaches each partition's M5 straps through stacked vias. The
+specification's static IR limit of 3% per rail is shared out as 1.0% inside a
+partition and 2.0% in the top, since the drops add. Each macro is counted at
+2.5 mW, 10 mW per partition and 80 mW for the block.
+
+Pins
+----
+
+- ``fft_data`` on the south edge in bin order, each partition's 72 pins under
+  its slice
+- ``tone_valid``, ``tone_data``, ``fft_valid`` and ``fft_swap`` at the centre of
+  the south edge, over the channel between partitions 3 and 4
+- ``ifft_data`` and ``ifft_valid`` on the north edge in bin order, above their
+  slices
+- the edge-bin ports on the west and east edges, at the height of partition 0's
+  and partition 7's exchange and neighbour registers
+- ``clk``, ``rst_n``, ``hclk``, ``hresetn`` and the register port at the
+  southwest corner, at the south end of the west edge, with ``clk`` nearest the
+  corner
+- the test ports on the south edge at its west end
+
+In a partition, the data inputs, taps, configuration, status, clock and test
+pins are on the south edge, ``out_data`` and ``out_valid`` on the north edge,
+and the neighbour ports on the west and east edges at the height of the exchange
+and neighbour registers. The clock pin is at the middle of the south edge.
+
+Test
+====
+
+Full scan is inserted after synthesis. Chains stay within one clock domain. Each
+partition has two ``clk`` chains, and the top adds two ``clk`` chains and one
+``hclk`` chain, 19 in all. In shift mode ``scan_en`` and ``test_mode`` are 1 and
+both clocks run at 100 MHz.
+
+ASAP7's scan flops have no asynchronous reset, so all registers use a
+synchronous reset except the reset synchronizers, which stay outside the chains.
+``rst_n`` and ``hresetn`` are held high in test, so the synchronous resets stay
+inactive during shift and capture. Clock gates take ``scan_en`` on their test
+enable through the wrapper ``fdeq_clock_gate``.
+
+Sizes and margins
+=================
+
+These figures use the planning outline of about 440 by 220 um (slices of about
+46 by 202 um) until the first synthesis fixes the outline. Figures that rest on
+the macro's Liberty view, which has one typical corner only, are estimates.
+
+Port budgets
+------------
+
+The top's budgets are the specification's. A partition's budgets follow from
+them and from the top's share of each path, so that the sum of both shares and
+the 30 ps setup uncertainty fits one period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 16 16
+
+   * - Partition ports
+     - Other end
+     - Partition delay
+     - Inside the partition
+     - Top's share
+   * - ``in_``
+     - ``fft_`` pins (400 ps outside)
+     - input 450 ps
+     - 520 ps
+     - 50 ps across the strip
+   * - ``out_``
+     - ``ifft_`` pins (400 ps outside)
+     - output 450 ps
+     - 520 ps
+     - 50 ps to the north edge
+   * - ``west_``, ``east_``
+     - link registers, or ``edge_`` pins (500 ps outside)
+     - 550 ps each way
+     - 420 ps
+     - 50 ps from the block edge
+   * - ``tap_``, ``cfg_``, ``rst_n``
+     - top registers in the strip
+     - input 600 ps
+     - 370 ps
+     - 600 ps for the broadcast
+   * - ``stat_``
+     - top registers in the strip
+     - output 600 ps
+     - 370 ps
+     - 600 ps
+
+In the top, the tone tap has 420 ps from its pins to the estimator's stage 1
+(550 ps outside), and the register port and ``hresetn`` have 1,070 ps of the
+2 ns ``hclk`` period (900 ps outside). Only the path from ``hresetn`` into the
+``clk`` reset synchronizer is excepted.
+
+Pin counts
+----------
+
+Pins use M5 on the south and north edges and M4 on the west and east edges, both
+at a 48 nm pitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 30 34
+
+   * - Edge
+     - Pins
+     - Need
+     - Available
+   * - partition south
+     - 202
+     - 38.8 um at 4 tracks a pin
+     - slice width, about 46 um
+   * - partition north
+     - 73
+     - 14.0 um at 4 tracks
+     - about 46 um
+   * - partition west, east
+     - 48 each
+     - 4.6 um at 2 tracks
+     - about 202 um
+   * - block south, per slice
+     - 72
+     - 13.8 um at 4 tracks
+     - about 46 um
+   * - block south, centre
+     - 75
+     - 7.2 um at 2 tracks
+     - 10 um channel
+   * - block south, test
+     - 40
+     - 5.8 um at 3 tracks
+     - west end of slice 0
+   * - block west, corner
+     - 97
+     - 9.3 um at 2 tracks
+     - south end of the west edge
+   * - block north
+     - 577
+     - 72 pins a slice at 4 tracks
+     - about 440 um
+   * - block west, east bins
+     - 48 each
+     - 4.6 um at 2 tracks
+     - about 220 um
+
+A partition's south edge carries ``in_`` (73), ``tap_`` (64), ``cfg_`` (55),
+``stat_`` (2), ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and four scan
+pins. It sets the smallest slice width, 39 um.
+
+Tap broadcast
+-------------
+
+The broadcast register (stage 11) at the centre of the strip drives 64 bits to
+eight partitions, 512 pins in all, and the farthest tap input register is about
+210 um away in partition 0 or 7. At the slow corner a repeated M7 wire costs
+about 50 ps per 100 um with LVT buffers. With clock-to-output, the fanout
+buffers and the 5% derates we estimate about 300 ps for the top's part, within
+its 600 ps share. The one spare cycle of the 14 is kept as margin, and SPAN = 2
+would use it, so this hop must close in one cycle. All partitions see the same
+register count, so all 24 bins change taps on the same block.
+
+Clock budget
+------------
+
+The trunk covers about 430 um on M7. At 50 ps per 100 um with LVT repeaters
+the wire costs about 215 ps, and the port buffer and branch stages bring it to
+the 275 ps budgeted. At RVT the same wire costs about 62 ps per 100 um, which
+would exceed 250 ps for the wire alone, so RVT is not used on the trunk. Inside
+a slice the farthest sink is about 225 um from the pin, so the partition tree
+needs about 115 ps of wire plus the clock gate and leaf levels. The total of
+550 ps leaves 45 ps against the specification's 595 ps.
+
+Bank-mux read path
+------------------
+
+The read path runs from the macro clock pin through ``rdata_out``, a few
+microns of wire to the bank mux, the 2:1 mux, and the read register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Delay
+   * - macro clock to output (Liberty, 218 ps, with the 10% derate of a
+       typical-only view)
+     - 240 ps
+   * - wire to the bank mux
+     - 10 ps
+   * - bank mux
+     - 45 ps
+   * - read register setup and setup uncertainty
+     - 60 ps
+   * - total
+     - about 360 ps
+
+This leaves about 640 ps of the period. The figure rests on the macro's
+typical-only Liberty view and is an estimate. The bank select comes from the
+registered read address, in parallel with the macro access, and fans out to 80
+mux selects. On the write side, parity adds four XOR levels between the input
+register and the macro's 50 ps setup.
+
+Cell counts
+-----------
+
+The planning estimates are about 28,000 cells a partition and 14,000 cells for
+the top's own logic. The multiplier mapping that this clock needs may add about
+20% of area. The cell counts in the limits are ceilings at twice the estimates,
+not sizes. The counts of the first synthesis, for both spans, are recorded in
+runs/. LVT is the first threshold, and SLVT is limited to 28% of cells.
