@@ -1,0 +1,65 @@
+# SYNTHESIS
+# The flow's netlist takes SPAN from the package. The counts build both spans.
+$(PART_DIR)/synth/fdeq_part.v: $(PART_RTL) $(PART_SDC) tools/synth.tcl $(PLATFORM_DIR)/.inputs.sha256
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(@D) NUM_CORES=$(NUM_CORES) \
+	DESIGN_NAME=fdeq_part SPAN= SDC_FILE=$(PART_SDC) VERILOG_FILES="$(PART_RTL)" \
+	gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+
+$(PART_DIR)/synth_span%/fdeq_part.v: $(PART_RTL) $(PART_SDC) tools/synth.tcl $(PLATFORM_DIR)/.inputs.sha256
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(@D) NUM_CORES=$(NUM_CORES) \
+	DESIGN_NAME=fdeq_part SPAN=$* SDC_FILE=$(PART_SDC) VERILOG_FILES="$(PART_RTL)" \
+	gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+
+# The estimate of the layout and the ideal-clock slack of each span.
+synth-slack-%: $(PART_DIR)/synth_span%/fdeq_part.v
+	@grep -h 'FLOW-040' $(<D)/synth.log | sed 's/^/SPAN=$* /'
+	@grep -h '^worst slack' $(<D)/results.txt | sed 's/^/SPAN=$* ideal clock, /'
+
+# PLACE AND ROUTE
+# The flow runs on the router's own binary. The copied netlist and SDC are
+# passed with -o, so that the flow does not run its own synthesis again.
+ORFS_PART = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/fdeq_part/config.mk) \
+	WORK_HOME=$(abspath $(PART_DIR)/orfs) \
+	OPENROAD_EXE=$(shell command -v laypnr) \
+	NUM_CORES=$(NUM_CORES) \
+	SYNTH_NETLIST_FILES=$(abspath $(PART_DIR)/synth/fdeq_part.v) \
+	-o $(abspath $(PART_RESULTS)/1_2_yosys.v) -o $(abspath $(PART_RESULTS)/1_2_yosys.sdc)
+
+$(PART_RESULTS)/1_2_yosys.v: $(PART_DIR)/synth/fdeq_part.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(PART_RESULTS)/1_2_yosys.sdc: $(PART_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/1_2_yosys.v $(PART_RESULTS)/1_2_yosys.sdc $(PART_FLOW_FILES)
+	$(PART_DROP_STALE)
+	$(ORFS_PART) $(abspath $@) > $(PART_DIR)/place.log 2>&1 || (tail -30 $(PART_DIR)/place.log; exit 1)
+
+# Setup at the slow corner, with the worst endpoints and their cell counts.
+$(PART_DIR)/3_place.timing.txt: $(PART_RESULTS)/3_place.odb flow/scripts/fdeq_part_timing.tcl
+	PART_ODB=$< PART_SDC=$(PART_SDC) PATH_COUNT=40 \
+	laypnr -exit -no_init -threads $(NUM_CORES) flow/scripts/fdeq_part_timing.tcl > $@ 2>&1
+
+# The router's database is not readable by openroad, so the checks and
+# pictures take DEF.
+$(PART_DIR)/%.def: $(PART_RESULTS)/%.odb flow/scripts/write_def.tcl
+	DB_FILE=$< DEF_FILE=$@ laypnr -exit -no_init flow/scripts/write_def.tcl > $@.log 2>&1
+
+$(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/3_place.odb ;
+
+# TIMING VIEWS
+# One session for each corner, with the SDC's drivers left out.
+$(PART_DIR)/views/fdeq_part_%.lib: $(PART_RESULTS)/3_place.odb flow/scripts/fdeq_part_views.tcl
+	mkdir -p $(@D)
+	TIMING_VIEW=1 VIEW_CORNER=$* VIEW_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) \
+	PART_SDC=$(PART_SDC) PART_ODB=$< \
+	laypnr -exit -no_init -threads $(NUM_CORES) flow/scripts/fdeq_part_views.tcl > $(@D)/$*.log 2>&1
+
+$(PART_DIR)/views/fdeq_part.lef: $(PART_RESULTS)/3_place.odb flow/scripts/fdeq_part_views.tcl
+	mkdir -p $(@D)
+	VIEW_DIR=$(@D) PART_ODB=$< laypnr -exit -no_init flow/scripts/fdeq_part_views.tcl > $(@D)/lef.log 2>&1

@@ -1,0 +1,73 @@
+# TOP LEVEL
+BUILD ?= build
+NUM_CORES ?= 4
+PLATFORM_DIR ?= $(abspath build/platform/asap7)
+TOP_DIR ?= $(BUILD)/fdeq_top
+PART_VIEWS ?= $(BUILD)/fdeq_part/views
+
+TOP_RTL := rtl/fdeq_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/est/*.sv)) \
+	$(sort $(wildcard rtl/top/*.sv)) rtl/part/fdeq_part.sv
+TOP_SDC := constraints/fdeq_top.sdc
+TOP_VIEWS := $(PART_VIEWS)/fdeq_part.lef $(PART_VIEWS)/fdeq_part_slow.lib $(PART_VIEWS)/fdeq_part_fast.lib
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+TOP_RESULTS := $(TOP_DIR)/orfs/results/asap7/fdeq_top/base
+
+.PHONY: synth-top floorplan-top place-top image-top
+
+synth-top: $(TOP_DIR)/synth/fdeq_top.v
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+place-top: $(TOP_RESULTS)/3_place.odb
+image-top: $(TOP_DIR)/fdeq_top_placed.png
+
+# SYNTHESIS
+# The partition is a box, timed by the slow view of the placed partition.
+$(TOP_DIR)/synth/fdeq_top.v: $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl $(TOP_VIEWS) $(PLATFORM_DIR)/.inputs.sha256
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(abspath $(@D)) NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(abspath $(TOP_RTL))" SDC_FILE=$(abspath $(TOP_SDC)) TOP_DONT_USE="$(TOP_DONT_USE)" \
+	PART_LIB=$(abspath $(PART_VIEWS)/fdeq_part_slow.lib) PART_LEF=$(abspath $(PART_VIEWS)/fdeq_part.lef) \
+	gatesyn tools/synth_top.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@grep -h 'FLOW-040' $(@D)/synth.log
+	@cat $(@D)/counts.txt
+
+# PLACE AND ROUTE
+# The flow runs on the router's own binary and takes the netlist as it
+# stands. make is told not to rebuild from the netlist, so a new netlist
+# clears every later stage. The platform sets DONT_USE_CELLS itself, so the
+# list goes on the command line.
+ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/fdeq_top/config.mk) \
+	WORK_HOME=$(abspath $(TOP_DIR)/orfs) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	OPENROAD_EXE=$(shell command -v laypnr) \
+	NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(abspath $(TOP_RTL))" \
+	DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	PART_LEF=$(abspath $(PART_VIEWS)/fdeq_part.lef) \
+	PART_SLOW_LIB=$(abspath $(PART_VIEWS)/fdeq_part_slow.lib) \
+	PART_FAST_LIB=$(abspath $(PART_VIEWS)/fdeq_part_fast.lib) \
+	-o $(abspath $(TOP_RESULTS)/1_2_yosys.v) -o $(abspath $(TOP_RESULTS)/1_2_yosys.sdc)
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_DIR)/synth/fdeq_top.v
+	mkdir -p $(@D)
+	rm -f $(@D)/[1-6]_*
+	cp $< $@
+	cp $(TOP_SDC) $(@D)/1_2_yosys.sdc
+
+# The floorplan's scripts source each other, which the flow does not track,
+# so a change to any of them starts the floorplan again.
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v flow/fdeq_top/config.mk $(wildcard flow/scripts/top_*.tcl)
+	rm -f $(@D)/2_*
+	$(ORFS_TOP) $(abspath $@)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+	$(ORFS_TOP) $(abspath $@)
+
+# PICTURE
+# openroad cannot read the router's database, so it draws from a DEF.
+$(TOP_DIR)/3_place.def: $(TOP_RESULTS)/3_place.odb flow/scripts/write_def.tcl
+	DB_FILE=$< DEF_FILE=$@ laypnr -exit -no_init flow/scripts/write_def.tcl > $@.log 2>&1
+
+$(TOP_DIR)/fdeq_top_placed.png: $(TOP_DIR)/3_place.def flow/scripts/top_image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PART_LEF=$(abspath $(PART_VIEWS)/fdeq_part.lef) DEF=$< IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/top_image.tcl > $@.log 2>&1
