@@ -1,0 +1,114 @@
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+comma := ,
+
+BUILD ?= build
+NUM_CORES ?= 4
+PLATFORM_DIR := $(abspath build/platform/asap7)
+export PLATFORM_DIR
+
+# PARTITION
+PART_DIR := $(BUILD)/fdeq_part
+PART_RTL := rtl/fdeq_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/mem/*.sv)) $(sort $(wildcard rtl/part/*.sv))
+PART_SDC := constraints/fdeq_part.sdc
+PART_RESULTS := $(PART_DIR)/orfs/results/asap7/fdeq_part/base
+# Each flow stage starts again when one of its own inputs has changed, and
+# the flow then redoes the stages after it. The netlist and SDC count here
+# too, because the flow is told to take them as old.
+PART_STAGE_SCRIPTS := \
+	1_synth:flow/fdeq_part/config.mk,$(PART_RESULTS)/1_2_yosys.v,$(PART_RESULTS)/1_2_yosys.sdc \
+	2_1_floorplan:flow/scripts/fdeq_part_scan_swap.tcl \
+	2_2_floorplan_macro:flow/scripts/fdeq_part_macros.tcl,flow/scripts/fdeq_part_pins.tcl \
+	2_4_floorplan_pdn:flow/scripts/fdeq_part_pdn.tcl \
+	3_3_place_gp:flow/scripts/fdeq_part_scan_stitch.tcl \
+	3_4_place_resized:flow/scripts/fdeq_part_repair.tcl
+PART_FLOW_FILES := $(filter-out $(PART_RESULTS)/%,$(foreach entry,$(PART_STAGE_SCRIPTS),$(subst $(comma), ,$(lastword $(subst :, ,$(entry))))))
+PART_DROP_STALE = for entry in $(PART_STAGE_SCRIPTS); do \
+	  stage=$(PART_RESULTS)/$$(echo $$entry | cut -d: -f1).odb; \
+	  for script in $$(echo $$entry | cut -d: -f2 | tr , ' '); do \
+	    if [[ -f $$stage && $$script -nt $$stage ]]; then rm -f $$stage; fi; \
+	  done; \
+	done
+
+.PHONY: platform synth-part place-part counts check-floorplan check-floorplan-bad views-part image-part timing-part
+
+platform:
+	flow/kit/make_platform.sh $(PLATFORM_DIR)
+
+# Runs every time, but the copy's stamp only changes with its inputs' content.
+$(PLATFORM_DIR)/.inputs.sha256: FORCE
+	flow/kit/make_platform.sh $(PLATFORM_DIR)
+
+synth-part: $(PART_DIR)/synth/fdeq_part.v
+
+place-part: $(PART_DIR)/3_place.def
+
+timing-part: $(PART_DIR)/3_place.timing.txt
+
+image-part: $(PART_DIR)/fdeq_part_placed.png
+
+$(PART_DIR)/fdeq_part_placed.png: $(PART_DIR)/3_place.def flow/scripts/fdeq_part_image.tcl
+	QT_QPA_PLATFORM=offscreen PART_DEF=$< IMAGE_FILE=$(abspath $@) \
+	openroad -exit -no_init flow/scripts/fdeq_part_image.tcl > $@.log 2>&1
+
+# COUNTS
+LIBERTY_SLOW := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)))
+
+counts: $(PART_DIR)/synth_span1/fdeq_part.v $(PART_DIR)/synth_span2/fdeq_part.v synth-slack-1 synth-slack-2
+	@for span in 1 2; do \
+	  python3 scripts/cell_counts.py $(PART_DIR)/synth_span$$span/fdeq_part.v --label "SPAN=$$span " \
+	    $(addprefix --lib ,$(LIBERTY_SLOW) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib) \
+	    --macro fakeregfile_64x64; \
+	done
+
+# FLOORPLAN CHECK
+CHECK_FLOORPLAN = FLOORPLAN_DEF=$(PART_DIR)/2_floorplan.def PART_CONFIG=flow/fdeq_part/config.mk \
+	openroad -exit -no_init scripts/check_floorplan.tcl
+
+check-floorplan: $(PART_DIR)/2_floorplan.def $(PART_DIR)/3_place.def
+	PLACED_DEF=$(PART_DIR)/3_place.def $(CHECK_FLOORPLAN)
+
+# The check must fail on a copy whose output bin and tap pins traded places.
+check-floorplan-bad: $(PART_DIR)/2_floorplan.def $(PART_DIR)/3_place.def
+	python3 tests/cases/swap_def_pins.py $(PART_DIR)/3_place.def $(PART_DIR)/3_place_swapped.def
+	if PLACED_DEF=$(PART_DIR)/3_place_swapped.def $(CHECK_FLOORPLAN) > $(PART_DIR)/3_place_swapped.log 2>&1; then \
+	  echo "error: the floorplan check passed a partition with misplaced pins"; exit 1; \
+	fi
+	grep '^FAIL' $(PART_DIR)/3_place_swapped.log
+
+views-part: $(PART_DIR)/views/fdeq_part.lef $(PART_DIR)/views/fdeq_part_slow.lib \
+	$(PART_DIR)/views/fdeq_part_typical.lib $(PART_DIR)/views/fdeq_part_fast.lib
+
+include tools/tools.mk
+include tools/top.mk
+
+# CONTINUOUS INTEGRATION
+# The reference model, the function checks of sign-off, the partition's flow
+# through placement with its floorplan and equivalence checks, and the early
+# constraint checks of both levels on their placed layouts.
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: ci ci-model ci-function ci-flow early-part early-top
+
+ci: ci-model ci-function ci-flow
+
+ci-model:
+	python3 -m pytest -q model
+	python3 model/make_cases.py --check
+
+ci-function:
+	signoff run signoff/fdeq_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function
+	signoff run signoff/fdeq_part.toml --only lock,design --out $(SIGNOFF_OUT)/ci_part_function
+
+ci-flow: check-floorplan check-floorplan-bad equiv-part early-part early-top
+
+early-part: $(PART_DIR)/3_place.def
+	signoff run signoff/fdeq_part.toml --early $< --out $(SIGNOFF_OUT)/ci_part_early
+
+early-top: $(TOP_DIR)/3_place.def $(PART_DIR)/views/fdeq_part_typical.lib
+	signoff run signoff/fdeq_top.toml --early $< --out $(SIGNOFF_OUT)/ci_top_early
+
+.PHONY: FORCE
+FORCE:

@@ -1,0 +1,59 @@
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_SCRIPTS := $(TOP_ROOT)/flow/scripts
+
+# DESIGN
+export DESIGN_NAME = fdeq_top
+export PLATFORM = asap7
+export PLATFORM_DIR ?= $(TOP_ROOT)/build/platform/asap7
+export ASAP7_USE_VT = LVT RVT SLVT
+export SDC_FILE = $(TOP_ROOT)/constraints/fdeq_top.sdc
+
+# PARTITION VIEWS
+# PART_LEF, PART_SLOW_LIB and PART_FAST_LIB name the placed partition's
+# abstract and timing views.
+$(foreach view,PART_LEF PART_SLOW_LIB PART_FAST_LIB,$(if $(wildcard $($(view))),,$(error $(view) does not name a file)))
+export ADDITIONAL_LEFS = $(PART_LEF)
+export ADDITIONAL_LIBS = $(PART_SLOW_LIB)
+
+# CORNERS
+# Steps of one corner take the slow one, not the platform's default.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PART_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_FAST_LIB)
+
+# FLOORPLAN
+# The outline follows the partition's: eight partitions in one row over the
+# strip, in a core whose rows and margins are on the 2.16 um grid of the
+# partition placement, and a die twice as wide as it is high. The channels
+# take what width is left. Bands of rows along the north edge and beside
+# the end partitions, and along the south edge of the strip, hold the port
+# buffers next to their pins.
+export TOP_CORE_MARGIN = 2.16
+export TOP_STRIP_HEIGHT = 15.12
+export TOP_PORT_BAND = 1.62
+export TOP_SIDE_BAND = 2.16
+export TOP_CHANNEL_MIN = 6
+export TOP_CHANNEL_MAX = 12
+PART_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PART_LEF))
+TOP_OUTLINE := $(shell echo $(PART_SIZE) | awk -v margin=$(TOP_CORE_MARGIN) -v strip=$(TOP_STRIP_HEIGHT) -v band=$(TOP_PORT_BAND) \
+  '{ rows = int((strip + $$2 + band) / 0.27 + 0.999); height = 0.27 * rows + 2 * margin; \
+     width = 0.432 * int(2 * height / 0.432 + 0.5); \
+     printf "%.3f %.3f %.3f %.3f", width, height, width - margin, height - margin }')
+export DIE_AREA = 0 0 $(word 1,$(TOP_OUTLINE)) $(word 2,$(TOP_OUTLINE))
+export CORE_AREA = $(TOP_CORE_MARGIN) $(TOP_CORE_MARGIN) $(word 3,$(TOP_OUTLINE)) $(word 4,$(TOP_OUTLINE))
+
+export FOOTPRINT_TCL = $(TOP_SCRIPTS)/top_floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# REPORTS
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# of the final report.
+export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_layer_rc.tcl

@@ -1,0 +1,26 @@
+set platform $::env(PLATFORM_DIR)
+
+if {![info exists ::env(VIEW_CORNER)]} {
+  # ABSTRACT
+  read_db $::env(PART_ODB)
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/fdeq_part.lef
+} else {
+  # LIBRARIES OF ONE CORNER
+  # Each view is written in a session of its own, because with several
+  # corners loaded every view takes the slow corner's clock-to-output.
+  set corner $::env(VIEW_CORNER)
+  set process [dict get {slow SS typical TT fast FF} $corner]
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*]
+    }
+  }
+  read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+
+  # TIMING MODEL
+  read_db $::env(PART_ODB)
+  read_sdc $::env(PART_SDC)
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  write_timing_model -library_name fdeq_part_$corner $::env(VIEW_DIR)/fdeq_part_$corner.lib
+}
