@@ -14,42 +14,18 @@ module fdeq_part_buffer (
 );
 
   logic       clear;
-  logic [6:0] next_block;         // entry of the next accepted block
-  logic [6:0] next_block_d;
+  logic [7:0] depth_q;
 
   assign clear = !rst_n || !cfg_rst_n;
 
-  // WRITE POINTER
-  always_comb begin
-    if (!rst_n) begin
-      next_block_d = '0;
-    end else begin
-      next_block_d = next_block + {6'd0, in_valid};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    next_block <= next_block_d;
-  end
-
-  // PARITY INJECTION ARM
-  logic inject_arm;
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      inject_arm <= 1'b0;
-    end else if (cfg_par_inject) begin
-      inject_arm <= 1'b1;
-    end else if (in_valid) begin
-      inject_arm <= 1'b0;
-    end
-  end
-
   // INPUT REGISTER
+  // in_valid only reaches registers and single gates here. The pointers count
+  // the accepted blocks one edge late, and write_valid adds the block that the
+  // last edge accepted.
   logic        write_valid;
   logic [71:0] write_data;
-  logic [6:0]  write_addr;
   logic        write_inject;
+  logic        inject_arm;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -61,8 +37,30 @@ module fdeq_part_buffer (
 
   always_ff @(posedge clk) begin
     write_data <= in_data;
-    write_addr <= next_block;
     write_inject <= inject_arm && in_valid;
+  end
+
+  // WRITE POINTER
+  logic [6:0] write_addr;         // entry of the block in the input register
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_addr <= '0;
+    end else if (write_valid) begin
+      write_addr <= write_addr + 7'd1;
+    end
+  end
+
+  // PARITY INJECTION ARM
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      inject_arm <= 1'b0;
+    end else if (cfg_par_inject) begin
+      inject_arm <= 1'b1;
+    end else if (in_valid) begin
+      inject_arm <= 1'b0;
+    end
   end
 
   // ENTRY WITH PARITY
@@ -77,12 +75,19 @@ module fdeq_part_buffer (
 
   // READ ADDRESS
   // The oldest entry is addressed every cycle, whether or not a block leaves, so that at
-  // D = 128 the entry is read one edge before the arriving block overwrites it.
+  // D = 128 the entry is read one edge before the arriving block overwrites it. The
+  // oldest entry lies D behind the next free one, which is write_addr plus the block
+  // that the last edge accepted.
+  logic [6:0] oldest;
+  logic [6:0] oldest_after;
   logic [6:0] read_addr;
   logic       read_bank;
 
+  assign oldest = write_addr - depth_q[6:0];
+  assign oldest_after = oldest + 7'd1;
+  assign read_addr = write_valid ? oldest_after : oldest;
+
   always_ff @(posedge clk) begin
-    read_addr <= next_block_d - cfg_depth[6:0];
     read_bank <= read_addr[6];
   end
 
@@ -146,31 +151,58 @@ module fdeq_part_buffer (
   );
 
   // FILL COUNT
-  logic [7:0] depth_q;
-  logic [7:0] fill_count;
-  logic [7:0] fill_count_d;
+  // The count also runs one edge late, so the fill state before an edge is
+  // formed from registers and in_valid only gates the leave decision. The
+  // depth is registered at the port, and a change clears the count one edge
+  // later. Depth only changes while no block arrives, so the extra edge is
+  // never seen in the output.
+  logic [7:0] depth_last;
+  logic [7:0] fill_count;         // blocks stored before the last edge, up to D
+  logic       count_at_depth;
+  logic       count_below_depth;
+  logic       count_two_below;
+  logic       one_short;
+  logic       count_pending;      // a block accepted at the last edge, to be counted
   logic       full;
   logic       restart;
   logic       leave;
 
-  assign full = fill_count == cfg_depth;
-  assign restart = clear || cfg_depth != depth_q;
+  assign count_at_depth = fill_count == depth_q;
+  assign count_below_depth = fill_count == depth_q - 8'd1;
+  assign count_two_below = fill_count == depth_q - 8'd2;
+  assign full = count_at_depth || (count_below_depth && count_pending);
+  assign one_short = (count_below_depth && !count_pending) || (count_two_below && count_pending);
+  assign restart = clear || depth_q != depth_last;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
+    depth_q <= cfg_depth;
+    depth_last <= depth_q;
+  end
+
+  always_ff @(posedge clk) begin
     if (restart) begin
-      fill_count_d = '0;
-    end else if (in_valid && !full) begin
-      fill_count_d = fill_count + 8'd1;
-    end else begin
-      fill_count_d = fill_count;
+      fill_count <= '0;
+    end else if (count_pending && !count_at_depth) begin
+      fill_count <= fill_count + 8'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    depth_q <= cfg_depth;
-    fill_count <= fill_count_d;
-    filled <= fill_count_d == cfg_depth;
-    leave <= in_valid && full && !restart;
+    if (restart) begin
+      count_pending <= 1'b0;
+      leave <= 1'b0;
+    end else begin
+      count_pending <= in_valid && !full;
+      leave <= in_valid && full;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (restart || cfg_depth != depth_q) begin
+      filled <= 1'b0;
+    end else begin
+      filled <= full || (one_short && in_valid);
+    end
   end
 
   // READ REGISTER
