@@ -83,6 +83,7 @@ views-part: $(PART_DIR)/views/fdeq_part.lef $(PART_DIR)/views/fdeq_part_slow.lib
 
 include tools/tools.mk
 include tools/top.mk
+include tools/equiv.mk
 
 # CONTINUOUS INTEGRATION
 # The reference model, the function checks of sign-off, the partition's flow
@@ -90,7 +91,7 @@ include tools/top.mk
 # constraint checks of both levels on their placed layouts.
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-model ci-function ci-flow early-part early-top
+.PHONY: ci ci-model ci-function ci-flow early-part early-top check-withdrawn
 
 ci: ci-model ci-function ci-flow
 
@@ -102,7 +103,13 @@ ci-function:
 	signoff run signoff/fdeq_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function
 	signoff run signoff/fdeq_part.toml --only lock,design --out $(SIGNOFF_OUT)/ci_part_function
 
-ci-flow: check-floorplan check-floorplan-bad equiv-part early-part early-top
+ci-flow: check-floorplan check-floorplan-bad check-withdrawn equiv-part early-part early-top
+
+# The withdrawn macro in no netlist; the check must also refuse a netlist
+# that names it.
+check-withdrawn: $(PART_DIR)/synth/fdeq_part.v $(PART_DIR)/3_place.def $(TOP_DIR)/synth/fdeq_top.v
+	scripts/check_withdrawn_macro.sh $^
+	! scripts/check_withdrawn_macro.sh tests/cases/withdrawn_macro.v
 
 early-part: $(PART_DIR)/3_place.def
 	signoff run signoff/fdeq_part.toml --early $< --out $(SIGNOFF_OUT)/ci_part_early

@@ -52,6 +52,7 @@ export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
 export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_RESIZE_TCL = $(TOP_SCRIPTS)/top_repair.tcl
 
 # REPORTS
 # The platform gives M8 and M9 no resistance, which stops the drop analysis
