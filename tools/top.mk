@@ -56,11 +56,15 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_DIR)/synth/fdeq_top.v
 
 # The floorplan's scripts source each other, which the flow does not track,
 # so a change to any of them starts the floorplan again.
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v flow/fdeq_top/config.mk $(wildcard flow/scripts/top_*.tcl)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v flow/fdeq_top/config.mk $(wildcard flow/scripts/top_*.tcl) \
+	flow/scripts/scan_swap.tcl flow/scripts/clock_root.tcl
 	rm -f $(@D)/2_*
 	$(ORFS_TOP) $(abspath $@)
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+# The chains are stitched in global placement, so a change to the stitch
+# starts placement again.
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl flow/scripts/clock_root.tcl
+	rm -f $(@D)/3_*
 	$(ORFS_TOP) $(abspath $@)
 
 # PICTURE
