@@ -19,10 +19,10 @@ PART_RESULTS := $(PART_DIR)/orfs/results/asap7/fdeq_part/base
 # too, because the flow is told to take them as old.
 PART_STAGE_SCRIPTS := \
 	1_synth:flow/fdeq_part/config.mk,$(PART_RESULTS)/1_2_yosys.v,$(PART_RESULTS)/1_2_yosys.sdc \
-	2_1_floorplan:flow/scripts/fdeq_part_scan_swap.tcl \
+	2_1_floorplan:flow/scripts/scan_swap.tcl,flow/scripts/clock_root.tcl \
 	2_2_floorplan_macro:flow/scripts/fdeq_part_macros.tcl,flow/scripts/fdeq_part_pins.tcl \
 	2_4_floorplan_pdn:flow/scripts/fdeq_part_pdn.tcl \
-	3_3_place_gp:flow/scripts/fdeq_part_scan_stitch.tcl \
+	3_3_place_gp:flow/scripts/scan_stitch.tcl,flow/scripts/clock_root.tcl \
 	3_4_place_resized:flow/scripts/fdeq_part_repair.tcl
 PART_FLOW_FILES := $(filter-out $(PART_RESULTS)/%,$(foreach entry,$(PART_STAGE_SCRIPTS),$(subst $(comma), ,$(lastword $(subst :, ,$(entry))))))
 PART_DROP_STALE = for entry in $(PART_STAGE_SCRIPTS); do \

@@ -587,6 +587,13 @@ both clocks run at 100 MHz.
 
 ASAP7's scan flops have no asynchronous reset, so all registers use a
 synchronous reset except the reset synchronizers, which stay outside the chains.
+The first stage of every two-flop synchronizer also stays a plain flop off the
+chains, because a scanned first stage would feed the chain as well as the
+second stage. The second stages are scanned. Flops are swapped for scan flops
+after the floorplan and stitched by location after global placement. The
+partition's chains hold 1,065 and 1,064 flops, and the top's own chains 1,365,
+1,365 (``clk``) and 1,104 (``hclk``). The scan flop has only an inverting
+output, so every stage of a chain inverts.
 ``rst_n`` and ``hresetn`` are held high in test, so the synchronous resets stay
 inactive during shift and capture. Clock gates take ``scan_en`` on their test
 enable through the wrapper ``fdeq_clock_gate``.

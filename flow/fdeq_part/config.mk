@@ -29,7 +29,7 @@ export GDS_ALLOW_EMPTY = fakeregfile_64x64
 # (43.686 by 197.64 um), and the die adds 0.54 um all round for the pins.
 export DIE_AREA = 0 0 44.766 198.72
 export CORE_AREA = 0.54 0.54 44.226 198.18
-export POST_FLOORPLAN_TCL = $(FDEQ_SCRIPTS)/fdeq_part_scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FDEQ_SCRIPTS)/scan_swap.tcl
 
 # MACROS AND PINS
 # The halo is 2 um on every side: enough to reach the pins on M2 to M4 and
@@ -47,5 +47,6 @@ export PDN_TCL = $(FDEQ_SCRIPTS)/fdeq_part_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FDEQ_SCRIPTS)/fdeq_part_scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FDEQ_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = clk:0,1
 export POST_RESIZE_TCL = $(FDEQ_SCRIPTS)/fdeq_part_repair.tcl

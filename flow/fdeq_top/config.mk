@@ -44,6 +44,7 @@ export DIE_AREA = 0 0 $(word 1,$(TOP_OUTLINE)) $(word 2,$(TOP_OUTLINE))
 export CORE_AREA = $(TOP_CORE_MARGIN) $(TOP_CORE_MARGIN) $(word 3,$(TOP_OUTLINE)) $(word 4,$(TOP_OUTLINE))
 
 export FOOTPRINT_TCL = $(TOP_SCRIPTS)/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
@@ -53,6 +54,12 @@ export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_RESIZE_TCL = $(TOP_SCRIPTS)/top_repair.tcl
+
+# SCAN CHAINS
+# Chains 0 to 15 belong to the partitions and pass through the top's ports
+# to their pins. The top's own flops take the last three.
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = clk:16,17 hclk:18
 
 # REPORTS
 # The platform gives M8 and M9 no resistance, which stops the drop analysis

@@ -1,32 +1,9 @@
+source [file join [file dirname [info script]] clock_root.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
 set port_buffer [$db findMaster BUFx4_ASAP7_75t_L]
-
-# The port behind a flop's clock net, through any clock gates.
-proc clock_root {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set net NULL
-    foreach input [[$driver getInst] getITerms] {
-      if {[$input isInputSignal] && [[$input getMTerm] getName] in {CLK A}} {
-        set net [$input getNet]
-      }
-    }
-  }
-  return ""
-}
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -48,16 +25,6 @@ proc serpentine {flops band upward} {
     lappend keyed [list $row $x $inst]
   }
   lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
-}
-
-proc ports_of_pattern {block pattern} {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
-  }
-  lsort -dictionary $names
 }
 
 # A buffer between a scan port and the chain, placed inside the core next
@@ -94,53 +61,66 @@ proc remove_tie_net {net} {
 }
 
 # SCAN FLOPS BY CLOCK DOMAIN
+# SCAN_CHAINS gives each clock port its chain numbers, as in clk:0,1, and
+# chain N runs from scan_in[N] to scan_out[N].
 set domains {}
+foreach entry $::env(SCAN_CHAINS) {
+  lassign [split $entry :] root numbers
+  dict set domains $root [split $numbers ,]
+}
+
+set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set root [clock_root [[$inst findITerm CLK] getNet]]
-    if {$root eq ""} {
-      utl::error FLW 30 "[$inst getName] is clocked from no port"
+    if {![dict exists $domains $root]} {
+      utl::error FLW 30 "[$inst getName] is clocked from '$root', which has no scan chain"
     }
-    dict lappend domains $root $inst
+    dict lappend flops $root $inst
+  }
+}
+dict for {root numbers} $domains {
+  if {![dict exists $flops $root]} {
+    utl::error FLW 31 "no scan flop is clocked from $root for chains $numbers"
+  }
+  foreach number $numbers {
+    foreach port [list "scan_in\[$number\]" "scan_out\[$number\]"] {
+      if {[$block findBTerm $port] eq "NULL"} {
+        utl::error FLW 32 "chain $number has no port $port"
+      }
+    }
   }
 }
 
-set scan_inputs [ports_of_pattern $block scan_in*]
-set scan_outputs [ports_of_pattern $block scan_out*]
-set chain_count [llength $scan_inputs]
-if {$chain_count != [llength $scan_outputs] || [dict size $domains] > $chain_count} {
-  utl::error FLW 31 "[dict size $domains] clock domains for $chain_count scan inputs and [llength $scan_outputs] scan outputs"
-}
-
 # CHAINS BY LOCATION
-# Each domain gets one chain, and the largest gets the chains left over. A
-# domain's flops are cut into vertical strips of equal count, one a chain.
-# Every chain climbs the west half of its strip and comes back down the east
-# half, so that it starts and ends near its pins on the south edge.
+# A domain's flops are cut into vertical strips of equal count, one for each
+# of its chains, taken west to east in the order of the chain numbers. Every
+# chain climbs the west half of its strip and comes back down the east half,
+# so that it starts and ends near the south edge.
 set band [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set by_size [lsort -decreasing -integer -index 1 [lmap {root flops} $domains { list $root [llength $flops] }]]
 set chains {}
-foreach entry $by_size {
-  set root [lindex $entry 0]
-  set share [expr {$root eq [lindex $by_size 0 0] ? $chain_count - [dict size $domains] + 1 : 1}]
-  set flops [lmap entry [lsort -real -index 0 [lmap inst [dict get $domains $root] { list [lindex [centre $inst] 0] $inst }]] { lindex $entry 1 }]
-  set size [expr {int(ceil([llength $flops] / double($share)))}]
-  for {set strip 0} {$strip < $share} {incr strip} {
-    set members [lrange $flops [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
-    set half [expr {[llength $members] / 2}]
-    set up [serpentine [lrange $members 0 [expr {$half - 1}]] $band 1]
-    set down [serpentine [lrange $members $half end] $band 0]
-    lappend chains [list $root [concat $up $down]]
+dict for {root numbers} $domains {
+  set share [llength $numbers]
+  set members [lmap entry [lsort -real -index 0 [lmap inst [dict get $flops $root] { list [lindex [centre $inst] 0] $inst }]] { lindex $entry 1 }]
+  set size [expr {int(ceil([llength $members] / double($share)))}]
+  set strip 0
+  foreach number $numbers {
+    set strip_flops [lrange $members [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
+    set half [expr {[llength $strip_flops] / 2}]
+    set up [serpentine [lrange $strip_flops 0 [expr {$half - 1}]] $band 1]
+    set down [serpentine [lrange $strip_flops $half end] $band 0]
+    lappend chains $number $root [concat $up $down]
+    incr strip
   }
 }
 
 # STITCH
 # SDFH has only QN, so every chain inverts at each stage.
-foreach chain $chains input_name $scan_inputs output_name $scan_outputs {
-  lassign $chain root flops
+foreach {index root chain_flops} $chains {
+  set input_name "scan_in\[$index\]"
+  set output_name "scan_out\[$index\]"
   set input [$block findBTerm $input_name]
   set output [$block findBTerm $output_name]
-  set index [regsub -all {[^0-9]} $input_name ""]
 
   set input_net [$input getNet]
   if {$input_net eq "NULL"} {
@@ -152,7 +132,7 @@ foreach chain $chains input_name $scan_inputs output_name $scan_outputs {
   set previous [odb::dbNet_create $block scan_in${index}_buffered]
   [$buffer findITerm Y] connect $previous
 
-  foreach inst $flops {
+  foreach inst $chain_flops {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
     if {$previous eq "NULL"} {
@@ -161,8 +141,8 @@ foreach chain $chains input_name $scan_inputs output_name $scan_outputs {
     }
   }
 
-  # The RTL ties the scan outputs low, and synthesis may join both ports on
-  # one tie net. Each port gets a net of its own.
+  # The RTL ties the scan outputs low, and synthesis may join several ports
+  # on one tie net. Each port gets a net of its own.
   set tie_net [$output getNet]
   $output disconnect
   set output_net [odb::dbNet_create $block scan_out${index}_port]
@@ -174,7 +154,7 @@ foreach chain $chains input_name $scan_inputs output_name $scan_outputs {
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $output_net
 
-  puts "scan chain $index: [llength $flops] flops on $root from $input_name to $output_name"
+  puts "scan chain $index: [llength $chain_flops] flops on $root from $input_name to $output_name"
 }
 
 # SUPPLIES
