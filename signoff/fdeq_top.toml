@@ -1,0 +1,81 @@
+include = "signoff/fdeq_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/fdeq_top/synth/fdeq_top.v"
+def = "build/fdeq_top/final/fdeq_top.def"
+gds = "build/fdeq_top/final/fdeq_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fdeq_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fdeq_top.sdc"]
+
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 0.9]
+
+# PORT BUDGETS
+# The functional budgets are the specification's; shift mode keeps the same
+# delays against its 10 ns clocks.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+[[timing.port]]
+name = "fft_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "tone_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "ifft_*"
+modes = ["shift"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = "edge_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "hresetn"
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fdeq_part"
+lef = "build/fdeq_part/views/fdeq_part.lef"
+gds = "build/fdeq_part/final/fdeq_part.gds"
+lib = { slow = "build/fdeq_part/views/fdeq_part_slow.lib", fast = "build/fdeq_part/views/fdeq_part_fast.lib", typical = "build/fdeq_part/views/fdeq_part_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout scripts after synthesis"
