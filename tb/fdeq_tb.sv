@@ -1,0 +1,2236 @@
+// Self-checking testbench of the equalizer block against a cycle-exact reference.
+module fdeq_tb;
+
+  import fdeq_pkg::*;
+  import fdeq_tb_pkg::*;
+
+  localparam int EDGE_BITS = 24 * SPAN;
+  localparam int STAGES = 12;           // acceptance edge to output edge, inclusive
+  localparam int HISTORY = 256;
+  localparam int SHOWN = 24;            // mismatch lines printed per run
+  localparam int CASE_BLOCKS = 1024;
+  localparam int STATUS_LAG = 120;      // clk edges a status snapshot may trail the DSP side
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_ID         = 12'h000;
+  localparam logic [11:0] ADDR_CTRL       = 12'h004;
+  localparam logic [11:0] ADDR_DEPTH      = 12'h008;
+  localparam logic [11:0] ADDR_BIN_BASE   = 12'h00C;
+  localparam logic [11:0] ADDR_INV_FT     = 12'h010;
+  localparam logic [11:0] ADDR_SMOOTH     = 12'h014;
+  localparam logic [11:0] ADDR_THRESH     = 12'h018;
+  localparam logic [11:0] ADDR_SWAP       = 12'h01C;
+  localparam logic [11:0] ADDR_PAR_INJECT = 12'h020;
+  localparam logic [11:0] ADDR_PAR_CLEAR  = 12'h024;
+  localparam logic [11:0] ADDR_STATUS     = 12'h028;
+  localparam logic [11:0] ADDR_PAR_COUNT  = 12'h040;
+  localparam logic [11:0] ADDR_TAP_UP     = 12'h060;
+  localparam logic [11:0] ADDR_TAP_LO     = 12'h064;
+  localparam logic [11:0] ADDR_COEF       = 12'h100;
+  localparam logic [31:0] ID_VALUE        = 32'h4644_5131;
+
+  localparam logic [1:0] HTRANS_IDLE   = 2'b00;
+  localparam logic [1:0] HTRANS_BUSY   = 2'b01;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] HTRANS_SEQ    = 2'b11;
+
+  typedef enum int {RESPONSE_OKAY, RESPONSE_ERROR, RESPONSE_ANY} response_t;
+  typedef enum int {DSP_RESET, DSP_UNKNOWN, DSP_READY} dsp_view_t;
+  typedef enum int {TRAFFIC_OFF, TRAFFIC_STREAM, TRAFFIC_SINGLE_GAPS, TRAFFIC_RANDOM_GAPS, TRAFFIC_CONSTANT, TRAFFIC_CASE} traffic_t;
+  typedef enum int {TONE_OFF, TONE_HOLD, TONE_LIVE} tone_t;
+
+  typedef struct {
+    bit           valid;
+    bit [575:0]   data;
+    bit [575:0]   result;
+    bit           set;
+    int           block;
+    longint       accept_edge;
+  } stage_t;
+
+  typedef struct {
+    bit           ours;
+    bit  [1:0]    trans;
+    bit           write;
+    bit  [11:0]   addr;
+    bit  [2:0]    size;
+    bit  [31:0]   wdata;
+    bit  [2:0]    burst;
+    bit  [3:0]    prot;
+    response_t    response;
+    bit  [31:0]   rdata;
+    bit  [31:0]   rmask;
+    int           min_waits;
+    int           max_waits;
+    int           other_waits;
+    bit           status_view;   // prediction redone when the address phase starts
+    int           id;
+  } transfer_t;
+
+  typedef struct {
+    bit           done;
+    bit           error;
+    bit  [31:0]   rdata;
+    int           waits;
+  } outcome_t;
+
+  // RUN OPTIONS
+  string test_name;
+  int seed;
+  int depth_option;
+  real period_ns;
+  longint limit_ns;
+  bit [63:0] random_state;
+
+  // CLOCKS AND RESETS
+  logic clk;
+  logic hclk;
+  logic rst_n;
+  logic hresetn;
+
+  // DSP PORTS
+  logic                 fft_valid;
+  logic                 fft_swap;
+  logic [575:0]         fft_data;
+  logic                 tone_valid;
+  logic [71:0]          tone_data;
+  logic                 ifft_valid;
+  logic [575:0]         ifft_data;
+  logic [EDGE_BITS-1:0] edge_w_in;
+  logic [EDGE_BITS-1:0] edge_e_in;
+  logic [EDGE_BITS-1:0] edge_w_out;
+  logic [EDGE_BITS-1:0] edge_e_out;
+
+  // REGISTER PORT
+  logic        ahb_hsel;
+  logic        ahb_hwrite;
+  logic        ahb_hready;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic [2:0]  ahb_hsize;
+  logic [2:0]  ahb_hburst;
+  logic [3:0]  ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  // TEST PORTS
+  logic                test_mode;
+  logic                scan_en;
+  logic [SCAN_TOP-1:0] scan_in;
+  logic [SCAN_TOP-1:0] scan_out;
+
+  fdeq_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .fft_valid(fft_valid),
+    .fft_swap(fft_swap),
+    .fft_data(fft_data),
+    .tone_valid(tone_valid),
+    .tone_data(tone_data),
+    .ifft_valid(ifft_valid),
+    .ifft_data(ifft_data),
+    .edge_w_in(edge_w_in),
+    .edge_e_in(edge_e_in),
+    .edge_w_out(edge_w_out),
+    .edge_e_out(edge_e_out),
+    .ahb_hsel(ahb_hsel),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hready(ahb_hready),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RANDOM NUMBERS
+  function automatic bit [31:0] random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[63:32] ^ random_state[31:0];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic bit [575:0] random_block();
+    bit [575:0] block;
+    for (int word = 0; word < 18; word++)
+      block[32*word +: 32] = random_word();
+    return block;
+  endfunction
+
+  function automatic bit [23:0] extreme_bin();
+    bit [11:0] parts [2];
+    for (int part = 0; part < 2; part++) begin
+      case (random_below(3))
+        0: parts[part] = 12'h7FF;
+        1: parts[part] = 12'h800;
+        default: parts[part] = 12'(random_word());
+      endcase
+    end
+    return {parts[0], parts[1]};
+  endfunction
+
+  // ERRORS
+  int errors;
+  longint edge_count;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= SHOWN)
+      $display("MISMATCH at %0t ps, clk edge %0d: %s", $time, edge_count, text);
+    else if (errors == SHOWN + 1)
+      $display("MISMATCH further lines suppressed");
+  endfunction
+
+  // REFERENCE CONFIGURATION (DSP COPIES)
+  int          model_depth;
+  int          model_base;
+  logic [15:0] model_inv_ft;
+  int          model_mu;
+  longint      model_thresh;
+  bit          model_est_en;
+  bit          model_tap_en;
+  logic [15:0] model_coef [2][24];
+  bit          model_active;
+  bit          model_armed;
+  bit          model_ring;        // edge links closed through the bench registers
+  bit          fabric_hold;       // fill held clear by the fabric reset
+
+  // REFERENCE STATE
+  bit [4:0]    reset_history;
+  int          fill;
+  longint      accept_count;
+  bit [575:0]  block_history [HISTORY];
+  int          block_index_history [HISTORY];
+  int          stream_index;
+  stage_t      pipe [1:STAGES];
+  longint      swap_edge;
+  longint      release_edge;        // first edge that samples rst_n high
+  longint      first_accept_edge;   // first edge that may accept a block after it
+  bit          was_running;
+  longint      rail_high;
+  longint      rail_low;
+  logic [3:0]  sum_clips [24];        // directions in which each bin's sum saturated
+  longint      blocks_checked;
+  bit          filled_state;
+  longint      filled_changed;
+  bit          armed_state;
+  longint      armed_changed;
+  bit          parity_quiet;
+  logic [63:0] tap_history [256];
+  longint      taps_changed;
+
+  estimate_t   estimator_pipe [0:8];
+  bit          estimator_valid [0:8];
+  bit          estimator_update [0:8];
+  longint      smooth_state [4];
+  longint      broadcast_tap [4];
+  longint      partition_tap [4];
+  longint      used_tap [4];
+
+  // CONFIGURATION (FABRIC COPIES)
+  logic [1:0]  reg_ctrl;
+  logic [7:0]  reg_depth;
+  logic [7:0]  reg_base;
+  logic [15:0] reg_inv_ft;
+  logic [2:0]  reg_smooth;
+  logic [23:0] reg_thresh;
+  logic [15:0] reg_coef [2][24];
+  bit          reg_active;
+  bit          reg_pending;
+  dsp_view_t   dsp_view;
+  int          parity_expected [8];
+
+  // STIMULUS CONTROL
+  traffic_t    traffic_mode;
+  tone_t       tone_mode;
+  int          gap_percent;
+  int          gap_period;
+  bit          extreme_data;
+  bit          swap_request;
+  bit          swap_noise;
+  bit          arm_outstanding;
+  bit [575:0]  constant_block;
+  logic [71:0] held_tone;
+  int          tone_exponent_min;
+  int          tone_side_drop;
+  int          case_blocks;
+  int          case_sent;
+  bit          checking;
+  longint      unknown_until;
+
+  // MEASUREMENTS
+  bit          measure_throughput;
+  longint      first_valid_edge;
+  longint      last_valid_edge;
+  longint      valid_edges;
+  longint      step_edge;            // edge that launches the new tone
+  bit          step_pending;
+  longint      step_seen_edge;
+  bit [575:0]  last_output;
+  bit          last_output_known;
+  int          latency_offsets [8][5];
+
+  // MODEL CASE FILES
+  bit [624:0]  case_in [CASE_BLOCKS];
+  bit [576:0]  case_out [CASE_BLOCKS];
+  bit [31:0]   case_cfg [30];
+  bit [71:0]   case_tone [1];
+  bit [31:0]   case_taps [2];
+  bit          case_mode;
+  int          case_checked;
+  int          case_disagreed;
+
+  // EDGE LINKS
+  logic [EDGE_BITS-1:0] west_link [2];
+  logic [EDGE_BITS-1:0] east_link [2];
+  logic [EDGE_BITS-1:0] case_west;
+  logic [EDGE_BITS-1:0] case_east;
+
+  always @(posedge clk) begin
+    west_link[0] <= edge_w_out;
+    west_link[1] <= west_link[0];
+    east_link[0] <= edge_e_out;
+    east_link[1] <= east_link[0];
+  end
+
+  assign edge_e_in = case_mode ? case_east : west_link[1];
+  assign edge_w_in = case_mode ? case_west : east_link[1];
+
+  // REFERENCE MODEL
+  function automatic bit [575:0] equalize_block(bit [575:0] block, logic [23:0] west, logic [23:0] east, bit set);
+    bit [575:0] result;
+    logic [23:0] x_lo;
+    logic [23:0] x_hi;
+    longint factor_lo;
+    longint factor_hi;
+    logic [23:0] out;
+    logic [3:0] clipped;
+
+    for (int bin = 0; bin < BLOCK_BINS; bin++) begin
+      x_lo = (bin == 0) ? west : block_bin(block, bin - 1);
+      x_hi = (bin == BLOCK_BINS - 1) ? east : block_bin(block, bin + 1);
+      factor_lo = static_factor(model_base, bin - 1, model_inv_ft);
+      factor_hi = static_factor(model_base, bin + 1, model_inv_ft);
+      out = equalize_bin(block_bin(block, bin), x_lo, x_hi,
+                         coupling_tap(factor_lo, used_tap[0]), coupling_tap(factor_lo, used_tap[1]),
+                         coupling_tap(factor_hi, used_tap[2]), coupling_tap(factor_hi, used_tap[3]),
+                         model_coef[set][bin], clipped);
+      sum_clips[bin] |= clipped;
+      if (out[23:12] == 12'h7FF || out[11:0] == 12'h7FF)
+        rail_high++;
+      if (out[23:12] == 12'h800 || out[11:0] == 12'h800)
+        rail_low++;
+      result[24*bin +: 24] = out;
+    end
+    return result;
+  endfunction
+
+  function automatic void estimator_step(bit running);
+    estimate_t sample;
+    logic [71:0] tone;
+
+    for (int part = 0; part < 4; part++) begin
+      used_tap[part] = partition_tap[part];
+      partition_tap[part] = broadcast_tap[part];
+      broadcast_tap[part] = model_tap_en ? broadcast(smooth_state[part]) : 0;
+    end
+
+    if (estimator_valid[8] && estimator_update[8]) begin
+      smooth_state[0] = smooth(smooth_state[0], estimator_pipe[8].up_re, model_mu);
+      smooth_state[1] = smooth(smooth_state[1], estimator_pipe[8].up_im, model_mu);
+      smooth_state[2] = smooth(smooth_state[2], estimator_pipe[8].lo_re, model_mu);
+      smooth_state[3] = smooth(smooth_state[3], estimator_pipe[8].lo_im, model_mu);
+    end
+
+    for (int stage = 8; stage > 0; stage--) begin
+      estimator_pipe[stage] = estimator_pipe[stage - 1];
+      estimator_valid[stage] = estimator_valid[stage - 1];
+      estimator_update[stage] = estimator_update[stage - 1];
+    end
+    tone = tone_data;
+    sample = estimate(tone);
+    estimator_pipe[0] = sample;
+    estimator_valid[0] = (tone_valid === 1'b1);
+    estimator_update[0] = (tone_valid === 1'b1) && model_est_en && (sample.energy >= model_thresh);
+
+    if (!running) begin
+      for (int part = 0; part < 4; part++)
+        smooth_state[part] = 0;
+      for (int stage = 0; stage <= 8; stage++)
+        estimator_valid[stage] = 1'b0;
+    end
+  endfunction
+
+  function automatic void reference_step();
+    bit running;
+    bit accepted;
+    stage_t entry;
+    logic [23:0] west;
+    logic [23:0] east;
+
+    reset_history = {reset_history[3:0], rst_n === 1'b1};
+    running = reset_history[2] && reset_history[3] && reset_history[4];
+    if (reset_history[1:0] == 2'b01)
+      release_edge = edge_count;
+    if (running && !was_running)
+      first_accept_edge = edge_count;
+    was_running = running;
+    estimator_step(running);
+
+    accepted = running && (fft_valid === 1'b1);
+    entry.valid = 1'b0;
+    entry.data = '0;
+    entry.result = '0;
+    entry.set = 1'b0;
+    entry.block = -1;
+    entry.accept_edge = edge_count;
+
+    if (!running || fabric_hold)
+      fill = 0;
+
+    if (accepted) begin
+      if (fft_swap === 1'b1 && model_armed) begin
+        model_active = !model_active;
+        model_armed = 1'b0;
+        swap_edge = edge_count;
+      end
+      if (fabric_hold) begin
+        fill = 0;
+      end else if (fill == model_depth) begin
+        entry.valid = 1'b1;
+        entry.data = block_history[(accept_count - model_depth) % HISTORY];
+        entry.block = block_index_history[(accept_count - model_depth) % HISTORY];
+        entry.set = model_active;
+      end else begin
+        fill++;
+      end
+      block_history[accept_count % HISTORY] = fft_data;
+      block_index_history[accept_count % HISTORY] = stream_index;
+      accept_count++;
+      stream_index++;
+    end
+
+    for (int stage = STAGES; stage > 1; stage--)
+      pipe[stage] = pipe[stage - 1];
+    pipe[1] = entry;
+    if (!running) begin
+      for (int stage = 1; stage <= STAGES; stage++)
+        pipe[stage].valid = 1'b0;
+    end
+
+    if ((running && !fabric_hold && fill == model_depth) != filled_state) begin
+      filled_state = !filled_state;
+      filled_changed = edge_count;
+    end
+    if (model_armed != armed_state) begin
+      armed_state = model_armed;
+      armed_changed = edge_count;
+    end
+    if (tap_history[(edge_count - 1) % 256] != {pack_tap(broadcast_tap[0], broadcast_tap[1]), pack_tap(broadcast_tap[2], broadcast_tap[3])})
+      taps_changed = edge_count;
+    tap_history[edge_count % 256] = {pack_tap(broadcast_tap[0], broadcast_tap[1]), pack_tap(broadcast_tap[2], broadcast_tap[3])};
+
+    if (pipe[6].valid) begin
+      if (model_ring) begin
+        west = block_bin(pipe[6].data, BLOCK_BINS - 1);
+        east = block_bin(pipe[6].data, 0);
+      end else begin
+        west = edge_w_in;
+        east = edge_e_in;
+      end
+      pipe[6].result = equalize_block(pipe[6].data, west, east, pipe[6].set);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    edge_count++;
+    reference_step();
+  end
+
+  // OUTPUT CHECKS
+  stage_t     expected_history [8];
+  bit [575:0] output_history [8];
+  bit         output_valid_history [8];
+
+  function automatic string offset_hint(int part, int bin);
+    stage_t now;
+    now = expected_history[edge_count % 8];
+    for (int back = 1; back <= 3; back++) begin
+      stage_t old;
+      old = expected_history[(edge_count - back) % 8];
+      if (old.valid && ifft_data[72*part + 24*bin +: 24] === old.result[72*part + 24*bin +: 24])
+        return $sformatf(" (matches the block due %0d edge(s) earlier)", back);
+      if (output_valid_history[(edge_count - back) % 8]
+          && output_history[(edge_count - back) % 8][72*part + 24*bin +: 24] === now.result[72*part + 24*bin +: 24])
+        return $sformatf(" (expected value appeared %0d edge(s) earlier)", back);
+    end
+    return "";
+  endfunction
+
+  function automatic void record_latency(int part, bit matched);
+    stage_t now;
+    now = expected_history[edge_count % 8];
+    if (matched) begin
+      latency_offsets[part][2]++;
+      return;
+    end
+    for (int back = 1; back <= 2; back++) begin
+      stage_t old;
+      old = expected_history[(edge_count - back) % 8];
+      if (old.valid && ifft_data[72*part +: 72] === old.result[72*part +: 72])
+        latency_offsets[part][2 + back]++;
+      if (output_valid_history[(edge_count - back) % 8]
+          && output_history[(edge_count - back) % 8][72*part +: 72] === now.result[72*part +: 72])
+        latency_offsets[part][2 - back]++;
+    end
+  endfunction
+
+  function automatic void check_outputs();
+    stage_t expected;
+    stage_t exchange;
+    bit [575:0] case_expected;
+    bit partition_ok;
+
+    expected = pipe[STAGES];
+    exchange = pipe[3];
+    expected_history[edge_count % 8] = expected;
+    output_history[edge_count % 8] = ifft_data;
+    output_valid_history[edge_count % 8] = (ifft_valid === 1'b1);
+
+    if (measure_throughput && ifft_valid === 1'b1) begin
+      if (first_valid_edge < 0)
+        first_valid_edge = edge_count;
+      last_valid_edge = edge_count;
+      valid_edges++;
+    end
+
+    if (ifft_valid === 1'b1) begin
+      if (step_edge >= 0 && step_seen_edge < 0 && last_output_known && ifft_data !== last_output)
+        step_seen_edge = edge_count;
+      last_output = ifft_data;
+      last_output_known = 1'b1;
+    end
+
+    if (!checking || edge_count <= unknown_until)
+      return;
+
+    if (ifft_valid !== expected.valid)
+      fail($sformatf("ifft_valid is %b, expected %b", ifft_valid, expected.valid));
+
+    if (expected.valid) begin
+      blocks_checked++;
+      for (int part = 0; part < PARTS; part++) begin
+        partition_ok = (ifft_data[72*part +: 72] === expected.result[72*part +: 72]);
+        record_latency(part, partition_ok);
+        if (!partition_ok) begin
+          for (int bin = 0; bin < BINS; bin++) begin
+            if (ifft_data[72*part + 24*bin +: 24] !== expected.result[72*part + 24*bin +: 24])
+              fail($sformatf("partition %0d bin %0d (block %0d accepted at edge %0d, set %0d): expected %06h, got %06h%s",
+                             part, bin, expected.block, expected.accept_edge, expected.set,
+                             expected.result[72*part + 24*bin +: 24], ifft_data[72*part + 24*bin +: 24],
+                             offset_hint(part, bin)));
+          end
+        end
+      end
+      if (case_mode && expected.block >= 0 && expected.block < case_blocks) begin
+        case_expected = case_out[expected.block][575:0];
+        if (expected.result !== case_expected) begin
+          case_disagreed++;
+          fail($sformatf("reference and model file disagree on block %0d", expected.block));
+        end
+        for (int bin = 0; bin < BLOCK_BINS; bin++) begin
+          if (ifft_data[24*bin +: 24] !== case_expected[24*bin +: 24])
+            fail($sformatf("model case block %0d bin %0d: file %06h, got %06h",
+                           expected.block, bin, case_expected[24*bin +: 24], ifft_data[24*bin +: 24]));
+        end
+        case_checked++;
+      end
+    end
+
+    if (exchange.valid) begin
+      if (edge_w_out !== block_bin(exchange.data, 0))
+        fail($sformatf("edge_w_out is %06h, expected bin 0 of block %0d, %06h",
+                       edge_w_out, exchange.block, block_bin(exchange.data, 0)));
+      if (edge_e_out !== block_bin(exchange.data, BLOCK_BINS - 1))
+        fail($sformatf("edge_e_out is %06h, expected bin 23 of block %0d, %06h",
+                       edge_e_out, exchange.block, block_bin(exchange.data, BLOCK_BINS - 1)));
+    end
+  endfunction
+
+  // STIMULUS
+  function automatic logic [23:0] random_tone_bin(int exponent);
+    int magnitude;
+    int re;
+    int im;
+    magnitude = 1 << exponent;
+    re = random_below(2 * magnitude) - magnitude;
+    im = random_below(2 * magnitude) - magnitude;
+    if (re > 2047)
+      re = 2047;
+    if (im > 2047)
+      im = 2047;
+    return {12'(re), 12'(im)};
+  endfunction
+
+  function automatic logic [71:0] random_tone();
+    int exponent;
+    int side;
+    exponent = tone_exponent_min + random_below(12 - tone_exponent_min);
+    side = exponent - tone_side_drop - random_below(4);
+    if (side < 0)
+      side = 0;
+    if (random_below(32) == 0)
+      return {random_tone_bin(side), random_tone_bin(side), 24'h000000};
+    return {random_tone_bin(side), random_tone_bin(side), random_tone_bin(exponent)};
+  endfunction
+
+  function automatic void drive_inputs();
+    bit valid;
+    bit [575:0] block;
+
+    case (traffic_mode)
+      TRAFFIC_STREAM, TRAFFIC_CONSTANT: valid = 1'b1;
+      TRAFFIC_SINGLE_GAPS: valid = (edge_count % gap_period) != 0;
+      TRAFFIC_RANDOM_GAPS: valid = random_below(100) >= gap_percent;
+      TRAFFIC_CASE: valid = (case_sent < case_blocks + model_depth);
+      default: valid = 1'b0;
+    endcase
+
+    block = random_block();
+    if (extreme_data) begin
+      for (int bin = 0; bin < BLOCK_BINS; bin++)
+        block[24*bin +: 24] = extreme_bin();
+    end
+    if (traffic_mode == TRAFFIC_CONSTANT)
+      block = constant_block;
+    if (traffic_mode == TRAFFIC_CASE && valid) begin
+      block = (case_sent < case_blocks) ? case_in[case_sent][575:0] : '0;
+      case_sent++;
+    end
+
+    fft_valid = valid;
+    fft_data = block;
+    if (valid && swap_request) begin
+      fft_swap = 1'b1;
+      swap_request = 1'b0;
+    end else if (valid) begin
+      fft_swap = swap_noise && !arm_outstanding && random_below(4) == 0;
+    end else begin
+      fft_swap = random_below(2) == 0;
+    end
+
+    case (tone_mode)
+      TONE_HOLD: begin
+        if (step_pending) begin
+          step_edge = edge_count;
+          step_pending = 1'b0;
+        end
+        tone_valid = 1'b1;
+        tone_data = held_tone;
+      end
+      TONE_LIVE: begin
+        tone_valid = random_below(4) != 0;
+        tone_data = random_tone();
+      end
+      default: begin
+        tone_valid = 1'b0;
+        tone_data = {random_word(), random_word(), random_word()};
+      end
+    endcase
+
+    if (pipe[5].valid && pipe[5].block >= 0 && pipe[5].block < case_blocks) begin
+      case_west = case_in[pipe[5].block][599:576];
+      case_east = case_in[pipe[5].block][623:600];
+    end else begin
+      case_west = 24'(random_word());
+      case_east = 24'(random_word());
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    check_outputs();
+    drive_inputs();
+  end
+
+  // REGISTER PORT MASTER
+  transfer_t   bus_queue [$];
+  outcome_t    bus_outcome [4096];
+  int          bus_issued;
+  transfer_t   address_phase;
+  transfer_t   data_phase;
+  bit          address_live;
+  bit          data_live;
+  bit          bus_ready;
+  bit          error_started;
+  int          data_cycles;
+  int          data_waits;
+  bit [31:0]   data_seen;
+  int          reset_cycles;
+  bit          hresetn_request;
+  bit          bus_checking;
+
+  function automatic bit is_coef(logic [11:0] addr, output int set, output int index);
+    int offset;
+    set = 0;
+    index = 0;
+    if (addr < ADDR_COEF || addr >= ADDR_COEF + 12'h100)
+      return 1'b0;
+    offset = int'(addr - ADDR_COEF);
+    set = offset / 128;
+    index = (offset % 128) / 4;
+    return index < 24;
+  endfunction
+
+  function automatic bit needs_dsp(logic [11:0] addr);
+    return addr == ADDR_STATUS || addr == ADDR_TAP_UP || addr == ADDR_TAP_LO
+           || (addr >= ADDR_PAR_COUNT && addr < ADDR_PAR_COUNT + 32);
+  endfunction
+
+  // Bits that changed on the DSP side within the snapshot lag, or whose change time is unknown, are masked.
+  function automatic void predict_status(output logic [31:0] value, output logic [31:0] mask);
+    value = '0;
+    mask = 32'hFFFE_0000;
+    if (edge_count - filled_changed > STATUS_LAG) begin
+      value[7:0] = {8{filled_state}};
+      mask[7:0] = 8'hFF;
+    end
+    if (parity_quiet) begin
+      for (int part = 0; part < PARTS; part++)
+        value[8 + part] = parity_expected[part] != 0;
+      mask[15:8] = 8'hFF;
+    end
+    if (edge_count - armed_changed > STATUS_LAG && !(arm_outstanding && !model_armed)) begin
+      value[16] = armed_state;
+      mask[16] = 1'b1;
+    end
+  endfunction
+
+  function automatic bit tap_seen(logic [31:0] value, bit lower);
+    for (int index = 0; index < 256; index++) begin
+      if ((lower ? tap_history[index][31:0] : tap_history[index][63:32]) == value)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void predict(ref transfer_t transfer);
+    int set;
+    int index;
+    transfer.response = RESPONSE_OKAY;
+    transfer.rdata = '0;
+    transfer.rmask = '1;
+
+    if (transfer.size != 3'd2 || transfer.addr[1:0] != 2'b00) begin
+      transfer.response = RESPONSE_ERROR;
+      return;
+    end
+
+    if (needs_dsp(transfer.addr)) begin
+      transfer.rmask = '0;
+      if (transfer.write)
+        transfer.response = RESPONSE_ERROR;
+      else if (dsp_view == DSP_RESET)
+        transfer.response = RESPONSE_ERROR;
+      else if (dsp_view == DSP_UNKNOWN)
+        transfer.response = RESPONSE_ANY;
+      if (transfer.addr == ADDR_STATUS)
+        predict_status(transfer.rdata, transfer.rmask);
+      if (transfer.addr >= ADDR_PAR_COUNT && transfer.addr < ADDR_PAR_COUNT + 32 && parity_quiet) begin
+        transfer.rdata = parity_expected[(transfer.addr - ADDR_PAR_COUNT) / 4];
+        transfer.rmask = '1;
+      end
+      return;
+    end
+
+    if (is_coef(transfer.addr, set, index)) begin
+      if (transfer.write && (set == int'(reg_active) || reg_pending))
+        transfer.response = RESPONSE_ERROR;
+      transfer.rdata = {16'h0000, reg_coef[set][index]};
+      return;
+    end
+
+    case (transfer.addr)
+      ADDR_ID: begin
+        transfer.rdata = ID_VALUE;
+        if (transfer.write)
+          transfer.response = RESPONSE_ERROR;
+      end
+      ADDR_CTRL: transfer.rdata = {30'd0, reg_ctrl};
+      ADDR_DEPTH: begin
+        transfer.rdata = {24'd0, reg_depth};
+        if (transfer.write && (transfer.wdata < 16 || transfer.wdata > 128))
+          transfer.response = RESPONSE_ERROR;
+      end
+      ADDR_BIN_BASE: begin
+        transfer.rdata = {24'd0, reg_base};
+        if (transfer.write && transfer.wdata > 143)
+          transfer.response = RESPONSE_ERROR;
+      end
+      ADDR_INV_FT: transfer.rdata = {16'd0, reg_inv_ft};
+      ADDR_SMOOTH: transfer.rdata = {29'd0, reg_smooth};
+      ADDR_THRESH: transfer.rdata = {8'd0, reg_thresh};
+      ADDR_SWAP: begin
+        transfer.rdata = {30'd0, reg_pending, reg_active};
+        if (reg_pending)
+          transfer.rmask = 32'hFFFF_FFFC;
+        if (transfer.write && transfer.wdata[0] && reg_pending)
+          transfer.response = RESPONSE_ERROR;
+      end
+      ADDR_PAR_INJECT, ADDR_PAR_CLEAR: transfer.rdata = '0;
+      default: transfer.response = RESPONSE_ERROR;
+    endcase
+  endfunction
+
+  function automatic void apply_write(transfer_t transfer);
+    int set;
+    int index;
+    if (is_coef(transfer.addr, set, index)) begin
+      reg_coef[set][index] = transfer.wdata[15:0];
+      return;
+    end
+    case (transfer.addr)
+      ADDR_CTRL: reg_ctrl = transfer.wdata[1:0];
+      ADDR_DEPTH: reg_depth = transfer.wdata[7:0];
+      ADDR_BIN_BASE: reg_base = transfer.wdata[7:0];
+      ADDR_INV_FT: reg_inv_ft = transfer.wdata[15:0];
+      ADDR_SMOOTH: reg_smooth = transfer.wdata[2:0];
+      ADDR_THRESH: reg_thresh = transfer.wdata[23:0];
+      ADDR_SWAP: begin
+        if (transfer.wdata[0])
+          reg_pending = 1'b1;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void reset_fabric_copies();
+    reg_ctrl = 2'b11;
+    reg_depth = 8'd16;
+    reg_base = 8'd0;
+    reg_inv_ft = 16'd0;
+    reg_smooth = 3'd4;
+    reg_thresh = 24'h000400;
+    reg_active = 1'b0;
+    reg_pending = 1'b0;
+    for (int set = 0; set < 2; set++)
+      for (int index = 0; index < 24; index++)
+        reg_coef[set][index] = 16'h4000;
+  endfunction
+
+  function automatic void drive_address(transfer_t transfer, bit live);
+    if (live) begin
+      ahb_hsel = transfer.ours;
+      ahb_htrans = transfer.trans;
+      ahb_hwrite = transfer.write;
+      ahb_haddr = transfer.addr;
+      ahb_hsize = transfer.size;
+      ahb_hburst = transfer.burst;
+      ahb_hprot = transfer.prot;
+    end else begin
+      ahb_hsel = random_below(2) == 0;
+      ahb_htrans = ahb_hsel ? HTRANS_IDLE : 2'(random_word());
+      ahb_hwrite = random_below(2) == 0;
+      ahb_haddr = 12'(random_word());
+      ahb_hsize = 3'(random_word());
+      ahb_hburst = 3'(random_word());
+      ahb_hprot = 4'(random_word());
+    end
+  endfunction
+
+  function automatic void complete_transfer();
+    outcome_t outcome;
+    outcome.done = 1'b1;
+    outcome.error = error_started;
+    outcome.rdata = data_seen;
+    outcome.waits = data_waits;
+    bus_outcome[data_phase.id % 4096] = outcome;
+
+    if (!data_phase.ours || data_phase.trans == HTRANS_IDLE || data_phase.trans == HTRANS_BUSY)
+      return;
+
+    case (data_phase.response)
+      RESPONSE_OKAY: begin
+        if (error_started)
+          fail($sformatf("%s of %03h gave ERROR, expected OKAY", data_phase.write ? "write" : "read", data_phase.addr));
+        else if (!data_phase.write && ((data_seen ^ data_phase.rdata) & data_phase.rmask) != 0)
+          fail($sformatf("read of %03h returned %08h, expected %08h (mask %08h)",
+                         data_phase.addr, data_seen, data_phase.rdata, data_phase.rmask));
+        if (data_phase.write && data_waits < data_phase.min_waits)
+          fail($sformatf("write of %03h took %0d wait states, expected at least %0d",
+                         data_phase.addr, data_waits, data_phase.min_waits));
+        if (data_waits > data_phase.max_waits)
+          fail($sformatf("%s of %03h took %0d wait states, at most %0d allowed",
+                         data_phase.write ? "write" : "read", data_phase.addr, data_waits, data_phase.max_waits));
+      end
+      RESPONSE_ERROR: begin
+        if (!error_started)
+          fail($sformatf("%s of %03h (size %0d, data %08h) gave OKAY, expected ERROR",
+                         data_phase.write ? "write" : "read", data_phase.addr, data_phase.size, data_phase.wdata));
+        else if (data_waits != 0)
+          fail($sformatf("refused transfer to %03h waited %0d cycles before ERROR", data_phase.addr, data_waits));
+      end
+      default: begin
+        if (!error_started && !data_phase.write && ((data_seen ^ data_phase.rdata) & data_phase.rmask) != 0)
+          fail($sformatf("read of %03h returned %08h, expected %08h (mask %08h)",
+                         data_phase.addr, data_seen, data_phase.rdata, data_phase.rmask));
+      end
+    endcase
+
+    // While a swap is pending, ACTIVE may flip only together with PENDING clearing.
+    if (!data_phase.write && !error_started && data_phase.addr == ADDR_SWAP && data_phase.rmask[1:0] == 2'b00) begin
+      if (data_seen[1:0] != {1'b1, reg_active} && !(model_active != reg_active && data_seen[1:0] == {1'b0, model_active}))
+        fail($sformatf("SWAP reads %08h during a swap from set %0d (DSP side now %0d)", data_seen, reg_active, model_active));
+    end
+    if (!data_phase.write && !error_started && (data_phase.addr == ADDR_TAP_UP || data_phase.addr == ADDR_TAP_LO)) begin
+      if (!tap_seen(data_seen, data_phase.addr == ADDR_TAP_LO))
+        fail($sformatf("read of %03h returned %08h, not a broadcast value of the last 256 clk edges", data_phase.addr, data_seen));
+    end
+
+    if (data_phase.write && !error_started)
+      apply_write(data_phase);
+  endfunction
+
+  function automatic void evaluate_response();
+    bit ours_active;
+    ours_active = data_live && data_phase.ours && (data_phase.trans == HTRANS_NONSEQ || data_phase.trans == HTRANS_SEQ);
+
+    if (!ours_active) begin
+      if (bus_checking && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        fail($sformatf("register port not addressed but hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+      bus_ready = (data_live && !data_phase.ours) ? (data_cycles >= data_phase.other_waits) : 1'b1;
+    end else if (error_started) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)
+        fail($sformatf("second ERROR cycle of %03h shows hreadyout %b hresp %b", data_phase.addr, ahb_hreadyout, ahb_hresp));
+      bus_ready = 1'b1;
+    end else if (ahb_hresp === 1'b1) begin
+      if (ahb_hreadyout !== 1'b0)
+        fail($sformatf("ERROR of %03h without the low hreadyout cycle", data_phase.addr));
+      error_started = 1'b1;
+      bus_ready = 1'b0;
+    end else if (ahb_hresp === 1'b0 && ahb_hreadyout === 1'b0) begin
+      data_waits++;
+      if (!data_phase.write)
+        fail($sformatf("read of %03h waited", data_phase.addr));
+      bus_ready = data_waits > 400;
+      if (bus_ready)
+        fail($sformatf("transfer to %03h stalls the bus", data_phase.addr));
+    end else if (ahb_hresp === 1'b0 && ahb_hreadyout === 1'b1) begin
+      data_seen = ahb_hrdata;
+      if (!data_phase.write && $isunknown(ahb_hrdata & data_phase.rmask))
+        fail($sformatf("read of %03h returned unknown bits %08h", data_phase.addr, ahb_hrdata));
+      bus_ready = 1'b1;
+    end else begin
+      fail($sformatf("transfer to %03h sees hreadyout %b hresp %b", data_phase.addr, ahb_hreadyout, ahb_hresp));
+      bus_ready = 1'b1;
+    end
+    data_cycles++;
+  endfunction
+
+  always @(negedge hclk) begin
+    if (!hresetn_request) begin
+      hresetn = 1'b0;
+      reset_cycles++;
+      address_live = 1'b0;
+      data_live = 1'b0;
+      bus_ready = 1'b1;
+      ahb_hready = 1'b1;
+      ahb_hsel = 1'b0;
+      ahb_htrans = HTRANS_IDLE;
+      ahb_hwdata = random_word();
+      if (bus_checking && reset_cycles > 1 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        fail($sformatf("register port in reset shows hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+    end else if (reset_cycles > 0) begin
+      hresetn = 1'b1;
+      reset_cycles = 0;
+      drive_address(address_phase, 1'b0);
+      #0.2ns;
+      evaluate_response();
+    end else begin
+      if (bus_ready) begin
+        if (data_live)
+          complete_transfer();
+        data_phase = address_phase;
+        data_live = address_live;
+        data_cycles = 0;
+        data_waits = 0;
+        error_started = 1'b0;
+        data_seen = '0;
+        if (bus_queue.size() > 0) begin
+          address_phase = bus_queue.pop_front();
+          address_live = 1'b1;
+          if (address_phase.status_view)
+            predict(address_phase);
+        end else begin
+          address_live = 1'b0;
+        end
+        drive_address(address_phase, address_live);
+        ahb_hwdata = (data_live && data_phase.write) ? data_phase.wdata : random_word();
+      end
+      #0.2ns;
+      evaluate_response();
+      ahb_hready = bus_ready;
+    end
+  end
+
+  // REGISTER PORT TASKS
+  function automatic transfer_t make_transfer(bit write, logic [11:0] addr, logic [31:0] wdata);
+    transfer_t transfer;
+    transfer.ours = 1'b1;
+    transfer.trans = HTRANS_NONSEQ;
+    transfer.write = write;
+    transfer.addr = addr;
+    transfer.size = 3'd2;
+    transfer.wdata = wdata;
+    transfer.burst = 3'(random_word());
+    transfer.prot = 4'(random_word());
+    transfer.min_waits = 0;
+    transfer.max_waits = 200;
+    transfer.other_waits = 0;
+    transfer.id = 0;
+    predict(transfer);
+    transfer.status_view = !write && (needs_dsp(addr) || addr == ADDR_SWAP);
+    return transfer;
+  endfunction
+
+  function automatic int bus_push(transfer_t transfer);
+    transfer.id = bus_issued;
+    bus_outcome[bus_issued % 4096].done = 1'b0;
+    bus_issued++;
+    bus_queue.push_back(transfer);
+    return transfer.id;
+  endfunction
+
+  task automatic bus_wait(int id, output outcome_t outcome);
+    while (!bus_outcome[id % 4096].done)
+      @(posedge hclk);
+    outcome = bus_outcome[id % 4096];
+  endtask
+
+  task automatic bus_run(transfer_t transfer, output outcome_t outcome);
+    int id;
+    id = bus_push(transfer);
+    bus_wait(id, outcome);
+  endtask
+
+  task automatic bus_write(logic [11:0] addr, logic [31:0] wdata);
+    outcome_t outcome;
+    bus_run(make_transfer(1'b1, addr, wdata), outcome);
+  endtask
+
+  task automatic bus_write_expect(logic [11:0] addr, logic [31:0] wdata, response_t response);
+    transfer_t transfer;
+    outcome_t outcome;
+    transfer = make_transfer(1'b1, addr, wdata);
+    if (transfer.response != response)
+      fail($sformatf("bench: write of %03h predicted %s, the test expects %s", addr, transfer.response.name(), response.name()));
+    bus_run(transfer, outcome);
+  endtask
+
+  task automatic bus_read(logic [11:0] addr, output logic [31:0] rdata);
+    outcome_t outcome;
+    bus_run(make_transfer(1'b0, addr, 32'(random_word())), outcome);
+    rdata = outcome.rdata;
+  endtask
+
+  task automatic bus_read_masked(logic [11:0] addr, logic [31:0] value, logic [31:0] mask, output logic [31:0] rdata);
+    transfer_t transfer;
+    outcome_t outcome;
+    transfer = make_transfer(1'b0, addr, 32'(random_word()));
+    transfer.status_view = 1'b0;
+    transfer.rdata = value;
+    transfer.rmask = mask;
+    bus_run(transfer, outcome);
+    rdata = outcome.rdata;
+  endtask
+
+  task automatic bus_read_check(logic [11:0] addr, logic [31:0] value, logic [31:0] mask);
+    logic [31:0] rdata;
+    bus_read_masked(addr, value, mask, rdata);
+  endtask
+
+  task automatic hclk_wait(int cycles);
+    repeat (cycles) @(posedge hclk);
+  endtask
+
+  task automatic clk_wait(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // Status reads give ERROR until the first snapshot after a DSP reset, so they are polled.
+  task automatic read_status(logic [11:0] addr, output logic [31:0] rdata, output bit okay);
+    transfer_t transfer;
+    outcome_t outcome;
+    transfer = make_transfer(1'b0, addr, 32'(random_word()));
+    bus_run(transfer, outcome);
+    okay = !outcome.error;
+    rdata = outcome.rdata;
+    if (okay && dsp_view == DSP_UNKNOWN)
+      dsp_view = DSP_READY;
+  endtask
+
+  task automatic wait_status(logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] rdata;
+    bit okay;
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      read_status(ADDR_STATUS, rdata, okay);
+      if (okay && (rdata & mask) == value)
+        return;
+      if (reg_pending) begin
+        outcome_t outcome;
+        bus_run(make_transfer(1'b0, ADDR_SWAP, 32'd0), outcome);
+      end
+      hclk_wait(4);
+    end
+    fail($sformatf("STATUS never showed %s (last %08h)", what, rdata));
+  endtask
+
+  task automatic check_status(logic [31:0] mask, logic [31:0] value, string what);
+    transfer_t transfer;
+    outcome_t outcome;
+    transfer = make_transfer(1'b0, ADDR_STATUS, 32'(random_word()));
+    transfer.status_view = 1'b0;
+    transfer.rdata = value;
+    transfer.rmask = mask;
+    bus_run(transfer, outcome);
+    if (outcome.error)
+      fail($sformatf("STATUS read for %s gave ERROR", what));
+  endtask
+
+  // A tone applied just before reaches the broadcast register 10 edges later, so that wait comes first.
+  task automatic check_taps();
+    clk_wait(16);
+    for (int cycle = 0; cycle < 2000 && edge_count - taps_changed <= STATUS_LAG; cycle++)
+      @(negedge clk);
+    if (edge_count - taps_changed <= STATUS_LAG)
+      fail("taps never settled for a TAP_UP and TAP_LO check");
+    bus_read_check(ADDR_TAP_UP, pack_tap(broadcast_tap[0], broadcast_tap[1]), '1);
+    bus_read_check(ADDR_TAP_LO, pack_tap(broadcast_tap[2], broadcast_tap[3]), '1);
+  endtask
+
+  // CONFIGURATION SEQUENCES
+  function automatic logic [11:0] coef_addr(int set, int index);
+    return ADDR_COEF + 12'(128 * set + 4 * index);
+  endfunction
+
+  function automatic logic [15:0] random_coef(int limit);
+    int re;
+    int im;
+    if (limit > 127)
+      return 16'(random_word());
+    re = random_below(2 * limit + 1) - limit;
+    im = random_below(2 * limit + 1) - limit;
+    return {8'(re), 8'(im)};
+  endfunction
+
+  task automatic quiet();
+    traffic_mode = TRAFFIC_OFF;
+    tone_mode = TONE_OFF;
+    clk_wait(24);
+  endtask
+
+  // Configuration reaches the DSP copies through the write channel at no fixed edge, so the
+  // reference takes it over only after traffic and tone have been quiet long enough.
+  task automatic settle();
+    hclk_wait(4);
+    clk_wait(80);
+    if (model_depth != int'(reg_depth))
+      fill = 0;
+    model_depth = int'(reg_depth);
+    model_base = int'(reg_base);
+    model_inv_ft = reg_inv_ft;
+    model_mu = int'(reg_smooth);
+    model_thresh = longint'(reg_thresh);
+    model_est_en = reg_ctrl[0];
+    model_tap_en = reg_ctrl[1];
+    for (int set = 0; set < 2; set++)
+      for (int index = 0; index < 24; index++)
+        model_coef[set][index] = reg_coef[set][index];
+  endtask
+
+  task automatic configure(int depth, int base, logic [15:0] inv_ft, int mu, logic [23:0] thresh, logic [1:0] ctrl);
+    quiet();
+    bus_write(ADDR_DEPTH, depth);
+    bus_write(ADDR_BIN_BASE, base);
+    bus_write(ADDR_INV_FT, {16'd0, inv_ft});
+    bus_write(ADDR_SMOOTH, mu);
+    bus_write(ADDR_THRESH, {8'd0, thresh});
+    bus_write(ADDR_CTRL, {30'd0, ctrl});
+    settle();
+  endtask
+
+  task automatic read_coefficients();
+    for (int set = 0; set < 2; set++)
+      for (int index = 0; index < 24; index++)
+        bus_read_check(coef_addr(set, index), {16'd0, reg_coef[set][index]}, '1);
+  endtask
+
+  task automatic load_set(int set, int limit);
+    for (int index = 0; index < 24; index++)
+      bus_write(coef_addr(set, index), {16'd0, random_coef(limit)});
+    read_coefficients();
+  endtask
+
+  // Every coefficient write ahead of an arm has landed once STATUS shows the arm.
+  function automatic void take_coefficients();
+    for (int set = 0; set < 2; set++)
+      for (int index = 0; index < 24; index++)
+        model_coef[set][index] = reg_coef[set][index];
+  endfunction
+
+  task automatic arm_swap();
+    arm_outstanding = 1'b1;
+    bus_write_expect(ADDR_SWAP, 32'd1, RESPONSE_OKAY);
+    bus_read_check(ADDR_SWAP, {30'd0, 1'b1, reg_active}, '1);
+    wait_status(32'h0001_0000, 32'h0001_0000, "the swap armed");
+    model_armed = 1'b1;
+    take_coefficients();
+  endtask
+
+  task automatic execute_swap();
+    bit previous_set;
+    traffic_t restore;
+    previous_set = model_active;
+    restore = traffic_mode;
+    if (traffic_mode == TRAFFIC_OFF)
+      traffic_mode = TRAFFIC_STREAM;
+    swap_request = 1'b1;
+    while (model_active == previous_set)
+      @(negedge clk);
+    traffic_mode = restore;
+    arm_outstanding = 1'b0;
+  endtask
+
+  task automatic wait_swap_reported();
+    logic [31:0] rdata;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      bus_read_masked(ADDR_SWAP, 32'd0, 32'hFFFF_FFFC, rdata);
+      if (!rdata[1]) begin
+        if (rdata[0] != model_active)
+          fail($sformatf("SWAP.ACTIVE reads %0d after the swap, expected %0d", rdata[0], model_active));
+        reg_active = model_active;
+        reg_pending = 1'b0;
+        return;
+      end
+      hclk_wait(4);
+    end
+    fail("SWAP.PENDING never cleared");
+  endtask
+
+  task automatic swap_sets();
+    arm_swap();
+    execute_swap();
+    wait_swap_reported();
+  endtask
+
+  // Random coefficient sets
+  task automatic random_coefficients(int limit);
+    load_set(1, limit);
+    swap_sets();
+    load_set(0, limit);
+    hclk_wait(40);
+    take_coefficients();
+  endtask
+
+  task automatic parity_check_counts();
+    logic [31:0] nonzero;
+    parity_quiet = 1'b1;
+    nonzero = '0;
+    for (int part = 0; part < PARTS; part++) begin
+      bus_read_check(ADDR_PAR_COUNT + 12'(4 * part), parity_expected[part], '1);
+      nonzero[8 + part] = parity_expected[part] != 0;
+    end
+    check_status(32'h0000_FF00, nonzero, "parity flags");
+  endtask
+
+  // RESETS
+  task automatic dsp_reset_start();
+    @(negedge clk);
+    rst_n = 1'b0;
+    parity_quiet = 1'b0;
+    dsp_view = DSP_UNKNOWN;
+  endtask
+
+  task automatic dsp_reset_end();
+    @(negedge clk);
+    rst_n = 1'b1;
+    dsp_view = DSP_UNKNOWN;
+  endtask
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    hresetn_request = 1'b0;
+    clk_wait(20);
+    hresetn_request = 1'b1;
+    bus_checking = 1'b1;
+    hclk_wait(2);
+    dsp_reset_end();
+    checking = 1'b1;
+    wait_status(32'h0000_0000, 32'h0000_0000, "a snapshot after reset");
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    configure(32, 17, 16'h0300, 2, 24'h000800, 2'b11);
+    random_coefficients(48);
+    swap_noise = 1'b1;
+    traffic_mode = TRAFFIC_STREAM;
+    tone_mode = TONE_LIVE;
+    clk_wait(60);
+    measure_throughput = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      clk_wait(300);
+      bus_read_check(ADDR_TAP_UP, 32'd0, 32'd0);
+      bus_read_check(ADDR_TAP_LO, 32'd0, 32'd0);
+      check_status(32'h0001_FFFF, 32'h0000_00FF, "all partitions filled, no parity flag, no arm");
+      load_set(int'(!model_active), 48);
+      swap_sets();
+    end
+    clk_wait(200);
+    traffic_mode = TRAFFIC_OFF;
+    clk_wait(30);
+    measure_throughput = 1'b0;
+    if (valid_edges == 0)
+      fail("no output block during the workload");
+    else
+      $display("FIGURE bins_per_cycle %0.2f", 24.0 * real'(valid_edges) / real'(last_valid_edge - first_valid_edge + 1));
+    $display("workload: %0d output blocks over %0d edges, 4 coefficient swaps", valid_edges, last_valid_edge - first_valid_edge + 1);
+  endtask
+
+  task automatic test_tone();
+    logic [71:0] first_tone;
+    logic [71:0] second_tone;
+    logic [23:0] corner_tones [12];
+    logic [23:0] small_tones [6];
+    logic [23:0] small_sides [5];
+
+    configure(16, 10, 16'h1000, 0, 24'h000100, 2'b11);
+    constant_block = random_block();
+    first_tone = {24'h0C0_040, 24'hF80_0A0, 24'h400_100};
+    second_tone = {24'hE00_0C0, 24'h100_F60, 24'h400_100};
+    held_tone = first_tone;
+    tone_mode = TONE_HOLD;
+    traffic_mode = TRAFFIC_CONSTANT;
+    clk_wait(80);
+    check_taps();
+
+    @(negedge clk);
+    held_tone = second_tone;
+    step_pending = 1'b1;
+    clk_wait(40);
+    if (step_seen_edge < 0)
+      fail("no output changed after the tone step");
+    else
+      $display("FIGURE tap_latency_cycles %0d", step_seen_edge - step_edge - 6);
+    check_taps();
+
+    for (int mu = 1; mu < 8; mu++) begin
+      configure(16, 10 + 17 * mu, 16'(16'h0400 * mu), mu, 24'(32'h10 << (2 * mu)), 2'b11);
+      tone_exponent_min = mu % 3;
+      tone_side_drop = mu % 4;
+      tone_mode = TONE_LIVE;
+      traffic_mode = TRAFFIC_RANDOM_GAPS;
+      gap_percent = 10;
+      clk_wait(160);
+      tone_mode = TONE_OFF;
+      clk_wait(20);
+      check_taps();
+    end
+
+    configure(16, 50, 16'h7FFF, 0, 24'h000001, 2'b11);
+    held_tone = {24'h7FF_7FF, 24'h800_800, 24'h001_000};
+    tone_mode = TONE_HOLD;
+    traffic_mode = TRAFFIC_STREAM;
+    clk_wait(60);
+    check_taps();
+    held_tone = {24'h000_000, 24'h000_000, 24'h000_000};
+    clk_wait(40);
+    check_taps();
+
+    // Normalization corners
+    configure(16, 33, 16'h0C00, 0, 24'h000000, 2'b11);
+    corner_tones = '{24'h001_000, 24'h000_001, 24'hFFF_000, 24'h7FF_7FF, 24'h800_800, 24'h800_000,
+                     24'h010_000, 24'h040_000, 24'h100_000, 24'h400_000, 24'h7FF_000, 24'h000_000};
+    small_tones = '{24'h002_001, 24'h001_002, 24'h003_001, 24'h002_002, 24'h004_003, 24'h008_005};
+    small_sides = '{24'h001_000, 24'h000_001, 24'hFFF_001, 24'h001_FFF, 24'hFFF_000};
+    tone_mode = TONE_HOLD;
+    traffic_mode = TRAFFIC_STREAM;
+    foreach (corner_tones[index]) begin
+      held_tone = {random_tone_bin(1 + index % 11), random_tone_bin(1 + index % 11), corner_tones[index]};
+      clk_wait(16);
+    end
+    clk_wait(20);
+    check_taps();
+
+    // Tones of a few LSBs leave 0 to 3 bits for the final rounding shift.
+    for (int index = 0; index < 12; index++) begin
+      held_tone = {small_sides[index % 5], small_sides[(index + 2) % 5], small_tones[index % 6]};
+      check_taps();
+    end
+
+    // |T|^2 = 257 meets THRESH = 257 and updates, 256 falls short and holds.
+    configure(16, 40, 16'h0A00, 0, 24'd257, 2'b11);
+    tone_mode = TONE_HOLD;
+    traffic_mode = TRAFFIC_STREAM;
+    held_tone = {24'h003_FFD, 24'h002_004, 24'h010_001};
+    clk_wait(30);
+    check_taps();
+    held_tone = {24'hFF9_005, 24'h006_FFA, 24'h010_000};
+    clk_wait(30);
+    check_taps();
+    held_tone = {24'h001_001, 24'hFFE_003, 24'h001_010};
+    clk_wait(30);
+    check_taps();
+
+    configure(16, 50, 16'h0800, 1, 24'h000400, 2'b10);
+    held_tone = {24'h020_010, 24'h010_FF0, 24'h01F_008};
+    tone_mode = TONE_HOLD;
+    traffic_mode = TRAFFIC_STREAM;
+    clk_wait(40);
+    check_taps();
+    configure(16, 50, 16'h0800, 1, 24'h000400, 2'b01);
+    tone_mode = TONE_LIVE;
+    traffic_mode = TRAFFIC_STREAM;
+    clk_wait(60);
+    tone_mode = TONE_OFF;
+    clk_wait(20);
+    check_taps();
+    quiet();
+    $display("tone: step seen at edge %0d after launch edge %0d", step_seen_edge, step_edge);
+  endtask
+
+  task automatic test_latency();
+    int depth;
+    depth = depth_option;
+    configure(depth, 60, 16'h0200, 1, 24'h000200, 2'b11);
+    random_coefficients(48);
+    tone_mode = TONE_LIVE;
+    swap_noise = 1'b1;
+
+    traffic_mode = TRAFFIC_STREAM;
+    clk_wait(2 * depth + 100);
+    traffic_mode = TRAFFIC_SINGLE_GAPS;
+    gap_period = 3;
+    clk_wait(2 * depth + 60);
+    gap_period = 7;
+    clk_wait(2 * depth + 60);
+    traffic_mode = TRAFFIC_RANDOM_GAPS;
+    gap_percent = 35;
+    clk_wait(3 * depth + 100);
+    traffic_mode = TRAFFIC_OFF;
+    clk_wait(40);
+    for (int part = 0; part < PARTS; part++)
+      $display("latency D=%0d partition %0d: %0d blocks at 11 edges, %0d at 9, %0d at 10, %0d at 12, %0d at 13",
+               depth, part, latency_offsets[part][2], latency_offsets[part][0], latency_offsets[part][1],
+               latency_offsets[part][3], latency_offsets[part][4]);
+  endtask
+
+  task automatic test_swap();
+    longint first_swap;
+
+    configure(20, 3, 16'h0400, 2, 24'h000400, 2'b11);
+    traffic_mode = TRAFFIC_STREAM;
+    tone_mode = TONE_LIVE;
+    swap_noise = 1'b1;
+    clk_wait(40);
+
+    load_set(1, 48);
+    bus_write_expect(coef_addr(0, 5), 32'h0000_1234, RESPONSE_ERROR);
+    bus_read_check(coef_addr(0, 5), 32'h0000_4000, '1);
+    arm_outstanding = 1'b1;
+    bus_write_expect(ADDR_SWAP, 32'd1, RESPONSE_OKAY);
+    bus_read_check(ADDR_SWAP, 32'h0000_0002, '1);
+    bus_write_expect(coef_addr(1, 7), 32'h0000_0101, RESPONSE_ERROR);
+    bus_write_expect(coef_addr(0, 7), 32'h0000_0101, RESPONSE_ERROR);
+    bus_write_expect(ADDR_SWAP, 32'd1, RESPONSE_ERROR);
+    read_coefficients();
+    wait_status(32'h0001_0000, 32'h0001_0000, "the swap armed");
+    model_armed = 1'b1;
+    take_coefficients();
+
+    traffic_mode = TRAFFIC_RANDOM_GAPS;
+    gap_percent = 40;
+    clk_wait(30);
+    execute_swap();
+    first_swap = swap_edge;
+    clk_wait(30);
+    wait_swap_reported();
+    check_status(32'h0001_0000, 32'h0000_0000, "the swap done");
+    bus_write_expect(coef_addr(1, 2), 32'h0000_0202, RESPONSE_ERROR);
+    load_set(0, 48);
+    clk_wait(60);
+
+    traffic_mode = TRAFFIC_STREAM;
+    swap_sets();
+    clk_wait(40);
+    bus_write(ADDR_SWAP, 32'd0);
+    bus_read_check(ADDR_SWAP, {30'd0, 1'b0, model_active}, '1);
+    swap_noise = 1'b1;
+    clk_wait(80);
+    traffic_mode = TRAFFIC_OFF;
+    clk_wait(30);
+    $display("swap: first executed on the block accepted at edge %0d, second at edge %0d", first_swap, swap_edge);
+  endtask
+
+  task automatic test_dsp_reset();
+    transfer_t transfer;
+    int read_id;
+    outcome_t outcome;
+
+    configure(24, 5, 16'h0800, 2, 24'h000100, 2'b11);
+    random_coefficients(48);
+    traffic_mode = TRAFFIC_STREAM;
+    tone_mode = TONE_LIVE;
+    clk_wait(120);
+    parity_write(ADDR_PAR_INJECT, 8'h08);
+    clk_wait(80);
+    hclk_wait(20);
+    parity_check_counts();
+
+    tone_mode = TONE_OFF;
+    clk_wait(30);
+    dsp_reset_start();
+    clk_wait(6);
+    hclk_wait(6);
+    dsp_view = DSP_RESET;
+    bus_read_check(ADDR_STATUS, 32'd0, 32'd0);
+    bus_read_check(ADDR_PAR_COUNT + 12, 32'd0, 32'd0);
+    bus_read_check(ADDR_DEPTH, 32'd24, '1);
+    bus_read_check(coef_addr(1, 4), {16'd0, reg_coef[1][4]}, '1);
+    bus_write(ADDR_INV_FT, 32'h0000_0A00);
+    clk_wait(40);
+    model_inv_ft = reg_inv_ft;
+    for (int part = 0; part < PARTS; part++)
+      parity_expected[part] = 0;
+
+    // First fabric cycles after release
+    dsp_reset_end();
+    transfer = make_transfer(1'b0, ADDR_STATUS, 32'd0);
+    transfer.status_view = 1'b0;
+    transfer.response = RESPONSE_ERROR;
+    read_id = bus_push(transfer);
+    transfer = make_transfer(1'b1, coef_addr(int'(!reg_active), 9), 32'h0000_3C0C);
+    void'(bus_push(transfer));
+    transfer = make_transfer(1'b1, ADDR_SWAP, 32'd1);
+    arm_outstanding = 1'b1;
+    void'(bus_push(transfer));
+    transfer = make_transfer(1'b0, ADDR_DEPTH, 32'd0);
+    read_id = bus_push(transfer);
+    bus_wait(read_id, outcome);
+    $display("dsp reset: rst_n first sampled high at edge %0d (r1), first block accepted at edge %0d",
+             release_edge, first_accept_edge);
+    bus_read_check(ADDR_SWAP, {30'd0, 1'b1, reg_active}, '1);
+    wait_status(32'h0001_0000, 32'h0001_0000, "the swap armed after the DSP reset");
+    model_armed = 1'b1;
+    take_coefficients();
+    clk_wait(60);
+    parity_check_counts();
+    check_status(32'h0000_00FF, 32'h0000_00FF, "all partitions filled");
+
+    execute_swap();
+    wait_swap_reported();
+    tone_mode = TONE_LIVE;
+    clk_wait(150);
+
+    // Arm kept through a DSP reset
+    load_set(int'(!reg_active), 48);
+    arm_swap();
+    tone_mode = TONE_OFF;
+    clk_wait(30);
+    dsp_reset_start();
+    clk_wait(16);
+    dsp_reset_end();
+    wait_status(32'h0001_0000, 32'h0001_0000, "the arm kept through the DSP reset");
+    execute_swap();
+    wait_swap_reported();
+    tone_mode = TONE_LIVE;
+    clk_wait(100);
+    traffic_mode = TRAFFIC_OFF;
+    clk_wait(30);
+    $display("dsp reset: arm written after release and arm kept through a reset executed, last at edge %0d", swap_edge);
+  endtask
+
+  task automatic fabric_reset_pulse(int cycles);
+    tone_mode = TONE_OFF;
+    clk_wait(20);
+    @(negedge hclk);
+    hresetn_request = 1'b0;
+    fabric_hold = 1'b1;
+    unknown_until = edge_count + 40;
+    dsp_view = DSP_UNKNOWN;
+    arm_outstanding = 1'b0;
+    model_armed = 1'b0;
+    model_active = 1'b0;
+    reset_fabric_copies();
+    parity_quiet = 1'b0;
+    for (int part = 0; part < PARTS; part++)
+      parity_expected[part] = 0;
+    hclk_wait(cycles);
+  endtask
+
+  // Traffic pauses before release, because the clk side leaves the fabric reset at no fixed edge.
+  task automatic fabric_reset_end();
+    traffic_mode = TRAFFIC_OFF;
+    clk_wait(8);
+    @(negedge hclk);
+    hresetn_request = 1'b1;
+  endtask
+
+  task automatic test_fabric_reset();
+    transfer_t transfer;
+    int write_id;
+    int read_id;
+    outcome_t outcome;
+
+    configure(24, 77, 16'h0600, 3, 24'h000300, 2'b11);
+    random_coefficients(48);
+    traffic_mode = TRAFFIC_STREAM;
+    tone_mode = TONE_LIVE;
+    clk_wait(150);
+    parity_write(ADDR_PAR_INJECT, 8'h81);
+    clk_wait(60);
+
+    fabric_reset_pulse(30);
+    transfer = make_transfer(1'b0, ADDR_DEPTH, 32'd0);
+    read_id = bus_push(transfer);
+    fabric_reset_end();
+    bus_wait(read_id, outcome);
+    bus_read_check(ADDR_CTRL, 32'h3, '1);
+    bus_read_check(ADDR_BIN_BASE, 32'h0, '1);
+    bus_read_check(ADDR_INV_FT, 32'h0, '1);
+    bus_read_check(ADDR_SMOOTH, 32'h4, '1);
+    bus_read_check(ADDR_THRESH, 32'h400, '1);
+    bus_read_check(ADDR_SWAP, 32'h0, '1);
+    read_coefficients();
+    settle();
+    fabric_hold = 1'b0;
+    wait_status(32'h0000_0000, 32'h0000_0000, "a snapshot after the fabric reset");
+    parity_check_counts();
+    traffic_mode = TRAFFIC_STREAM;
+    clk_wait(100);
+    check_status(32'h0000_00FF, 32'h0000_00FF, "all partitions filled");
+    swap_sets();
+    clk_wait(60);
+
+    fabric_reset_pulse(12);
+    transfer = make_transfer(1'b1, ADDR_DEPTH, 32'd40);
+    transfer.max_waits = 0;
+    write_id = bus_push(transfer);
+    fabric_reset_end();
+    bus_wait(write_id, outcome);
+    bus_read_check(ADDR_DEPTH, 32'd40, '1);
+    bus_write(ADDR_INV_FT, 32'h0000_0C00);
+    bus_write(ADDR_BIN_BASE, 32'd140);
+    settle();
+    fabric_hold = 1'b0;
+    traffic_mode = TRAFFIC_STREAM;
+    clk_wait(200);
+    check_status(32'h0000_00FF, 32'h0000_00FF, "all partitions filled");
+    traffic_mode = TRAFFIC_OFF;
+    clk_wait(30);
+    $display("fabric reset: two pulses in traffic, first transfers after release served");
+  endtask
+
+  task automatic parity_write(logic [11:0] addr, logic [7:0] mask);
+    parity_quiet = 1'b0;
+    bus_write(addr, {24'd0, mask});
+    for (int part = 0; part < PARTS; part++) begin
+      if (mask[part] && addr == ADDR_PAR_CLEAR)
+        parity_expected[part] = 0;
+      else if (mask[part])
+        parity_expected[part]++;
+    end
+  endtask
+
+  task automatic test_parity();
+    configure(16, 30, 16'h0300, 2, 24'h000400, 2'b11);
+    traffic_mode = TRAFFIC_STREAM;
+    tone_mode = TONE_LIVE;
+    clk_wait(60);
+    parity_check_counts();
+
+    parity_write(ADDR_PAR_INJECT, 8'h01);
+    clk_wait(50);
+    parity_write(ADDR_PAR_INJECT, 8'hA4);
+    clk_wait(50);
+    parity_write(ADDR_PAR_INJECT, 8'h04);
+    clk_wait(60);
+    hclk_wait(20);
+    parity_check_counts();
+
+    parity_write(ADDR_PAR_CLEAR, 8'h24);
+    hclk_wait(30);
+    parity_check_counts();
+
+    // Injection landing with fft_valid low
+    traffic_mode = TRAFFIC_OFF;
+    clk_wait(20);
+    parity_write(ADDR_PAR_INJECT, 8'h42);
+    parity_expected[1]--;
+    parity_expected[6]--;
+    clk_wait(100);
+    hclk_wait(20);
+    parity_check_counts();
+    parity_quiet = 1'b0;
+    parity_expected[1]++;
+    parity_expected[6]++;
+    traffic_mode = TRAFFIC_RANDOM_GAPS;
+    gap_percent = 30;
+    clk_wait(120);
+    hclk_wait(20);
+    parity_check_counts();
+
+    // The bad entry of partition 1 is read again while the buffer refills at D = 128 and must not count.
+    parity_write(ADDR_PAR_INJECT, 8'h02);
+    clk_wait(40);
+    hclk_wait(20);
+    parity_check_counts();
+    configure(128, 30, 16'h0300, 2, 24'h000400, 2'b11);
+    traffic_mode = TRAFFIC_STREAM;
+    clk_wait(200);
+    hclk_wait(20);
+    parity_check_counts();
+    check_status(32'h0000_00FF, 32'h0000_00FF, "all partitions filled");
+
+    parity_write(ADDR_PAR_CLEAR, 8'hFF);
+    hclk_wait(30);
+    parity_check_counts();
+    traffic_mode = TRAFFIC_OFF;
+    clk_wait(30);
+    $display("parity: injections counted exactly in every partition, none from entries read while refilling");
+  endtask
+
+  task automatic test_register_port();
+    transfer_t transfer;
+    outcome_t outcome;
+    int first_id;
+    int second_id;
+    int last_id;
+    logic [11:0] unmapped [10];
+
+    traffic_mode = TRAFFIC_STREAM;
+    tone_mode = TONE_LIVE;
+    bus_read_check(ADDR_ID, ID_VALUE, '1);
+    bus_read_check(ADDR_CTRL, 32'h3, '1);
+    bus_read_check(ADDR_DEPTH, 32'd16, '1);
+    bus_read_check(ADDR_BIN_BASE, 32'd0, '1);
+    bus_read_check(ADDR_INV_FT, 32'd0, '1);
+    bus_read_check(ADDR_SMOOTH, 32'd4, '1);
+    bus_read_check(ADDR_THRESH, 32'h400, '1);
+    bus_read_check(ADDR_SWAP, 32'd0, '1);
+    bus_read_check(ADDR_PAR_INJECT, 32'd0, '1);
+    bus_read_check(ADDR_PAR_CLEAR, 32'd0, '1);
+    read_coefficients();
+    wait_status(32'h0001_FFFF, 32'h0000_00FF, "every partition filled, no parity flag, no arm");
+    parity_check_counts();
+
+    unmapped = '{12'h02C, 12'h030, 12'h03C, 12'h068, 12'h0FC, 12'h160, 12'h17C, 12'h1E0, 12'h200, 12'hFFC};
+    foreach (unmapped[index]) begin
+      bus_write_expect(unmapped[index], 32'd1, RESPONSE_ERROR);
+      transfer = make_transfer(1'b0, unmapped[index], 32'd0);
+      bus_run(transfer, outcome);
+    end
+
+    foreach (unmapped[index]) begin
+      transfer = make_transfer(index % 2 == 0, 12'(4 * random_below(24)), 32'd20);
+      transfer.size = 3'(index % 2);
+      predict(transfer);
+      bus_run(transfer, outcome);
+      transfer = make_transfer(index % 2 == 1, ADDR_DEPTH + 12'(1 + index % 3), 32'd20);
+      bus_run(transfer, outcome);
+    end
+
+    bus_write_expect(ADDR_ID, 32'd0, RESPONSE_ERROR);
+    bus_write_expect(ADDR_STATUS, 32'd0, RESPONSE_ERROR);
+    bus_write_expect(ADDR_PAR_COUNT + 12'd8, 32'd0, RESPONSE_ERROR);
+    bus_write_expect(ADDR_TAP_UP, 32'd0, RESPONSE_ERROR);
+    bus_write_expect(ADDR_TAP_LO, 32'd0, RESPONSE_ERROR);
+    bus_write_expect(ADDR_DEPTH, 32'd15, RESPONSE_ERROR);
+    bus_write_expect(ADDR_DEPTH, 32'd129, RESPONSE_ERROR);
+    bus_write_expect(ADDR_DEPTH, 32'd0, RESPONSE_ERROR);
+    bus_write_expect(ADDR_DEPTH, 32'd255, RESPONSE_ERROR);
+    bus_write_expect(ADDR_BIN_BASE, 32'd144, RESPONSE_ERROR);
+    bus_write_expect(ADDR_BIN_BASE, 32'd255, RESPONSE_ERROR);
+    bus_write_expect(coef_addr(0, 11), 32'h0000_1111, RESPONSE_ERROR);
+    bus_read_check(ADDR_ID, ID_VALUE, '1);
+    bus_read_check(ADDR_DEPTH, 32'd16, '1);
+    bus_read_check(ADDR_BIN_BASE, 32'd0, '1);
+    bus_read_check(coef_addr(0, 11), 32'h4000, '1);
+    read_coefficients();
+
+    // The first of these back-to-back writes finds the channel empty, and the next ones must wait for it.
+    hclk_wait(40);
+    transfer = make_transfer(1'b1, coef_addr(1, 0), 32'h0000_0A0B);
+    transfer.max_waits = 0;
+    first_id = bus_push(transfer);
+    transfer = make_transfer(1'b1, coef_addr(1, 1), 32'h0000_0C0D);
+    transfer.trans = HTRANS_SEQ;
+    transfer.min_waits = 1;
+    second_id = bus_push(transfer);
+    transfer = make_transfer(1'b1, coef_addr(1, 2), 32'h0000_0E0F);
+    transfer.trans = HTRANS_SEQ;
+    transfer.min_waits = 1;
+    last_id = bus_push(transfer);
+    transfer = make_transfer(1'b0, ADDR_ID, 32'd0);
+    last_id = bus_push(transfer);
+    bus_wait(last_id, outcome);
+    bus_read_check(coef_addr(1, 0), 32'h0A0B, '1);
+    bus_read_check(coef_addr(1, 1), 32'h0C0D, '1);
+    bus_read_check(coef_addr(1, 2), 32'h0E0F, '1);
+
+    // IDLE and BUSY transfers
+    transfer = make_transfer(1'b1, ADDR_DEPTH, 32'd99);
+    transfer.trans = HTRANS_IDLE;
+    bus_run(transfer, outcome);
+    transfer.trans = HTRANS_BUSY;
+    bus_run(transfer, outcome);
+    transfer = make_transfer(1'b1, ADDR_PAR_INJECT, 32'h0000_00FF);
+    transfer.trans = HTRANS_IDLE;
+    bus_run(transfer, outcome);
+    transfer.trans = HTRANS_BUSY;
+    bus_run(transfer, outcome);
+    bus_read_check(ADDR_DEPTH, 32'd16, '1);
+
+    // Wait states from another slave
+    transfer = make_transfer(1'b0, 12'h000, 32'd0);
+    transfer.ours = 1'b0;
+    transfer.other_waits = 3;
+    void'(bus_push(transfer));
+    parity_quiet = 1'b0;
+    transfer = make_transfer(1'b1, ADDR_PAR_INJECT, 32'h0000_0010);
+    void'(bus_push(transfer));
+    transfer = make_transfer(1'b0, 12'h000, 32'd0);
+    transfer.ours = 1'b0;
+    transfer.other_waits = 2;
+    void'(bus_push(transfer));
+    transfer = make_transfer(1'b0, ADDR_CTRL, 32'd0);
+    last_id = bus_push(transfer);
+    bus_wait(last_id, outcome);
+    parity_expected[4] = 1;
+    transfer = make_transfer(1'b1, ADDR_SWAP, 32'd0);
+    bus_run(transfer, outcome);
+    bus_read_check(ADDR_SWAP, 32'd0, '1);
+    clk_wait(60);
+    hclk_wait(20);
+    parity_check_counts();
+
+    // Range ends reach the DSP copies
+    quiet();
+    bus_write(ADDR_DEPTH, 32'd128);
+    bus_write(ADDR_DEPTH, 32'd16);
+    bus_write(ADDR_BIN_BASE, 32'd143);
+    bus_write(ADDR_INV_FT, 32'h0000_8001);
+    bus_write(ADDR_SMOOTH, 32'd7);
+    bus_write(ADDR_THRESH, 32'h00FF_FFFF);
+    bus_write(ADDR_CTRL, 32'd2);
+    bus_read_check(ADDR_DEPTH, 32'd16, '1);
+    bus_read_check(ADDR_BIN_BASE, 32'd143, '1);
+    bus_read_check(ADDR_INV_FT, 32'h8001, '1);
+    bus_read_check(ADDR_SMOOTH, 32'd7, '1);
+    bus_read_check(ADDR_THRESH, 32'h00FF_FFFF, '1);
+    bus_read_check(ADDR_CTRL, 32'd2, '1);
+    settle();
+    fill = 0;
+    traffic_mode = TRAFFIC_STREAM;
+    clk_wait(60);
+    configure(40, 1, 16'h0700, 5, 24'h000010, 2'b11);
+    traffic_mode = TRAFFIC_STREAM;
+    tone_mode = TONE_LIVE;
+    clk_wait(150);
+    traffic_mode = TRAFFIC_OFF;
+    clk_wait(30);
+    $display("register port: errors, wait states, IDLE and BUSY, and hready from another slave checked");
+  endtask
+
+  task automatic test_depth();
+    logic [31:0] taps_before;
+    logic [23:0] extreme_sides [4];
+    int clipped_bins;
+
+    configure(16, 100, 16'h0500, 1, 24'h000200, 2'b11);
+    random_coefficients(48);
+    traffic_mode = TRAFFIC_STREAM;
+    tone_mode = TONE_LIVE;
+    clk_wait(80);
+    bus_write(ADDR_DEPTH, 32'd16);
+    clk_wait(80);
+
+    configure(100, 100, 16'h0500, 1, 24'h000200, 2'b11);
+    check_status(32'h0000_00FF, 32'h0000_0000, "no partition filled after the depth change");
+    traffic_mode = TRAFFIC_STREAM;
+    tone_mode = TONE_LIVE;
+    clk_wait(60);
+    traffic_mode = TRAFFIC_RANDOM_GAPS;
+    gap_percent = 20;
+    clk_wait(200);
+    check_status(32'h0000_00FF, 32'h0000_00FF, "all partitions filled");
+
+    configure(17, 100, 16'h0500, 1, 24'h000200, 2'b11);
+    traffic_mode = TRAFFIC_STREAM;
+    tone_mode = TONE_LIVE;
+    clk_wait(100);
+
+    configure(17, 100, 16'h0500, 1, 24'hFFFFFF, 2'b11);
+    bus_read(ADDR_TAP_UP, taps_before);
+    traffic_mode = TRAFFIC_STREAM;
+    tone_mode = TONE_LIVE;
+    clk_wait(120);
+    tone_mode = TONE_OFF;
+    clk_wait(20);
+    check_taps();
+    bus_read_check(ADDR_TAP_UP, taps_before, '1);
+
+    extreme_sides = '{24'h400_400, 24'hC00_C00, 24'h400_C00, 24'hC00_400};
+    configure(17, 60, 16'h7FFF, 0, 24'h000001, 2'b11);
+    load_set(int'(!model_active), 128);
+    swap_sets();
+    // Sidebands of +-T and +-jT saturate the estimates, and with them every tap, in each sign.
+    tone_mode = TONE_HOLD;
+    extreme_data = 1'b1;
+    traffic_mode = TRAFFIC_STREAM;
+    rail_high = 0;
+    rail_low = 0;
+    for (int bin = 0; bin < BLOCK_BINS; bin++)
+      sum_clips[bin] = '0;
+    for (int index = 0; index < 8; index++) begin
+      held_tone = {extreme_sides[index % 4], extreme_sides[(index + index / 4 + 1) % 4], 24'h400_000};
+      clk_wait(40);
+    end
+
+    // Small coefficients keep the outputs off their rails, so a clipped sum shows in its last bits.
+    extreme_data = 1'b0;
+    tone_mode = TONE_OFF;
+    load_set(int'(!model_active), 12);
+    swap_sets();
+    tone_mode = TONE_HOLD;
+    extreme_data = 1'b1;
+    for (int index = 0; index < 8; index++) begin
+      held_tone = {extreme_sides[(index + 1) % 4], extreme_sides[(index + index / 4) % 4], 24'h400_000};
+      clk_wait(40);
+    end
+    extreme_data = 1'b0;
+    traffic_mode = TRAFFIC_OFF;
+    clk_wait(30);
+    clipped_bins = 0;
+    for (int bin = 0; bin < BLOCK_BINS; bin++)
+      clipped_bins += (sum_clips[bin] == 4'hF);
+    if (rail_high == 0 || rail_low == 0)
+      fail($sformatf("saturation not reached at both rails (%0d high, %0d low)", rail_high, rail_low));
+    $display("depth: refill at D=100 and D=17 checked, taps held below THRESH, %0d bins at +2047 and %0d at -2048, %0d of 24 sums clipped in all four directions",
+             rail_high, rail_low, clipped_bins);
+  endtask
+
+  function automatic bit open_case(string name);
+    int file;
+    file = $fopen(name, "r");
+    if (file == 0) begin
+      fail($sformatf("model case: %s is missing", name));
+      return 1'b0;
+    end
+    $fclose(file);
+    return 1'b1;
+  endfunction
+
+  task automatic test_model_case();
+    bit ready;
+    longint settled;
+    longint last_state [4];
+    int stable;
+
+    ready = open_case("tests/cases/jd_cfg.mem");
+    ready = open_case("tests/cases/jd_tone.mem") && ready;
+    ready = open_case("tests/cases/jd_in.mem") && ready;
+    ready = open_case("tests/cases/jd_out.mem") && ready;
+    ready = open_case("tests/cases/jd_taps.mem") && ready;
+    if (!ready)
+      return;
+
+    for (int index = 0; index < CASE_BLOCKS; index++) begin
+      case_in[index] = {1'b1, 624'd0};
+      case_out[index] = {1'b1, 576'd0};
+    end
+    $readmemh("tests/cases/jd_cfg.mem", case_cfg);
+    $readmemh("tests/cases/jd_tone.mem", case_tone);
+    $readmemh("tests/cases/jd_taps.mem", case_taps);
+    $readmemh("tests/cases/jd_in.mem", case_in);
+    $readmemh("tests/cases/jd_out.mem", case_out);
+    case_blocks = 0;
+    while (case_blocks < CASE_BLOCKS && !case_in[case_blocks][624])
+      case_blocks++;
+    for (int index = 0; index < case_blocks; index++) begin
+      if (case_out[index][576])
+        fail($sformatf("model case: jd_out.mem has no line for block %0d", index));
+    end
+    if (case_blocks == 0) begin
+      fail("model case: jd_in.mem holds no block");
+      return;
+    end
+
+    quiet();
+    bus_write(ADDR_DEPTH, case_cfg[0]);
+    bus_write(ADDR_BIN_BASE, case_cfg[1]);
+    bus_write(ADDR_INV_FT, case_cfg[2]);
+    bus_write(ADDR_SMOOTH, case_cfg[3]);
+    bus_write(ADDR_THRESH, case_cfg[4]);
+    bus_write(ADDR_CTRL, case_cfg[5]);
+    // Set 0 is active after reset and refuses writes, so the file's set goes to set 1.
+    for (int index = 0; index < 24; index++)
+      bus_write(coef_addr(1, index), case_cfg[6 + index]);
+    settle();
+
+    held_tone = case_tone[0];
+    tone_mode = TONE_HOLD;
+    settled = 0;
+    stable = 0;
+    for (int part = 0; part < 4; part++)
+      last_state[part] = smooth_state[part];
+    while (settled < 20000 && (settled < 64 || stable < 32)) begin
+      @(negedge clk);
+      settled++;
+      stable++;
+      for (int part = 0; part < 4; part++) begin
+        if (smooth_state[part] != last_state[part])
+          stable = 0;
+        last_state[part] = smooth_state[part];
+      end
+    end
+    clk_wait(8);
+    if (pack_tap(broadcast_tap[0], broadcast_tap[1]) != case_taps[0] || pack_tap(broadcast_tap[2], broadcast_tap[3]) != case_taps[1]) begin
+      case_disagreed++;
+      fail($sformatf("reference taps %08h %08h differ from the model file",
+                     pack_tap(broadcast_tap[0], broadcast_tap[1]), pack_tap(broadcast_tap[2], broadcast_tap[3])));
+    end
+    check_taps();
+    bus_read_check(ADDR_TAP_UP, case_taps[0], '1);
+    bus_read_check(ADDR_TAP_LO, case_taps[1], '1);
+
+    arm_swap();
+    model_ring = 1'b0;
+    case_mode = 1'b1;
+    stream_index = 0;
+    case_sent = 0;
+    swap_request = 1'b1;
+    traffic_mode = TRAFFIC_CASE;
+    while (case_sent < case_blocks + model_depth)
+      @(negedge clk);
+    arm_outstanding = 1'b0;
+    traffic_mode = TRAFFIC_OFF;
+    clk_wait(30);
+    if (case_checked != case_blocks)
+      fail($sformatf("model case: %0d of %0d blocks compared", case_checked, case_blocks));
+    $display("model case: %0d blocks at D=%0d compared with the model file, taps %08h %08h settled after %0d cycles, %0d disagreements with the reference",
+             case_checked, model_depth, case_taps[0], case_taps[1], settled, case_disagreed);
+  endtask
+
+  // RUN CONTROL
+  initial begin
+    test_name = "workload";
+    seed = 1;
+    depth_option = 16;
+    period_ns = 1.0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("depth=%d", depth_option));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(seed);
+    for (int warm = 0; warm < 8; warm++)
+      void'(random_word());
+
+    errors = 0;
+    edge_count = 0;
+    limit_ns = 20000;
+
+    clk = 1'b0;
+    hclk = 1'b0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    hresetn_request = 1'b0;
+    fft_valid = 1'b0;
+    fft_swap = 1'b0;
+    fft_data = '0;
+    tone_valid = 1'b0;
+    tone_data = '0;
+    case_west = '0;
+    case_east = '0;
+    ahb_hsel = 1'b0;
+    ahb_hwrite = 1'b0;
+    ahb_hready = 1'b1;
+    ahb_haddr = '0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hsize = 3'd2;
+    ahb_hburst = '0;
+    ahb_hprot = '0;
+    ahb_hwdata = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    model_depth = 16;
+    model_base = 0;
+    model_inv_ft = 16'd0;
+    model_mu = 4;
+    model_thresh = 24'h000400;
+    model_est_en = 1'b1;
+    model_tap_en = 1'b1;
+    for (int set = 0; set < 2; set++)
+      for (int index = 0; index < 24; index++)
+        model_coef[set][index] = 16'h4000;
+    model_active = 1'b0;
+    model_armed = 1'b0;
+    model_ring = 1'b1;
+    fabric_hold = 1'b0;
+    reset_history = '0;
+    fill = 0;
+    accept_count = 0;
+    stream_index = 0;
+    swap_edge = -1;
+    release_edge = -1;
+    first_accept_edge = -1;
+    was_running = 1'b0;
+    rail_high = 0;
+    rail_low = 0;
+    for (int bin = 0; bin < BLOCK_BINS; bin++)
+      sum_clips[bin] = '0;
+    blocks_checked = 0;
+    filled_state = 1'b0;
+    filled_changed = 0;
+    armed_state = 1'b0;
+    armed_changed = 0;
+    parity_quiet = 1'b1;
+    taps_changed = 0;
+    for (int index = 0; index < 256; index++)
+      tap_history[index] = '0;
+    for (int stage = 1; stage <= STAGES; stage++) begin
+      pipe[stage].valid = 1'b0;
+      pipe[stage].data = '0;
+      pipe[stage].result = '0;
+      pipe[stage].set = 1'b0;
+      pipe[stage].block = -1;
+      pipe[stage].accept_edge = 0;
+    end
+    for (int index = 0; index < HISTORY; index++) begin
+      block_history[index] = '0;
+      block_index_history[index] = -1;
+    end
+    for (int stage = 0; stage <= 8; stage++) begin
+      estimator_valid[stage] = 1'b0;
+      estimator_update[stage] = 1'b0;
+      estimator_pipe[stage] = '{0, 0, 0, 0, 0};
+    end
+    for (int part = 0; part < 4; part++) begin
+      smooth_state[part] = 0;
+      broadcast_tap[part] = 0;
+      partition_tap[part] = 0;
+      used_tap[part] = 0;
+    end
+    for (int index = 0; index < 8; index++) begin
+      expected_history[index] = pipe[1];
+      output_history[index] = '0;
+      output_valid_history[index] = 1'b0;
+    end
+    reset_fabric_copies();
+    dsp_view = DSP_RESET;
+    for (int part = 0; part < PARTS; part++) begin
+      parity_expected[part] = 0;
+      for (int offset = 0; offset < 5; offset++)
+        latency_offsets[part][offset] = 0;
+    end
+
+    traffic_mode = TRAFFIC_OFF;
+    tone_mode = TONE_OFF;
+    gap_percent = 0;
+    gap_period = 2;
+    extreme_data = 1'b0;
+    swap_request = 1'b0;
+    swap_noise = 1'b0;
+    arm_outstanding = 1'b0;
+    constant_block = '0;
+    held_tone = '0;
+    tone_exponent_min = 4;
+    tone_side_drop = 3;
+    case_blocks = 0;
+    case_sent = 0;
+    case_mode = 1'b0;
+    case_checked = 0;
+    case_disagreed = 0;
+    checking = 1'b0;
+    unknown_until = 0;
+    measure_throughput = 1'b0;
+    first_valid_edge = -1;
+    last_valid_edge = -1;
+    valid_edges = 0;
+    step_edge = -1;
+    step_pending = 1'b0;
+    step_seen_edge = -1;
+    last_output = '0;
+    last_output_known = 1'b0;
+    bus_issued = 0;
+    address_live = 1'b0;
+    data_live = 1'b0;
+    bus_ready = 1'b1;
+    error_started = 1'b0;
+    data_cycles = 0;
+    data_waits = 0;
+    data_seen = '0;
+    reset_cycles = 0;
+    bus_checking = 1'b0;
+    for (int index = 0; index < 4096; index++)
+      bus_outcome[index].done = 1'b0;
+
+    fork
+      forever #(period_ns * 0.5ns) clk = ~clk;
+      begin
+        #0.37ns;
+        forever #1ns hclk = ~hclk;
+      end
+      begin
+        #(limit_ns * 1ns);
+        fail($sformatf("watchdog: test %s still running after %0d ns", test_name, limit_ns));
+        $display("BENCH FAIL test=%s seed=%0d: watchdog", test_name, seed);
+        $fatal(1, "watchdog");
+      end
+    join_none
+
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "tone": test_tone();
+      "latency": test_latency();
+      "swap": test_swap();
+      "dsp_reset": test_dsp_reset();
+      "fabric_reset": test_fabric_reset();
+      "parity": test_parity();
+      "register_port": test_register_port();
+      "depth": test_depth();
+      "model": test_model_case();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("SUMMARY test=%s seed=%0d period_ns=%0.3f: %0d clk edges, %0d output blocks checked, %0d register transfers, %0d errors",
+             test_name, seed, period_ns, edge_count, blocks_checked, bus_issued, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL test=%s seed=%0d: %0d errors", test_name, seed, errors);
+      $fatal(1, "bench failed");
+    end
+  end
+
+endmodule
