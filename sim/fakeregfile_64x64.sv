@@ -20,10 +20,22 @@ module fakeregfile_64x64 (
   logic       write_seen;
   logic [5:0] read_row;
   logic [5:0] write_row;
+  logic       armed;
 
+  // The check is armed once the write enable has been seen low, which the
+  // design's reset ensures. Before that the design's registers hold their
+  // power-up values, and a random or all-ones start can read and write one
+  // row at the first edge without any fault in the design.
   initial begin
     read_seen = 1'b0;
     write_seen = 1'b0;
+    armed = 1'b0;
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in === 1'b0) begin
+      armed = 1'b1;
+    end
   end
 
   // READ PORT
@@ -33,7 +45,7 @@ module fakeregfile_64x64 (
       read_seen = 1'b1;
       read_time = $realtime;
       read_row = raddr_in;
-      if (write_seen && write_time == read_time && write_row == read_row) begin
+      if (armed && write_seen && write_time == read_time && write_row == read_row) begin
         $fatal(1, "%m: row %0d read and written at the same clock edge (time %0t)", read_row, read_time);
       end
     end
@@ -46,7 +58,7 @@ module fakeregfile_64x64 (
       write_seen = 1'b1;
       write_time = $realtime;
       write_row = waddr_in;
-      if (read_seen && read_time == write_time && read_row == write_row) begin
+      if (armed && read_seen && read_time == write_time && read_row == write_row) begin
         $fatal(1, "%m: row %0d read and written at the same clock edge (time %0t)", write_row, write_time);
       end
     end
