@@ -26,7 +26,7 @@ model tests by their pytest name, and flow runs by stage.
      - J_up = -S_up * conj(T) / abs(T)^2 and J_lo alike. Static factors
        g(m) = f(m)/f_t from ``INV_FT``, with c_lo(n) = g(n-1) * J_up and
        c_hi(n) = g(n+1) * J_lo.
-     - ``test_r1_jitter_leakage``, ``test=model_case``
+     - ``test_r1_leakage_is_removed_in_every_bin``, ``test=model``
    * - R2
      - At 110 km, bin 60 has H with a phase of 4.64 rad. The leakage is
        dispersed with the bin, so a correction applied without H leaves
@@ -35,7 +35,8 @@ model tests by their pytest name, and flow runs by stage.
      - ``y = H * (x + c_lo * x_lo + c_hi * x_hi)``. One more product stage in
        the data path and none on the tap path. The set select acts at the H
        stage.
-     - ``test_r2_dispersion_order``, ``test=model_case``
+     - ``test_r2_leakage_is_removed_through_dispersion``,
+       ``test_r2_single_bin_leaks_into_bin_60``, ``test=model``
    * - R3
      - At D = 128 block k+128 is written into the entry of block k. A read
        issued from the acceptance falls on the write edge (undefined data) or
@@ -44,8 +45,8 @@ model tests by their pytest name, and flow runs by stage.
      - The read address register loads the oldest entry on each edge, so the
        entry is read at edge a and overwritten at a+1. The macro model stops on
        a read and write of one row at one edge.
-     - ``test=latency_d128``, ``test=latency_d16``, back to back and with
-       single idle cycles
+     - ``test=latency +depth=128`` and ``test=latency +depth=16``, back to
+       back and with single idle cycles
    * - R4
      - Set B active at depth 64, then ``rst_n`` alone. The DSP side returned to
        set A and depth 16 while the ``hclk`` side still showed B and 64, so a
@@ -56,7 +57,7 @@ model tests by their pytest name, and flow runs by stage.
      - The DSP copies of the configuration and both sets belong to the fabric
        reset. Held data has no reset, the active set is read from the ``hclk``
        side, and writes and swaps share one ordered channel.
-     - ``test=resets``
+     - ``test=dsp_reset`` and ``test=fabric_reset``
    * - R5
      - ``hresetn`` released at h0 and a write in the address phase at h1. A
        two-flop synchronizer released the slave at h2, which completed the write
@@ -64,14 +65,15 @@ model tests by their pytest name, and flow runs by stage.
      - high
      - The slave uses ``hresetn`` directly as a synchronous reset. The release
        count after ``rst_n`` (first block at r5) is stated.
-     - ``test=resets``, with an access in the first cycle after each reset
+     - ``test=dsp_reset`` and ``test=fabric_reset``, with an access in the
+       first cycle after each reset
    * - R6
      - D = 16 with ``fft_valid`` low in cycle 2. Block 16 arrives in cycle 18
        and block 0 leaves one cycle later than a count from block 0 predicts.
      - medium
      - Latency counts from the acceptance of block k+D, 11 edges at any D
        and with gaps.
-     - ``test=latency_d16``, ``test=latency_d128``, with gaps
+     - ``test=latency +depth=16`` and ``test=latency +depth=128``, with gaps
    * - R7
      - After reset at D = 128 the first 128 reads return unwritten entries. A
        netlist run from random memory fails about half the parity groups and
@@ -79,15 +81,16 @@ model tests by their pytest name, and flow runs by stage.
      - medium
      - Parity is checked and counted only on reads whose block leaves with
        ``out_valid`` high.
-     - ``test=parity_ahb`` with exact counts, ``test=workload`` on the netlist
-       with zero counts
+     - ``test=parity`` with exact counts, and ``test=workload`` on the netlist
+       with zero counts (gate level not run yet)
    * - R8
      - Smoother at J's width with mu = 6. J = +100 LSB settles at 37 while
        J = -100 reaches -100.
      - medium
      - s carries 7 extra fraction bits, as many as the largest mu (0 to 7),
        and the broadcast is rounded.
-     - ``test_r8_smoother``, ``test=tone_step``
+     - ``test_converges_within_one_lsb``,
+       ``test_without_extra_fraction_stops_short``, ``test=tone``
    * - R9
      - Blocks A and B at D = 16. A moves to D = 32 at block t and B at t+200.
        For 200 blocks B's bin 24 uses an x(23) that is 16 blocks older, and
@@ -96,7 +99,7 @@ model tests by their pytest name, and flow runs by stage.
      - All blocks of a ring hold the same D, changed only while
        ``fft_valid`` is low for the whole ring. Stated in the specification
        and the integration notes.
-     - ``test=depth_threshold_saturation``
+     - ``test=depth``
    * - R10
      - A 46 by 202 um slice with the macros at mid-height leaves about
        3,900 um2 above them for about 3,600 um2 of equalizer, 92% at the start
@@ -104,7 +107,8 @@ model tests by their pytest name, and flow runs by stage.
      - high
      - The macros sit low in the slice above the input register and the
        equalizer fills the upper three quarters.
-     - first partition placement, with its density map and layout picture
+     - the partition's first placement (runs, partition placement, run 2) and
+       its layout picture
    * - R11
      - The multiplier mapping needed at this clock adds about 23% of area. At
        4,800 um2 of cells the 46 by 202 um slice starts at 62%, not 52%.
@@ -137,8 +141,9 @@ model tests by their pytest name, and flow runs by stage.
        points on the closing link. The top places two link registers between
        partitions and each partition delays its local bins by two stages. All
        are in the 11-edge latency.
-     - ``test=latency_d16``, ``test=latency_d128``, ``test=model_case``, with
-       the bench's two external stages
+     - ``test=latency +depth=16``, ``test=latency +depth=128`` and
+       ``test=model``, with the bench's two external stages, and the edge port
+       budgets in the placed timing
    * - S2
      - A write completes with OKAY and is crossing when ``rst_n`` falls. The
        write channel was reset with the DSP domain, so the write was lost and
@@ -147,7 +152,7 @@ model tests by their pytest name, and flow runs by stage.
      - The write channel and everything it feeds belong to the fabric reset
        only, and writes complete normally during a DSP reset. The status
        channel still resets with either domain.
-     - ``test=resets``
+     - ``test=dsp_reset``
    * - S3
      - ``hresetn`` acts as a synchronous reset but had no input delay, so its
        release could fall anywhere in the ``hclk`` period and the first
@@ -156,7 +161,8 @@ model tests by their pytest name, and flow runs by stage.
      - ``hresetn`` is an ``hclk`` input with the 900 ps budget and a
        port limit. Only its path into the ``clk`` reset synchronizer is
        excepted.
-     - ``test=resets``, and the top's constraints at the first synthesis
+     - ``test=fabric_reset``, and the early constraint check of the top in
+       CI, which holds ``hresetn`` to its budget
    * - S4
      - Each block executed a swap on the first block after the arm
        arrived through that block's crossing, so the six blocks of a ring switched

@@ -543,9 +543,33 @@ and A_top the top's cell area outside the partitions, both from that synthesis:
 
 Eliminating w gives ``h = (7c - 2s + sqrt((7c - 2s)^2 + 64 * A_part)) / 4``.
 Because s depends on W, a second pass settles it. Widths round up to the
-0.054 um site and heights to the 0.270 um row. The figures follow from the first
-synthesis and are recorded in runs/ with its area table. The slice must also be
-at least 39 um wide for its south pins (see Pin counts).
+0.054 um site and heights to the 0.270 um row. The slice must also be at least
+39 um wide for its south pins (see Pin counts).
+
+The first synthesis (runs, first synthesis) gave these figures. They are not
+frozen yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - partition cells after the scan swap
+     - 3,546.6 um2
+   * - macros
+     - 936.3 um2
+   * - partition core at 52%
+     - 8,621 um2
+   * - partition core
+     - 43.686 x 197.64 um (809 sites by 732 rows)
+   * - partition die
+     - 44.766 x 198.72 um
+   * - block die
+     - 439.776 x 219.78 um
+   * - channels
+     - 10.1 to 10.5 um (partition origins on the top's 2.16 um grid)
+   * - south strip
+     - 15.12 um, partitions from y = 17.28 um
 
 Layers and power
 ----------------

@@ -54,5 +54,5 @@ eight slices, seven 10 um channels and a south strip of about 12 um, the slice
 is 43.7 x 197.5 um. Rounded up to whole sites and rows, the core is 809 sites
 by 732 rows (43.686 x 197.64 um) and the die 44.766 x 198.72 um. The
 floorplan measured 52.2%. The top then follows from the partition's LEF as
-438.912 x 219.51 um with 10.43 um channels and a 15.12 um strip. These figures
-are not frozen yet.
+439.776 x 219.78 um with channels of 10.1 to 10.5 um and a 15.12 um strip.
+These figures are not frozen yet.

@@ -28,7 +28,7 @@ sign-off run have not been done yet. The figures below come from commit
 | port budgets (fft 400, tone 550, ifft 400, edge 500, AHB 900 ps) | as stated | constrained; early sign-off checks pass at both levels | CI |
 | clock insertion / skew | at most 595 ps / 100 ps | not run (no clock tree) | |
 | partition utilization at start | 52% | 52.2% at the floorplan | run 2 |
-| block outline | 2:1, channels at most 12 um | 438.9 x 219.5 um, 10.43 um channels | run 6 |
+| block outline | 2:1, channels at most 12 um | 439.8 x 219.8 um, channels 10.1 to 10.5 um | run 7 |
 | pin sides | as specified | partition held by the floorplan check; top placed by script | CI |
 | routing layers | M5 partition, M7 top, M8/M9 power | set in the flow; the partition held by the floorplan check | CI |
 | static IR drop | at most 3% per rail | not run | |
