@@ -43,6 +43,8 @@ module fdeq_tb;
     bit           valid;
     bit [575:0]   data;
     bit [575:0]   result;
+    bit [575:0]   alternate;     // result with the tap factors still crossing
+    bit           candidates;
     bit           set;
     int           block;
     longint       accept_edge;
@@ -211,6 +213,10 @@ module fdeq_tb;
   bit          model_armed;
   bit          model_ring;        // edge links closed through the bench registers
   bit          fabric_hold;       // fill held clear by the fabric reset
+  bit          factor_change;     // a BIN_BASE or INV_FT write on its way
+  int          next_base;
+  logic [15:0] next_inv_ft;
+  int          switch_block;
 
   // REFERENCE STATE
   bit [4:0]    reset_history;
@@ -227,6 +233,7 @@ module fdeq_tb;
   longint      rail_high;
   longint      rail_low;
   logic [3:0]  sum_clips [24];        // directions in which each bin's sum saturated
+  logic [3:0]  rail_shown [24];       // directions in which a clipped sum reached the output
   longint      blocks_checked;
   bit          filled_state;
   longint      filled_changed;
@@ -263,6 +270,7 @@ module fdeq_tb;
   int          gap_percent;
   int          gap_period;
   bit          extreme_data;
+  bit          rail_data;
   bit          swap_request;
   bit          swap_noise;
   bit          arm_outstanding;
@@ -314,7 +322,8 @@ module fdeq_tb;
   assign edge_w_in = case_mode ? case_west : east_link[1];
 
   // REFERENCE MODEL
-  function automatic bit [575:0] equalize_block(bit [575:0] block, logic [23:0] west, logic [23:0] east, bit set);
+  function automatic bit [575:0] equalize_block(bit [575:0] block, logic [23:0] west, logic [23:0] east, bit set,
+                                               int base, logic [15:0] inv_ft, bit tally);
     bit [575:0] result;
     logic [23:0] x_lo;
     logic [23:0] x_hi;
@@ -322,22 +331,27 @@ module fdeq_tb;
     longint factor_hi;
     logic [23:0] out;
     logic [3:0] clipped;
+    logic [3:0] shown;
 
     for (int bin = 0; bin < BLOCK_BINS; bin++) begin
       x_lo = (bin == 0) ? west : block_bin(block, bin - 1);
       x_hi = (bin == BLOCK_BINS - 1) ? east : block_bin(block, bin + 1);
-      factor_lo = static_factor(model_base, bin - 1, model_inv_ft);
-      factor_hi = static_factor(model_base, bin + 1, model_inv_ft);
+      factor_lo = static_factor(base, bin - 1, inv_ft);
+      factor_hi = static_factor(base, bin + 1, inv_ft);
       out = equalize_bin(block_bin(block, bin), x_lo, x_hi,
                          coupling_tap(factor_lo, used_tap[0]), coupling_tap(factor_lo, used_tap[1]),
                          coupling_tap(factor_hi, used_tap[2]), coupling_tap(factor_hi, used_tap[3]),
-                         model_coef[set][bin], clipped);
+                         model_coef[set][bin], clipped, shown);
+      result[24*bin +: 24] = out;
+      if (!tally)
+        continue;
+
       sum_clips[bin] |= clipped;
+      rail_shown[bin] |= shown;
       if (out[23:12] == 12'h7FF || out[11:0] == 12'h7FF)
         rail_high++;
       if (out[23:12] == 12'h800 || out[11:0] == 12'h800)
         rail_low++;
-      result[24*bin +: 24] = out;
     end
     return result;
   endfunction
@@ -398,6 +412,8 @@ module fdeq_tb;
     entry.valid = 1'b0;
     entry.data = '0;
     entry.result = '0;
+    entry.alternate = '0;
+    entry.candidates = 1'b0;
     entry.set = 1'b0;
     entry.block = -1;
     entry.accept_edge = edge_count;
@@ -455,7 +471,11 @@ module fdeq_tb;
         west = edge_w_in;
         east = edge_e_in;
       end
-      pipe[6].result = equalize_block(pipe[6].data, west, east, pipe[6].set);
+      pipe[6].result = equalize_block(pipe[6].data, west, east, pipe[6].set, model_base, model_inv_ft, 1'b1);
+      if (factor_change) begin
+        pipe[6].alternate = equalize_block(pipe[6].data, west, east, pipe[6].set, next_base, next_inv_ft, 1'b0);
+        pipe[6].candidates = 1'b1;
+      end
     end
   endfunction
 
@@ -502,6 +522,43 @@ module fdeq_tb;
     end
   endfunction
 
+  // A factor write lands on no fixed block, but every block must be wholly on the old factors or
+  // wholly on the new ones, and the first block on the new ones is the same for all 24 bins.
+  function automatic void check_candidates(stage_t expected);
+    bit old_whole;
+    bit new_whole;
+    logic [23:0] got;
+    logic [23:0] old_bins;
+    logic [23:0] new_bins;
+    int other_bins;
+
+    old_whole = (ifft_data === expected.result);
+    new_whole = (ifft_data === expected.alternate);
+    if (switch_block < 0 && new_whole && !old_whole)
+      switch_block = expected.block;
+    for (int part = 0; part < PARTS; part++)
+      record_latency(part, ifft_data[72*part +: 72] === expected.result[72*part +: 72]
+                           || ifft_data[72*part +: 72] === expected.alternate[72*part +: 72]);
+    if (switch_block < 0 ? old_whole : new_whole)
+      return;
+
+    old_bins = '0;
+    new_bins = '0;
+    other_bins = 0;
+    for (int bin = 0; bin < BLOCK_BINS; bin++) begin
+      got = ifft_data[24*bin +: 24];
+      old_bins[bin] = (got === expected.result[24*bin +: 24]);
+      new_bins[bin] = (got === expected.alternate[24*bin +: 24]);
+      other_bins += !old_bins[bin] && !new_bins[bin];
+    end
+    if (old_whole)
+      fail($sformatf("block %0d (accepted at edge %0d) uses the old tap factors after block %0d switched to the new ones",
+                     expected.block, expected.accept_edge, switch_block));
+    else
+      fail($sformatf("block %0d (accepted at edge %0d) mixes tap factors: bins %06h match the old, %06h the new, %0d neither",
+                     expected.block, expected.accept_edge, old_bins, new_bins, other_bins));
+  endfunction
+
   function automatic void check_outputs();
     stage_t expected;
     stage_t exchange;
@@ -534,7 +591,10 @@ module fdeq_tb;
     if (ifft_valid !== expected.valid)
       fail($sformatf("ifft_valid is %b, expected %b", ifft_valid, expected.valid));
 
-    if (expected.valid) begin
+    if (expected.valid && expected.candidates) begin
+      blocks_checked++;
+      check_candidates(expected);
+    end else if (expected.valid) begin
       blocks_checked++;
       for (int part = 0; part < PARTS; part++) begin
         partition_ok = (ifft_data[72*part +: 72] === expected.result[72*part +: 72]);
@@ -589,6 +649,27 @@ module fdeq_tb;
     return {12'(re), 12'(im)};
   endfunction
 
+  // With both taps near 2.0, one part at a rail pushes every sum past it, while the other part
+  // keeps its sums a few hundred codes inside.
+  function automatic bit [575:0] rail_block();
+    bit [575:0] block;
+    bit positive;
+    bit imaginary;
+    int near;
+    logic [11:0] rail;
+
+    positive = random_below(2) == 1;
+    imaginary = random_below(2) == 1;
+    rail = positive ? 12'h7FF : 12'h800;
+    for (int bin = 0; bin < BLOCK_BINS; bin++) begin
+      near = 1433 + random_below(206);
+      if (!positive)
+        near = -near;
+      block[24*bin +: 24] = imaginary ? {12'(near), rail} : {rail, 12'(near)};
+    end
+    return block;
+  endfunction
+
   function automatic logic [71:0] random_tone();
     int exponent;
     int side;
@@ -618,6 +699,8 @@ module fdeq_tb;
       for (int bin = 0; bin < BLOCK_BINS; bin++)
         block[24*bin +: 24] = extreme_bin();
     end
+    if (rail_data)
+      block = rail_block();
     if (traffic_mode == TRAFFIC_CONSTANT)
       block = constant_block;
     if (traffic_mode == TRAFFIC_CASE && valid) begin
@@ -1023,6 +1106,15 @@ module fdeq_tb;
     outcome = bus_outcome[id % 4096];
   endtask
 
+  // Returns at the hclk edge that ends the data phase of the transfer.
+  task automatic bus_wait_data_end(int id);
+    do
+      @(posedge hclk);
+    while (!(data_live && data_phase.id == id && bus_ready));
+    if (error_started)
+      fail($sformatf("write of %03h refused", data_phase.addr));
+  endtask
+
   task automatic bus_run(transfer_t transfer, output outcome_t outcome);
     int id;
     id = bus_push(transfer);
@@ -1175,6 +1267,25 @@ module fdeq_tb;
     settle();
   endtask
 
+  // Both candidate results are kept from the write on, until it has surely reached every partition.
+  task automatic change_factors(logic [11:0] addr, logic [31:0] value);
+    next_base = (addr == ADDR_BIN_BASE) ? int'(value) : model_base;
+    next_inv_ft = (addr == ADDR_INV_FT) ? value[15:0] : model_inv_ft;
+    switch_block = -1;
+    factor_change = 1'b1;
+    bus_write(addr, value);
+    hclk_wait(4);
+    clk_wait(80);
+    model_base = next_base;
+    model_inv_ft = next_inv_ft;
+    factor_change = 1'b0;
+    clk_wait(STAGES + 2);
+    if (switch_block < 0)
+      fail($sformatf("no output block shows the write of %08h to %03h", value, addr));
+    else
+      $display("factors: write of %08h to %03h in traffic, first block wholly on the new factors %0d", value, addr, switch_block);
+  endtask
+
   task automatic read_coefficients();
     for (int set = 0; set < 2; set++)
       for (int index = 0; index < 24; index++)
@@ -1302,6 +1413,8 @@ module fdeq_tb;
       load_set(int'(!model_active), 48);
       swap_sets();
     end
+    change_factors(ADDR_INV_FT, 32'h0000_0B00);
+    change_factors(ADDR_INV_FT, 32'h0000_0180);
     clk_wait(200);
     traffic_mode = TRAFFIC_OFF;
     clk_wait(30);
@@ -1483,6 +1596,8 @@ module fdeq_tb;
     bus_read_check(ADDR_SWAP, {30'd0, 1'b0, model_active}, '1);
     swap_noise = 1'b1;
     clk_wait(80);
+    change_factors(ADDR_BIN_BASE, 32'd97);
+    change_factors(ADDR_BIN_BASE, 32'd140);
     traffic_mode = TRAFFIC_OFF;
     clk_wait(30);
     $display("swap: first executed on the block accepted at edge %0d, second at edge %0d", first_swap, swap_edge);
@@ -1491,6 +1606,7 @@ module fdeq_tb;
   task automatic test_dsp_reset();
     transfer_t transfer;
     int read_id;
+    int write_id;
     outcome_t outcome;
 
     configure(24, 5, 16'h0800, 2, 24'h000100, 2'b11);
@@ -1561,15 +1677,73 @@ module fdeq_tb;
     wait_swap_reported();
     tone_mode = TONE_LIVE;
     clk_wait(100);
+
+    // Depth write still crossing when rst_n falls
+    traffic_mode = TRAFFIC_OFF;
+    tone_mode = TONE_OFF;
+    clk_wait(30);
+    write_id = bus_push(make_transfer(1'b1, ADDR_DEPTH, 32'd40));
+    bus_wait_data_end(write_id);
+    clk_wait(1);
+    dsp_reset_start();
+    clk_wait(16);
+    bus_wait(write_id, outcome);
+    model_depth = 40;
+    bus_read_check(ADDR_DEPTH, 32'd40, '1);
+    dsp_reset_end();
+    traffic_mode = TRAFFIC_STREAM;
+    clk_wait(8);
+    tone_mode = TONE_LIVE;
+    clk_wait(150);
+    check_status(32'h0000_00FF, 32'h0000_00FF, "all partitions filled at D=40");
+
+    // Arm still crossing when rst_n falls
+    load_set(int'(!reg_active), 48);
+    tone_mode = TONE_OFF;
+    clk_wait(30);
+    arm_outstanding = 1'b1;
+    write_id = bus_push(make_transfer(1'b1, ADDR_SWAP, 32'd1));
+    bus_wait_data_end(write_id);
+    clk_wait(1);
+    dsp_reset_start();
+    clk_wait(16);
+    bus_wait(write_id, outcome);
+    bus_read_check(ADDR_SWAP, {30'd0, 1'b1, reg_active}, '1);
+    dsp_reset_end();
+    wait_status(32'h0001_0000, 32'h0001_0000, "the arm that was crossing at the DSP reset");
+    model_armed = 1'b1;
+    take_coefficients();
+    execute_swap();
+    wait_swap_reported();
+    tone_mode = TONE_LIVE;
+    clk_wait(100);
     traffic_mode = TRAFFIC_OFF;
     clk_wait(30);
-    $display("dsp reset: arm written after release and arm kept through a reset executed, last at edge %0d", swap_edge);
+    $display("dsp reset: arm written after release, arm kept through a reset, and a DEPTH write and an arm crossing at a reset took effect, last swap at edge %0d",
+             swap_edge);
   endtask
 
   task automatic fabric_reset_pulse(int cycles);
     tone_mode = TONE_OFF;
     clk_wait(20);
     @(negedge hclk);
+    fabric_reset_begin();
+    hclk_wait(cycles);
+  endtask
+
+  // The write completes on the bus, and hresetn falls on the next hclk falling edge, before the
+  // DSP end of the channel can have taken it.
+  task automatic fabric_reset_in_write(logic [11:0] addr, logic [31:0] value, int cycles);
+    int write_id;
+    tone_mode = TONE_OFF;
+    clk_wait(20);
+    write_id = bus_push(make_transfer(1'b1, addr, value));
+    bus_wait_data_end(write_id);
+    fabric_reset_begin();
+    hclk_wait(cycles);
+  endtask
+
+  task automatic fabric_reset_begin();
     hresetn_request = 1'b0;
     fabric_hold = 1'b1;
     unknown_until = edge_count + 40;
@@ -1581,7 +1755,17 @@ module fdeq_tb;
     parity_quiet = 1'b0;
     for (int part = 0; part < PARTS; part++)
       parity_expected[part] = 0;
-    hclk_wait(cycles);
+  endtask
+
+  task automatic read_defaults();
+    bus_read_check(ADDR_CTRL, 32'h3, '1);
+    bus_read_check(ADDR_DEPTH, 32'd16, '1);
+    bus_read_check(ADDR_BIN_BASE, 32'h0, '1);
+    bus_read_check(ADDR_INV_FT, 32'h0, '1);
+    bus_read_check(ADDR_SMOOTH, 32'h4, '1);
+    bus_read_check(ADDR_THRESH, 32'h400, '1);
+    bus_read_check(ADDR_SWAP, 32'h0, '1);
+    read_coefficients();
   endtask
 
   // Traffic pauses before release, because the clk side leaves the fabric reset at no fixed edge.
@@ -1611,13 +1795,7 @@ module fdeq_tb;
     read_id = bus_push(transfer);
     fabric_reset_end();
     bus_wait(read_id, outcome);
-    bus_read_check(ADDR_CTRL, 32'h3, '1);
-    bus_read_check(ADDR_BIN_BASE, 32'h0, '1);
-    bus_read_check(ADDR_INV_FT, 32'h0, '1);
-    bus_read_check(ADDR_SMOOTH, 32'h4, '1);
-    bus_read_check(ADDR_THRESH, 32'h400, '1);
-    bus_read_check(ADDR_SWAP, 32'h0, '1);
-    read_coefficients();
+    read_defaults();
     settle();
     fabric_hold = 1'b0;
     wait_status(32'h0000_0000, 32'h0000_0000, "a snapshot after the fabric reset");
@@ -1642,9 +1820,31 @@ module fdeq_tb;
     traffic_mode = TRAFFIC_STREAM;
     clk_wait(200);
     check_status(32'h0000_00FF, 32'h0000_00FF, "all partitions filled");
+
+    // Writes still crossing when hresetn falls
+    tone_mode = TONE_LIVE;
+    clk_wait(100);
+    fabric_reset_in_write(ADDR_INV_FT, 32'h0000_1C00, 10);
+    fabric_reset_end();
+    read_defaults();
+    settle();
+    fabric_hold = 1'b0;
+    traffic_mode = TRAFFIC_STREAM;
+    clk_wait(120);
+    check_status(32'h0000_00FF, 32'h0000_00FF, "all partitions filled after the INV_FT write was cut");
+
+    fabric_reset_in_write(coef_addr(1, 13), 32'h0000_2F11, 10);
+    fabric_reset_end();
+    read_defaults();
+    settle();
+    fabric_hold = 1'b0;
+    traffic_mode = TRAFFIC_STREAM;
+    clk_wait(60);
+    swap_sets();
+    clk_wait(60);
     traffic_mode = TRAFFIC_OFF;
     clk_wait(30);
-    $display("fabric reset: two pulses in traffic, first transfers after release served");
+    $display("fabric reset: two pulses in traffic, first transfers after release served, two writes cut by the reset left no trace");
   endtask
 
   task automatic parity_write(logic [11:0] addr, logic [7:0] mask);
@@ -1861,7 +2061,9 @@ module fdeq_tb;
   task automatic test_depth();
     logic [31:0] taps_before;
     logic [23:0] extreme_sides [4];
+    logic [15:0] rail_coefs [4];
     int clipped_bins;
+    int shown_bins;
 
     configure(16, 100, 16'h0500, 1, 24'h000200, 2'b11);
     random_coefficients(48);
@@ -1934,6 +2136,32 @@ module fdeq_tb;
       fail($sformatf("saturation not reached at both rails (%0d high, %0d low)", rail_high, rail_low));
     $display("depth: refill at D=100 and D=17 checked, taps held below THRESH, %0d bins at +2047 and %0d at -2048, %0d of 24 sums clipped in all four directions",
              rail_high, rail_low, clipped_bins);
+
+    // With H near (1, 1) or (2, 2), or their conjugates, y = H * v cancels the clipped part against
+    // the other, so a sum two codes off its rail changes the output. The codes are odd, because
+    // these taps leave every unclipped sum on one residue modulo 4, which an even H cannot round apart.
+    rail_coefs = '{16'h4141, 16'h7F7F, 16'h41BF, 16'h7F81};
+    configure(17, 10, 16'h7FFF, 0, 24'h000001, 2'b11);
+    for (int index = 0; index < BLOCK_BINS; index++)
+      bus_write(coef_addr(int'(!model_active), index), {16'd0, rail_coefs[index % 4]});
+    swap_sets();
+    held_tone = {24'hC00_000, 24'hC00_000, 24'h400_000};
+    tone_mode = TONE_HOLD;
+    traffic_mode = TRAFFIC_STREAM;
+    clk_wait(40);
+    for (int bin = 0; bin < BLOCK_BINS; bin++)
+      rail_shown[bin] = '0;
+    rail_data = 1'b1;
+    clk_wait(200);
+    rail_data = 1'b0;
+    traffic_mode = TRAFFIC_OFF;
+    clk_wait(30);
+    shown_bins = 0;
+    for (int bin = 0; bin < BLOCK_BINS; bin++)
+      shown_bins += (rail_shown[bin] == 4'hF);
+    if (shown_bins != BLOCK_BINS)
+      fail($sformatf("a sum moved off its rail reaches the output in all four directions in only %0d of 24 bins", shown_bins));
+    $display("depth: sums at both rails, in both parts, reach the output through H in %0d of 24 bins", shown_bins);
   endtask
 
   function automatic bit open_case(string name);
@@ -2095,6 +2323,10 @@ module fdeq_tb;
     model_armed = 1'b0;
     model_ring = 1'b1;
     fabric_hold = 1'b0;
+    factor_change = 1'b0;
+    next_base = 0;
+    next_inv_ft = 16'd0;
+    switch_block = -1;
     reset_history = '0;
     fill = 0;
     accept_count = 0;
@@ -2105,8 +2337,10 @@ module fdeq_tb;
     was_running = 1'b0;
     rail_high = 0;
     rail_low = 0;
-    for (int bin = 0; bin < BLOCK_BINS; bin++)
+    for (int bin = 0; bin < BLOCK_BINS; bin++) begin
       sum_clips[bin] = '0;
+      rail_shown[bin] = '0;
+    end
     blocks_checked = 0;
     filled_state = 1'b0;
     filled_changed = 0;
@@ -2120,6 +2354,8 @@ module fdeq_tb;
       pipe[stage].valid = 1'b0;
       pipe[stage].data = '0;
       pipe[stage].result = '0;
+      pipe[stage].alternate = '0;
+      pipe[stage].candidates = 1'b0;
       pipe[stage].set = 1'b0;
       pipe[stage].block = -1;
       pipe[stage].accept_edge = 0;
@@ -2157,6 +2393,7 @@ module fdeq_tb;
     gap_percent = 0;
     gap_period = 2;
     extreme_data = 1'b0;
+    rail_data = 1'b0;
     swap_request = 1'b0;
     swap_noise = 1'b0;
     arm_outstanding = 1'b0;

@@ -69,21 +69,35 @@ package fdeq_tb_pkg;
   endfunction
 
   // EQUALIZER
-  function automatic logic [23:0] equalize_bin(logic [23:0] x, logic [23:0] x_lo, logic [23:0] x_hi,
-                                               longint lo_re, longint lo_im, longint hi_re, longint hi_im,
-                                               logic [15:0] coef, output logic [3:0] clipped);
-    longint u_lo_re;
-    longint u_lo_im;
-    longint u_hi_re;
-    longint u_hi_im;
-    longint v_re;
-    longint v_im;
+  function automatic logic [23:0] weight_bin(longint v_re, longint v_im, logic [15:0] coef);
     longint h_re;
     longint h_im;
     longint y_re;
     longint y_im;
     logic [11:0] out_re;
     logic [11:0] out_im;
+
+    h_re = longint'(signed'(coef[15:8]));
+    h_im = longint'(signed'(coef[7:0]));
+    y_re = h_re * v_re - h_im * v_im;
+    y_im = h_re * v_im + h_im * v_re;
+
+    out_re = 12'(saturate(round_shift(y_re, 8), 12));
+    out_im = 12'(saturate(round_shift(y_im, 8), 12));
+    return {out_re, out_im};
+  endfunction
+
+  function automatic logic [23:0] equalize_bin(logic [23:0] x, logic [23:0] x_lo, logic [23:0] x_hi,
+                                               longint lo_re, longint lo_im, longint hi_re, longint hi_im,
+                                               logic [15:0] coef, output logic [3:0] clipped,
+                                               output logic [3:0] shown);
+    longint u_lo_re;
+    longint u_lo_im;
+    longint u_hi_re;
+    longint u_hi_im;
+    longint v_re;
+    longint v_im;
+    logic [23:0] result;
 
     u_lo_re = lo_re * bin_re(x_lo) - lo_im * bin_im(x_lo);
     u_lo_im = lo_re * bin_im(x_lo) + lo_im * bin_re(x_lo);
@@ -95,15 +109,14 @@ package fdeq_tb_pkg;
     clipped = {v_re > 32767, v_re < -32768, v_im > 32767, v_im < -32768};
     v_re = saturate(v_re, 16);
     v_im = saturate(v_im, 16);
+    result = weight_bin(v_re, v_im, coef);
 
-    h_re = longint'(signed'(coef[15:8]));
-    h_im = longint'(signed'(coef[7:0]));
-    y_re = h_re * v_re - h_im * v_im;
-    y_im = h_re * v_im + h_im * v_re;
-
-    out_re = 12'(saturate(round_shift(y_re, 8), 12));
-    out_im = 12'(saturate(round_shift(y_im, 8), 12));
-    return {out_re, out_im};
+    // A clipped sum moved two codes inside its rail must change the output wherever H lets the rail show.
+    shown[3] = clipped[3] && weight_bin(v_re - 2, v_im, coef) != result;
+    shown[2] = clipped[2] && weight_bin(v_re + 2, v_im, coef) != result;
+    shown[1] = clipped[1] && weight_bin(v_re, v_im - 2, coef) != result;
+    shown[0] = clipped[0] && weight_bin(v_re, v_im + 2, coef) != result;
+    return result;
   endfunction
 
   // ESTIMATOR
