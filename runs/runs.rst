@@ -1,10 +1,10 @@
 Runs
 ====
 
-Every figure below is at the slow corner (SS, 0.63 V, 100 C) with 5% derates,
-30 ps setup uncertainty, ideal clocks and placement parasitics, because no run
-has reached the clock tree yet. Hold, overflow and DRC are therefore not
-measured. The register file has only a typical view, so paths through it are
+Runs 1 to 7 are at the slow corner (SS, 0.63 V, 100 C) with 5% derates,
+30 ps setup uncertainty, ideal clocks and placement parasitics, so hold,
+overflow and DRC are not measured there. Run 8 is a trial of the partition
+through routing with the flow's stock stages, judged by the sign-off command. The register file has only a typical view, so paths through it are
 estimates.
 
 .. list-table::
@@ -84,5 +84,16 @@ estimates.
      - not run
      - 4,858 (56%) / 75,290 die
 
+   * - 8
+     - partition, stock stages after placement, trial
+     - GDS and a whole sign-off run
+     - -260 (sign-off, SS)
+     - n/a
+     - +3.5 ps (FF)
+     - 0
+     - 0
+     - 4,045 cells (8,634 core)
+
 Records: ``first_synthesis.rst`` (run 1), ``partition_placement.rst``
-(runs 2 and 6), ``top_placement.rst`` (runs 3 to 7).
+(runs 2 and 6), ``top_placement.rst`` (runs 3 to 7),
+``partition_trial_signoff.rst`` (run 8).
