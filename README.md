@@ -45,12 +45,31 @@ Liberty view is typical only.
 
 ## Open
 
-- Clock trees, routing, GDS and the hand-off views.
-- A whole `signoff run` at both levels; `signoff/pending` is not written yet.
+- Clock trees, routing, GDS and the hand-off views in the project's flow.
+  A trial of the partition through the flow's stock stages reached GDS and a
+  whole sign-off run (run 8, `runs/partition_trial_signoff.rst`), which failed
+  setup at the ports, the unread `test_mode` input, and the partition's own
+  coverage and mutant scores.
+- A whole `signoff run` at both levels in the project's flow;
+  `signoff/pending` is not written yet.
 - The scan shift simulation, the flat timing across the hierarchy, the clock
   insertion and skew script, the added IR drop of both levels, and the
   four-state check after reset.
 - Coverage in CI, and RTL freeze with the outline.
+
+Known weaknesses, listed so that they are not lost:
+
+- The register port answers a refused write in the same cycle, so
+  `ahb_hwdata` reaches `ahb_hresp` and `ahb_hreadyout` through logic. The
+  path had 54 ps after placement, which routing may use up.
+- The estimator's stage-7 products are close to the period, and synthesis
+  sizes them to its own estimate, so their margin moves between netlists.
+- The equivalence check runs with `polarity: either` and `control_rule: off`,
+  and holds `scan_en` low (see `tools/README.rst`).
+- The specification does not define `ifft_data` while `ifft_valid` is low, or
+  `ahb_hrdata` outside a read data phase, so the bench does not check them.
+- PAR_COUNT saturation at 65,535 is not reached by any run.
+- The ten synchronizer flops of the top stay off the scan chains.
 
 ## Using it
 
