@@ -100,8 +100,8 @@ ci-model:
 	python3 model/make_cases.py --check
 
 ci-function:
-	signoff run signoff/fdeq_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function
-	signoff run signoff/fdeq_part.toml --only lock,design --out $(SIGNOFF_OUT)/ci_part_function
+	signoff run signoff/fdeq_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
+	signoff run signoff/fdeq_part.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_part_function
 
 ci-flow: check-floorplan check-floorplan-bad check-withdrawn equiv-part early-part early-top
 

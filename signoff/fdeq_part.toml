@@ -73,3 +73,9 @@ output_pct = [0, 40]
 [[timing.port]]
 name = "test_mode"
 input_pct = [0, 40]
+
+# POWER
+# The workload run goes on past its sustained stretch with corner cases;
+# power is taken from the sustained stretch alone.
+[power]
+to_ns = "workload_end_ns"

@@ -79,3 +79,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout scripts after synthesis"
+
+# POWER
+# The workload run goes on past its sustained stretch with corner cases;
+# power is taken from the sustained stretch alone.
+[power]
+to_ns = "workload_end_ns"

@@ -1396,6 +1396,173 @@ module fdeq_tb;
     wait_status(32'h0000_0000, 32'h0000_0000, "a snapshot after reset");
   endtask
 
+  // With H near (1, 1) or (2, 2), or their conjugates, y = H * v cancels the clipped part against
+  // the other, so a sum two codes off its rail changes the output. The codes are odd, because
+  // these taps leave every unclipped sum on one residue modulo 4, which an even H cannot round apart.
+  task automatic rail_sums(string test);
+    logic [15:0] rail_coefs [4];
+    int shown_bins;
+
+    rail_coefs = '{16'h4141, 16'h7F7F, 16'h41BF, 16'h7F81};
+    configure(17, 10, 16'h7FFF, 0, 24'h000001, 2'b11);
+    for (int index = 0; index < BLOCK_BINS; index++)
+      bus_write(coef_addr(int'(!model_active), index), {16'd0, rail_coefs[index % 4]});
+    swap_sets();
+    held_tone = {24'hC00_000, 24'hC00_000, 24'h400_000};
+    tone_mode = TONE_HOLD;
+    traffic_mode = TRAFFIC_STREAM;
+    clk_wait(40);
+    for (int bin = 0; bin < BLOCK_BINS; bin++)
+      rail_shown[bin] = '0;
+    rail_data = 1'b1;
+    clk_wait(200);
+    rail_data = 1'b0;
+    traffic_mode = TRAFFIC_OFF;
+    clk_wait(30);
+    shown_bins = 0;
+    for (int bin = 0; bin < BLOCK_BINS; bin++)
+      shown_bins += (rail_shown[bin] == 4'hF);
+    if (shown_bins != BLOCK_BINS)
+      fail($sformatf("a sum moved off its rail reaches the output in all four directions in only %0d of 24 bins", shown_bins));
+    $display("%s: sums at both rails, in both parts, reach the output through H in %0d of 24 bins", test, shown_bins);
+  endtask
+
+  // PARTITION CORNERS
+  task automatic corner_parity();
+    traffic_mode = TRAFFIC_STREAM;
+    tone_mode = TONE_LIVE;
+    clk_wait(60);
+    parity_write(ADDR_PAR_INJECT, 8'hFF);
+    clk_wait(60);
+    hclk_wait(20);
+    parity_check_counts();
+
+    traffic_mode = TRAFFIC_RANDOM_GAPS;
+    gap_percent = 30;
+    parity_write(ADDR_PAR_INJECT, 8'h01);
+    clk_wait(30);
+    parity_write(ADDR_PAR_INJECT, 8'h81);
+    clk_wait(80);
+    hclk_wait(20);
+    parity_check_counts();
+
+    parity_write(ADDR_PAR_CLEAR, 8'h7F);
+    hclk_wait(30);
+    parity_check_counts();
+    parity_write(ADDR_PAR_CLEAR, 8'hFF);
+    hclk_wait(30);
+    parity_check_counts();
+  endtask
+
+  // Base 69 puts bins 68 to 72 around partition 0, so its factors reach both rails at full INV_FT.
+  // Sidebands 1/128 of the tone keep the taps off their own rails, where a wrong factor shows.
+  task automatic corner_factors();
+    configure(32, 69, 16'h7FFF, 0, 24'h000001, 2'b11);
+    held_tone = {24'h008_004, 24'hFF8_FFC, 24'h400_000};
+    tone_mode = TONE_HOLD;
+    traffic_mode = TRAFFIC_STREAM;
+    clk_wait(100);
+    change_factors(ADDR_INV_FT, 32'h0000_8001);
+    clk_wait(60);
+
+    held_tone = {24'hFC0_020, 24'h040_FE0, 24'h400_000};
+    change_factors(ADDR_INV_FT, 32'h0000_0C05);
+    clk_wait(60);
+    change_factors(ADDR_BIN_BASE, 32'd141);
+    clk_wait(60);
+    change_factors(ADDR_INV_FT, 32'h0000_F3FB);
+    clk_wait(60);
+    traffic_mode = TRAFFIC_OFF;
+    tone_mode = TONE_OFF;
+    clk_wait(30);
+  endtask
+
+  // A depth change must restart the fill even when the old count already reaches the new depth.
+  task automatic corner_fill();
+    configure(40, 17, 16'h0300, 2, 24'h000800, 2'b11);
+    traffic_mode = TRAFFIC_STREAM;
+    tone_mode = TONE_LIVE;
+    clk_wait(100);
+    configure(16, 17, 16'h0300, 2, 24'h000800, 2'b11);
+    traffic_mode = TRAFFIC_STREAM;
+    tone_mode = TONE_LIVE;
+    clk_wait(60);
+
+    configure(40, 17, 16'h0300, 2, 24'h000800, 2'b11);
+    traffic_mode = TRAFFIC_STREAM;
+    clk_wait(30);
+    quiet();
+    configure(fill, 17, 16'h0300, 2, 24'h000800, 2'b11);
+    traffic_mode = TRAFFIC_RANDOM_GAPS;
+    gap_percent = 30;
+    tone_mode = TONE_LIVE;
+    clk_wait(120);
+
+    // Snapshots taken while D = 128 refills must show no partition filled.
+    configure(128, 17, 16'h0300, 2, 24'h000800, 2'b11);
+    traffic_mode = TRAFFIC_STREAM;
+    clk_wait(40);
+    check_status(32'h0000_00FF, 32'h0000_0000, "no partition filled while refilling");
+    clk_wait(10);
+    check_status(32'h0000_00FF, 32'h0000_0000, "no partition filled while refilling");
+    clk_wait(200);
+    check_status(32'h0000_00FF, 32'h0000_00FF, "all partitions filled at D=128");
+    traffic_mode = TRAFFIC_OFF;
+    tone_mode = TONE_OFF;
+    clk_wait(30);
+  endtask
+
+  // Resets short enough to leave blocks in the output pipeline if it were not cleared.
+  task automatic corner_resets();
+    configure(16, 17, 16'h0300, 2, 24'h000800, 2'b11);
+    traffic_mode = TRAFFIC_STREAM;
+    tone_mode = TONE_LIVE;
+    clk_wait(60);
+    tone_mode = TONE_OFF;
+    clk_wait(30);
+    dsp_reset_start();
+    dsp_reset_end();
+    for (int part = 0; part < PARTS; part++)
+      parity_expected[part] = 0;
+    clk_wait(9);
+
+    // Second pulse with the buffer partly refilled
+    dsp_reset_start();
+    clk_wait(1);
+    dsp_reset_end();
+    traffic_mode = TRAFFIC_RANDOM_GAPS;
+    gap_percent = 25;
+    clk_wait(80);
+    wait_status(32'h0000_0000, 32'h0000_0000, "a snapshot after the DSP reset");
+    parity_check_counts();
+    tone_mode = TONE_LIVE;
+    traffic_mode = TRAFFIC_STREAM;
+    clk_wait(60);
+
+    // Fabric reset at D = 16, so that no depth change clears the fill instead
+    fabric_reset_pulse(20);
+    fabric_reset_end();
+    settle();
+    fabric_hold = 1'b0;
+    wait_status(32'h0000_0000, 32'h0000_0000, "a snapshot after the fabric reset");
+    parity_check_counts();
+    traffic_mode = TRAFFIC_STREAM;
+    clk_wait(12);
+    traffic_mode = TRAFFIC_OFF;
+    clk_wait(20);
+    fabric_reset_pulse(12);
+    fabric_reset_end();
+    settle();
+    fabric_hold = 1'b0;
+    traffic_mode = TRAFFIC_SINGLE_GAPS;
+    gap_period = 4;
+    tone_mode = TONE_LIVE;
+    clk_wait(80);
+    traffic_mode = TRAFFIC_OFF;
+    tone_mode = TONE_OFF;
+    clk_wait(30);
+  endtask
+
   // TESTS
   task automatic test_workload();
     configure(32, 17, 16'h0300, 2, 24'h000800, 2'b11);
@@ -1424,6 +1591,15 @@ module fdeq_tb;
     else
       $display("FIGURE bins_per_cycle %0.2f", 24.0 * real'(valid_edges) / real'(last_valid_edge - first_valid_edge + 1));
     $display("workload: %0d output blocks over %0d edges, 4 coefficient swaps", valid_edges, last_valid_edge - first_valid_edge + 1);
+    $display("FIGURE workload_end_ns %0d", $time);
+
+    // Partition corners
+    corner_parity();
+    corner_factors();
+    rail_sums("workload");
+    corner_fill();
+    corner_resets();
+    $display("workload: parity in every partition, factors at both rails, sums at both rails, depth changes and short resets checked");
   endtask
 
   task automatic test_tone();
@@ -2061,9 +2237,7 @@ module fdeq_tb;
   task automatic test_depth();
     logic [31:0] taps_before;
     logic [23:0] extreme_sides [4];
-    logic [15:0] rail_coefs [4];
     int clipped_bins;
-    int shown_bins;
 
     configure(16, 100, 16'h0500, 1, 24'h000200, 2'b11);
     random_coefficients(48);
@@ -2137,31 +2311,7 @@ module fdeq_tb;
     $display("depth: refill at D=100 and D=17 checked, taps held below THRESH, %0d bins at +2047 and %0d at -2048, %0d of 24 sums clipped in all four directions",
              rail_high, rail_low, clipped_bins);
 
-    // With H near (1, 1) or (2, 2), or their conjugates, y = H * v cancels the clipped part against
-    // the other, so a sum two codes off its rail changes the output. The codes are odd, because
-    // these taps leave every unclipped sum on one residue modulo 4, which an even H cannot round apart.
-    rail_coefs = '{16'h4141, 16'h7F7F, 16'h41BF, 16'h7F81};
-    configure(17, 10, 16'h7FFF, 0, 24'h000001, 2'b11);
-    for (int index = 0; index < BLOCK_BINS; index++)
-      bus_write(coef_addr(int'(!model_active), index), {16'd0, rail_coefs[index % 4]});
-    swap_sets();
-    held_tone = {24'hC00_000, 24'hC00_000, 24'h400_000};
-    tone_mode = TONE_HOLD;
-    traffic_mode = TRAFFIC_STREAM;
-    clk_wait(40);
-    for (int bin = 0; bin < BLOCK_BINS; bin++)
-      rail_shown[bin] = '0;
-    rail_data = 1'b1;
-    clk_wait(200);
-    rail_data = 1'b0;
-    traffic_mode = TRAFFIC_OFF;
-    clk_wait(30);
-    shown_bins = 0;
-    for (int bin = 0; bin < BLOCK_BINS; bin++)
-      shown_bins += (rail_shown[bin] == 4'hF);
-    if (shown_bins != BLOCK_BINS)
-      fail($sformatf("a sum moved off its rail reaches the output in all four directions in only %0d of 24 bins", shown_bins));
-    $display("depth: sums at both rails, in both parts, reach the output through H in %0d of 24 bins", shown_bins);
+    rail_sums("depth");
   endtask
 
   function automatic bit open_case(string name);

@@ -55,7 +55,7 @@ Liberty view is typical only.
 - The scan shift simulation, the flat timing across the hierarchy, the clock
   insertion and skew script, the added IR drop of both levels, and the
   four-state check after reset.
-- Coverage in CI, and RTL freeze with the outline.
+- RTL freeze with the outline.
 
 Known weaknesses, listed so that they are not lost:
 
@@ -68,7 +68,8 @@ Known weaknesses, listed so that they are not lost:
   and holds `scan_en` low (see `tools/README.rst`).
 - The specification does not define `ifft_data` while `ifft_valid` is low, or
   `ahb_hrdata` outside a read data phase, so the bench does not check them.
-- PAR_COUNT saturation at 65,535 is not reached by any run.
+- PAR_COUNT saturation at 65,535, and a clear in the same cycle as a parity
+  error, are reached by no run (the top's two uncovered lines).
 - The ten synchronizer flops of the top stay off the scan chains.
 
 ## Using it
@@ -82,7 +83,8 @@ The test command is
     make ci
 
 It runs the reference model's tests and the vector check, the sign-off
-command's design, bench and mutant checks, the partition's flow through
+command's design, bench, coverage and mutant checks at both levels, the
+partition's flow through
 placement with the floorplan and withdrawn-macro checks, the equivalence of
 the placed partition with its RTL, and the early constraint checks of both
 levels on their placed layouts. Products go to `build/`.
