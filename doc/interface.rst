@@ -388,7 +388,9 @@ served beat by beat, each beat with its own response.
   then both high. A refused write ends in ERROR at once, without waiting for the
   channel, and changes nothing.
 - ``ahb_hrdata`` is defined only in the data phase of a read that completes with
-  OKAY.
+  OKAY. Bits that the register table does not name read as 0.
+- While ``hresetn`` is low, and whenever the slave is not addressed,
+  ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY.
 
 A transfer ends in ERROR in these cases:
 
@@ -396,7 +398,7 @@ A transfer ends in ERROR in these cases:
 - the address is unmapped
 - a write to a read-only register
 - a ``DEPTH`` value outside 16 to 128 or a ``BIN_BASE`` value above 143
-- a write of 1 to ``SWAP`` while ``PENDING`` is 1
+- any write to ``SWAP`` while ``PENDING`` is 1
 - a ``COEF`` write to the set that ``ACTIVE`` shows, or any ``COEF`` write while
   ``PENDING`` is 1
 - a read of a register that needs the DSP domain while ``rst_n`` (synchronized
@@ -425,7 +427,7 @@ Colliding requests
    * - a ``COEF`` write while ``PENDING`` is 1, including the time after the
        swap has executed and before ``PENDING`` clears
      - ERROR, no change
-   * - a write of 1 to ``SWAP`` while ``PENDING`` is 1
+   * - any write to ``SWAP`` while ``PENDING`` is 1
      - ERROR, the first arm stands
    * - other registers written while ``PENDING`` is 1
      - accepted, applied after the arm
