@@ -2001,7 +2001,11 @@ module fdeq_tb;
     tone_mode = TONE_LIVE;
     clk_wait(100);
     fabric_reset_in_write(ADDR_INV_FT, 32'h0000_1C00, 10);
+    read_id = bus_push(make_transfer(1'b0, ADDR_STATUS, 32'd0));
     fabric_reset_end();
+    bus_wait(read_id, outcome);
+    if (!outcome.error)
+      fail("STATUS read in the first cycle after hresetn rose was served before any snapshot");
     read_defaults();
     settle();
     fabric_hold = 1'b0;
