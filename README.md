@@ -39,6 +39,8 @@ sign-off run have not been done yet. The figures below come from commit
 | withdrawn 128x64 macro | in no netlist or GDS | absent from both synthesized netlists and the placed partition | CI |
 | partition cells | under 30,000 (SPAN rule) | 24,859 at SPAN = 1 (47,770 at SPAN = 2) | run 1 |
 | top's own cells | planned 28,000 at most | 17,198 | run 1 |
+| coverage of lines and branches | at least 90% | top 99.6% and 99.5%, partition 100% and 100% | CI |
+| mutants caught, all and control | 85% of 30, 70% of 20 | top 30 and 19, partition 30 and 17 | CI |
 
 Figures that rest on the register file's timing are estimates, because its
 Liberty view is typical only.
@@ -66,6 +68,9 @@ Known weaknesses, listed so that they are not lost:
   sizes them to its own estimate, so their margin moves between netlists.
 - The equivalence check runs with `polarity: either` and `control_rule: off`,
   and holds `scan_en` low (see `tools/README.rst`).
+- Three mutants in the tap factors' refresh condition survive. They only keep
+  the factor registers' clock gate open longer, which loads the same values on
+  the same edges, so no port shows them.
 - The specification does not define `ifft_data` while `ifft_valid` is low, or
   `ahb_hrdata` outside a read data phase, so the bench does not check them.
 - PAR_COUNT saturation at 65,535, and a clear in the same cycle as a parity
