@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Fails when any given netlist or GDS names the withdrawn two-port macro, or
-# when a file is missing or unreadable.
 set -euo pipefail
 
 withdrawn=fakeregfile_128x64
