@@ -6,6 +6,7 @@ comma := ,
 
 BUILD ?= build
 NUM_CORES ?= 4
+PYTHON_EXE ?= python3
 PLATFORM_DIR := $(abspath build/platform/asap7)
 export PLATFORM_DIR
 
@@ -14,6 +15,7 @@ PART_DIR := $(BUILD)/fdeq_part
 PART_RTL := rtl/fdeq_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/mem/*.sv)) $(sort $(wildcard rtl/part/*.sv))
 PART_SDC := constraints/fdeq_part.sdc
 PART_RESULTS := $(PART_DIR)/orfs/results/asap7/fdeq_part/base
+PART_FINAL := $(PART_DIR)/final
 # Each flow stage starts again when one of its own inputs has changed, and
 # the flow then redoes the stages after it. The netlist and SDC count here
 # too, because the flow is told to take them as old.
@@ -23,7 +25,8 @@ PART_STAGE_SCRIPTS := \
 	2_2_floorplan_macro:flow/scripts/fdeq_part_macros.tcl,flow/scripts/fdeq_part_pins.tcl \
 	2_4_floorplan_pdn:flow/scripts/fdeq_part_pdn.tcl \
 	3_3_place_gp:flow/scripts/scan_stitch.tcl,flow/scripts/clock_root.tcl \
-	3_4_place_resized:flow/scripts/fdeq_part_repair.tcl
+	3_4_place_resized:flow/scripts/fdeq_part_repair.tcl,flow/scripts/port_buffers.tcl \
+	4_1_cts:flow/scripts/pre_cts.tcl,flow/scripts/post_cts_repair.tcl
 PART_FLOW_FILES := $(filter-out $(PART_RESULTS)/%,$(foreach entry,$(PART_STAGE_SCRIPTS),$(subst $(comma), ,$(lastword $(subst :, ,$(entry))))))
 PART_DROP_STALE = for entry in $(PART_STAGE_SCRIPTS); do \
 	  stage=$(PART_RESULTS)/$$(echo $$entry | cut -d: -f1).odb; \
@@ -32,7 +35,7 @@ PART_DROP_STALE = for entry in $(PART_STAGE_SCRIPTS); do \
 	  done; \
 	done
 
-.PHONY: platform synth-part place-part counts check-floorplan check-floorplan-bad views-part image-part timing-part
+.PHONY: platform synth-part place-part final-part counts check-floorplan check-floorplan-bad views-part image-part timing-part
 
 platform:
 	flow/kit/make_platform.sh $(PLATFORM_DIR)
@@ -44,6 +47,9 @@ $(PLATFORM_DIR)/.inputs.sha256: FORCE
 synth-part: $(PART_DIR)/synth/fdeq_part.v
 
 place-part: $(PART_DIR)/3_place.def
+
+final-part: $(PART_FINAL)/fdeq_part.gds $(PART_FINAL)/fdeq_part.def $(PART_FINAL)/fdeq_part.v \
+	$(PART_FINAL)/fdeq_part.spef $(PART_FINAL)/fdeq_part.sdc
 
 timing-part: $(PART_DIR)/3_place.timing.txt
 
@@ -84,6 +90,9 @@ views-part: $(PART_DIR)/views/fdeq_part.lef $(PART_DIR)/views/fdeq_part_slow.lib
 include tools/tools.mk
 include tools/top.mk
 include tools/equiv.mk
+include tools/scan_shift.mk
+include tools/fourstate.mk
+include tools/flat.mk
 
 # CONTINUOUS INTEGRATION
 # The reference model, the function checks of sign-off, the partition's flow
@@ -119,3 +128,69 @@ early-top: $(TOP_DIR)/3_place.def $(PART_DIR)/views/fdeq_part_typical.lib
 
 .PHONY: FORCE
 FORCE:
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS and their hand-off views, the
+# sign-off command at each level, the partition first because the top
+# needs its verdict, and then the project's own checks.
+.PHONY: signoff signoff-part signoff-top own-checks slvt-share ir-total ir-total-cases \
+	check-withdrawn-final check-withdrawn-bad
+
+signoff: signoff-part signoff-top
+	$(MAKE) --no-print-directory own-checks
+
+signoff-part: final-part views-part
+	signoff run signoff/fdeq_part.toml --out $(SIGNOFF_OUT)/fdeq_part
+
+signoff-top: signoff-part final-top
+	signoff run signoff/fdeq_top.toml --out $(SIGNOFF_OUT)/fdeq_top
+
+# Every check runs, and the target fails if any of them failed.
+OWN_CHECKS := scan-shift fourstate flat-timing flat-timing-bad ir-total ir-total-cases slvt-share \
+	check-withdrawn-final check-withdrawn-bad check-floorplan check-floorplan-bad
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [[ -n $$failed ]]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# SLVT share of the cells of each level, at most 28%.
+slvt-share: $(PART_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+	python3 scripts/slvt_share.py $^
+
+# The withdrawn macro in no netlist and no GDS of either level.
+check-withdrawn-final: $(PART_FINAL)/fdeq_part.v $(PART_FINAL)/fdeq_part.gds $(TOP_FINAL)/fdeq_top.v $(TOP_FINAL)/fdeq_top.gds
+	scripts/check_withdrawn_macro.sh $^
+
+# A GDS cannot be committed, so the bad layout is written here.
+check-withdrawn-bad:
+	mkdir -p $(BUILD)/withdrawn
+	$(PYTHON_EXE) tests/cases/withdrawn_macro_gds.py $(BUILD)/withdrawn/withdrawn_macro.gds.gz
+	! scripts/check_withdrawn_macro.sh $(BUILD)/withdrawn/withdrawn_macro.gds.gz
+	! scripts/check_withdrawn_macro.sh tests/cases/withdrawn_macro.v
+
+# IR DROP OF BOTH LEVELS
+IR_CASE_LOGS := $(BUILD)/ir_total
+
+ir-total:
+	python3 scripts/ir_total.py $(SIGNOFF_OUT)/fdeq_part/report.json $(SIGNOFF_OUT)/fdeq_top/report.json
+
+# The sum must pass a good pair, and refuse a pair over 3%, a report
+# without its ir check and a rail that was not measured.
+ir-total-cases:
+	mkdir -p $(IR_CASE_LOGS)
+	python3 scripts/ir_total.py tests/cases/ir_part.json tests/cases/ir_top_good.json
+	for case in over no_ir rail_error; do \
+	  if python3 scripts/ir_total.py tests/cases/ir_part.json tests/cases/ir_top_$$case.json \
+	    > $(IR_CASE_LOGS)/$$case.log 2>&1; then \
+	    echo "error: the IR sum passed tests/cases/ir_top_$$case.json"; exit 1; \
+	  fi; \
+	done
+	grep -x 'VSS .* FAIL' $(IR_CASE_LOGS)/over.log
+	grep 'the ir check did not run' $(IR_CASE_LOGS)/no_ir.log
+	grep 'no drop was measured on VSS' $(IR_CASE_LOGS)/rail_error.log
+

@@ -93,6 +93,15 @@ set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$dsp_clock -max [expr {0.2 * $dsp_period}] $test_inputs
 set_input_delay {*}$dsp_clock -min 0 $test_inputs
 
+# Both sign-off modes hold scan_en and test_mode by case analysis, so their
+# own paths never switch at speed. The flow leaves them free to time the
+# shift paths between registers, and drops their own paths, which would
+# otherwise get hold padding on the scan enable tree and be timed across
+# the clock domains.
+if {$mode eq "flow"} {
+  set_false_path -from $test_inputs
+}
+
 set fabric_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set dsp_scan_in {}
 set dsp_scan_out {}

@@ -10,16 +10,28 @@ fi
 
 status=0
 for file in "$@"; do
-  if [[ ! -r $file ]]; then
-    echo "FAIL $file cannot be read"
+  if [[ ! -f $file || ! -r $file || ! -s $file ]]; then
+    echo "FAIL $file is missing, unreadable or empty"
     status=1
     continue
   fi
-  if grep -a -q "$withdrawn" "$file"; then
-    echo "FAIL $file names $withdrawn"
-    status=1
+
+  # A layout is listed by cell, because a byte search misses a compressed GDS.
+  found=0
+  if [[ $file == *.gds || $file == *.gds.gz || $file == *.oas ]]; then
+    if ! cells=$("${PYTHON_EXE:-python3}" "$(dirname "$0")/gds_cells.py" "$file"); then
+      status=1
+      continue
+    fi
+    grep -q "$withdrawn" <<< "$cells" || found=$?
   else
-    echo "PASS $file holds no $withdrawn"
+    grep -a -q "$withdrawn" "$file" || found=$?
   fi
+
+  case $found in
+    0) echo "FAIL $file names $withdrawn"; status=1 ;;
+    1) echo "PASS $file holds no $withdrawn" ;;
+    *) echo "FAIL $file cannot be searched"; status=1 ;;
+  esac
 done
 exit $status

@@ -18,7 +18,13 @@ for path in args.defs:
     logic = {"SL": 0, "L": 0, "R": 0}
     others = 0
     inside = False
-    with open(path) as handle:
+    try:
+        handle = open(path)
+    except OSError as error:
+        print(f"FAIL {path}: {error.strerror}")
+        status = 1
+        continue
+    with handle:
         for line in handle:
             if line.startswith("COMPONENTS"):
                 inside = True

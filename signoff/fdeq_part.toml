@@ -24,6 +24,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout scripts after synthesis"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode belongs to the partition's common test ports; its clock gates take scan_en, and its registers have synchronous resets that need no test bypass"
+
 # PORT BUDGETS
 # Derived from the top's budgets in the specification, section Port budgets.
 [[timing.port]]
@@ -79,3 +84,4 @@ input_pct = [0, 40]
 # power is taken from the sustained stretch alone.
 [power]
 to_ns = "workload_end_ns"
+macro_mw.fakeregfile_64x64 = 2.5

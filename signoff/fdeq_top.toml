@@ -64,6 +64,16 @@ name = "hresetn"
 modes = ["shift"]
 input_ns = [0.0, 0.9]
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the register port serves every transfer alone, so it ignores HBURST and HPROT as an AHB-Lite slave may, and HTRANS[1] alone tells an active transfer from an idle one"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "bits outside the registers' fields are ignored on writes, as the interface specifies, and no field reaches above bit 23"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]

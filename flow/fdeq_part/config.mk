@@ -49,4 +49,22 @@ export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FDEQ_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = clk:0,1
+export PORT_BUFFER = BUFx3_ASAP7_75t_SL
 export POST_RESIZE_TCL = $(FDEQ_SCRIPTS)/fdeq_part_repair.tcl
+
+# CLOCK TREE
+# The tree starts at the clock pin, on M4 and M5 where the signal wires of
+# the lanes leave room. Repair after the tree is the hook's, so that the
+# port delays follow the tree. The hold margin covers the few picoseconds
+# by which hold inside the partition reads worse in flat timing at the top.
+export CLOCK_WIRE_LAYER = M5
+export PRE_CTS_TCL = $(FDEQ_SCRIPTS)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FDEQ_SCRIPTS)/post_cts_repair.tcl
+export FLOW_SDC_FILE = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 15
+export SKIP_VT_SWAP = 1
+
+# ROUTING AND FINISH
+export SKIP_REPORT_METRICS = 1

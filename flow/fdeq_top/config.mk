@@ -14,6 +14,8 @@ export SDC_FILE = $(TOP_ROOT)/constraints/fdeq_top.sdc
 $(foreach view,PART_LEF PART_SLOW_LIB PART_FAST_LIB,$(if $(wildcard $($(view))),,$(error $(view) does not name a file)))
 export ADDITIONAL_LEFS = $(PART_LEF)
 export ADDITIONAL_LIBS = $(PART_SLOW_LIB)
+export ADDITIONAL_GDS = $(PART_GDS)
+export GDS_ALLOW_EMPTY = fakeregfile_64x64
 
 # CORNERS
 # Steps of one corner take the slow one, not the platform's default.
@@ -53,6 +55,8 @@ export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
 export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PORT_BUFFER = BUFx3_ASAP7_75t_SL
+export BROADCAST_BUFFER = BUFx12f_ASAP7_75t_L
 export POST_RESIZE_TCL = $(TOP_SCRIPTS)/top_repair.tcl
 
 # SCAN CHAINS
@@ -65,3 +69,27 @@ export SCAN_CHAINS = clk:16,17 hclk:18
 # The platform gives M8 and M9 no resistance, which stops the drop analysis
 # of the final report.
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_layer_rc.tcl
+
+# CLOCK TREE
+# The trunk from the clock port to the partitions' clock pins is built by
+# script from BUFx12f repeaters, at most 80 um apart. The tree builder makes
+# only the trees of the top's own registers and of hclk, and the top's tree
+# is then delayed to the mean register latency inside the partitions, which
+# the slow timing view's session writes.
+export TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export TRUNK_REPEATER_DISTANCE = 80
+export BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+$(if $(wildcard $(PART_CLOCK_FILE)),,$(error PART_CLOCK_FILE does not name a file))
+export PART_CLOCK_LATENCY := $(shell cat $(PART_CLOCK_FILE))
+export CLOCK_WIRE_LAYER = M5
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_SCRIPTS)/top_post_cts.tcl
+export FLOW_SDC_FILE = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 15
+export SKIP_VT_SWAP = 1
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route_layers.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 # SETUP REPAIR
 # The stock placement stage repairs only slew and capacitance. The tap
 # products and the lane sums run from the south pins up to the lanes over

@@ -18,9 +18,18 @@ if {![info exists ::env(VIEW_CORNER)]} {
   read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 
   # TIMING MODEL
+  # The routed partition with its extracted wires and its own clock tree.
   read_db $::env(PART_ODB)
+  set ::clock_tree_built 1
   read_sdc $::env(PART_SDC)
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
+  set_propagated_clock [all_clocks]
+  read_spef $::env(PART_SPEF)
+  report_parasitic_annotation
+
+  # MEAN REGISTER LATENCY
+  # The top delays its own registers' tree to this figure.
+  set latency_file [open $::env(VIEW_DIR)/fdeq_part_clock_$corner.txt w]
+  puts $latency_file [format %.1f [mean_clock_arrival clk]]
+  close $latency_file
   write_timing_model -library_name fdeq_part_$corner $::env(VIEW_DIR)/fdeq_part_$corner.lib
 }

@@ -65,14 +65,6 @@ set strip_top [[[lindex $partitions 0] getBBox] yMin]
 set strip_bottom [expr {[$core yMin] + $port_band}]
 set strip_height [expr {$strip_top - $strip_bottom}]
 
-# ESTIMATOR
-# Centre of the strip, above the tone pins and equally far from every
-# partition's tap pins.
-set estimator [members {u_est.}]
-set width [expr {[cell_area $estimator] / $fill / $strip_height}]
-set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
-make_guide estimator $estimator [expr {$middle - $width / 2}] $strip_bottom [expr {$middle + $width / 2}] $strip_top
-
 # REGISTER PORT AND CROSSINGS
 # Southwest corner, next to the AHB and reset pins, with both ends of each
 # crossing so that its paths stay short.

@@ -1,3 +1,6 @@
+source [file join [file dirname [info script]] port_buffers.tcl]
+source [file join [file dirname [info script]] top_valid_tree.tcl]
+
 # SETUP REPAIR
 # The stock placement stage repairs only slew and capacitance. The estimator's
 # product stages and the configuration fan-out from the strip to the eight
