@@ -40,6 +40,21 @@ $(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/1_2_yosys.v $(PART_RESULTS)/1_2_yos
 	$(PART_DROP_STALE)
 	$(ORFS_PART) $(abspath $@) > $(PART_DIR)/place.log 2>&1 || (tail -30 $(PART_DIR)/place.log; exit 1)
 
+# Clock tree, routing, fill and the merged GDS, in one call of the flow.
+$(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/3_place.odb $(PART_FLOW_FILES)
+	$(PART_DROP_STALE)
+	$(ORFS_PART) $(abspath $@) > $(PART_DIR)/final.log 2>&1 || (tail -30 $(PART_DIR)/final.log; exit 1)
+
+$(PART_RESULTS)/6_final.def $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef: $(PART_RESULTS)/6_final.gds ;
+
+$(PART_RESULTS)/6_final.sdc: $(PART_RESULTS)/6_final.gds
+	$(ORFS_PART) $(abspath $@) >> $(PART_DIR)/final.log 2>&1 || (tail -30 $(PART_DIR)/final.log; exit 1)
+
+# HAND-OFF
+$(PART_FINAL)/fdeq_part.%: $(PART_RESULTS)/6_final.%
+	mkdir -p $(@D)
+	cp $< $@
+
 # Setup at the slow corner, with the worst endpoints and their cell counts.
 $(PART_DIR)/3_place.timing.txt: $(PART_RESULTS)/3_place.odb flow/scripts/fdeq_part_timing.tcl
 	PART_ODB=$< PART_SDC=$(PART_SDC) PATH_COUNT=40 \
@@ -53,13 +68,16 @@ $(PART_DIR)/%.def: $(PART_RESULTS)/%.odb flow/scripts/write_def.tcl
 $(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/3_place.odb ;
 
 # TIMING VIEWS
-# One session for each corner, with the SDC's drivers left out.
-$(PART_DIR)/views/fdeq_part_%.lib: $(PART_RESULTS)/3_place.odb flow/scripts/fdeq_part_views.tcl
+# From the routed partition and its extracted parasitics, one session for
+# each corner, with the SDC's drivers left out.
+$(PART_DIR)/views/fdeq_part_%.lib: $(PART_RESULTS)/6_final.gds flow/scripts/fdeq_part_views.tcl
 	mkdir -p $(@D)
 	TIMING_VIEW=1 VIEW_CORNER=$* VIEW_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) \
-	PART_SDC=$(PART_SDC) PART_ODB=$< \
+	PART_SDC=$(PART_SDC) PART_ODB=$(PART_RESULTS)/6_final.odb PART_SPEF=$(PART_RESULTS)/6_final.spef \
 	laypnr -exit -no_init -threads $(NUM_CORES) flow/scripts/fdeq_part_views.tcl > $(@D)/$*.log 2>&1
 
-$(PART_DIR)/views/fdeq_part.lef: $(PART_RESULTS)/3_place.odb flow/scripts/fdeq_part_views.tcl
+$(PART_DIR)/views/fdeq_part_clock_%.txt: $(PART_DIR)/views/fdeq_part_%.lib ;
+
+$(PART_DIR)/views/fdeq_part.lef: $(PART_RESULTS)/6_final.gds flow/scripts/fdeq_part_views.tcl
 	mkdir -p $(@D)
-	VIEW_DIR=$(@D) PART_ODB=$< laypnr -exit -no_init flow/scripts/fdeq_part_views.tcl > $(@D)/lef.log 2>&1
+	VIEW_DIR=$(@D) PART_ODB=$(PART_RESULTS)/6_final.odb laypnr -exit -no_init flow/scripts/fdeq_part_views.tcl > $(@D)/lef.log 2>&1

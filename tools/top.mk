@@ -4,6 +4,8 @@ NUM_CORES ?= 4
 PLATFORM_DIR ?= $(abspath build/platform/asap7)
 TOP_DIR ?= $(BUILD)/fdeq_top
 PART_VIEWS ?= $(BUILD)/fdeq_part/views
+PART_GDS ?= $(BUILD)/fdeq_part/final/fdeq_part.gds
+TOP_FINAL := $(TOP_DIR)/final
 
 TOP_RTL := rtl/fdeq_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/est/*.sv)) \
 	$(sort $(wildcard rtl/top/*.sv)) rtl/part/fdeq_part.sv
@@ -12,11 +14,13 @@ TOP_VIEWS := $(PART_VIEWS)/fdeq_part.lef $(PART_VIEWS)/fdeq_part_slow.lib $(PART
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 TOP_RESULTS := $(TOP_DIR)/orfs/results/asap7/fdeq_top/base
 
-.PHONY: synth-top floorplan-top place-top image-top
+.PHONY: synth-top floorplan-top place-top final-top image-top
 
 synth-top: $(TOP_DIR)/synth/fdeq_top.v
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_RESULTS)/3_place.odb
+final-top: $(TOP_FINAL)/fdeq_top.gds $(TOP_FINAL)/fdeq_top.def $(TOP_FINAL)/fdeq_top.v \
+	$(TOP_FINAL)/fdeq_top.spef $(TOP_FINAL)/fdeq_top.sdc
 image-top: $(TOP_DIR)/fdeq_top_placed.png
 
 # SYNTHESIS
@@ -46,6 +50,8 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PART_LEF=$(abspath $(PART_VIEWS)/fdeq_part.lef) \
 	PART_SLOW_LIB=$(abspath $(PART_VIEWS)/fdeq_part_slow.lib) \
 	PART_FAST_LIB=$(abspath $(PART_VIEWS)/fdeq_part_fast.lib) \
+	PART_CLOCK_FILE=$(abspath $(PART_VIEWS)/fdeq_part_clock_slow.txt) \
+	PART_GDS=$(abspath $(PART_GDS)) \
 	-o $(abspath $(TOP_RESULTS)/1_2_yosys.v) -o $(abspath $(TOP_RESULTS)/1_2_yosys.sdc)
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_DIR)/synth/fdeq_top.v
@@ -56,16 +62,33 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_DIR)/synth/fdeq_top.v
 
 # The floorplan's scripts source each other, which the flow does not track,
 # so a change to any of them starts the floorplan again.
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v flow/fdeq_top/config.mk $(wildcard flow/scripts/top_*.tcl) \
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v flow/fdeq_top/config.mk $(addprefix flow/scripts/,top_floorplan.tcl top_pins.tcl top_regions.tcl top_pdn.tcl) \
 	flow/scripts/scan_swap.tcl flow/scripts/clock_root.tcl
 	rm -f $(@D)/2_*
 	$(ORFS_TOP) $(abspath $@)
 
 # The chains are stitched in global placement, so a change to the stitch
 # starts placement again.
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl flow/scripts/clock_root.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl flow/scripts/clock_root.tcl \
+	$(addprefix flow/scripts/,top_repair.tcl port_buffers.tcl top_valid_tree.tcl buffer_tree.tcl)
 	rm -f $(@D)/3_*
 	$(ORFS_TOP) $(abspath $@)
+
+# Clock trunk and trees, routing, fill and the merged GDS with the
+# partitions' own.
+TOP_ROUTE_SCRIPTS := $(addprefix flow/scripts/,top_pre_cts.tcl pre_cts.tcl top_clock_trunk.tcl top_post_cts.tcl \
+	top_clock_balance.tcl post_cts_repair.tcl top_route_layers.tcl buffer_tree.tcl)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(TOP_ROUTE_SCRIPTS) $(PART_VIEWS)/fdeq_part_clock_slow.txt $(PART_GDS)
+	rm -f $(@D)/[456]_*
+	$(ORFS_TOP) $(abspath $@) $(abspath $(@D)/6_final.sdc) > $(TOP_DIR)/final.log 2>&1 || (tail -30 $(TOP_DIR)/final.log; exit 1)
+
+$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc: $(TOP_RESULTS)/6_final.gds ;
+
+# HAND-OFF
+$(TOP_FINAL)/fdeq_top.%: $(TOP_RESULTS)/6_final.%
+	mkdir -p $(@D)
+	cp $< $@
 
 # PICTURE
 # openroad cannot read the router's database, so it draws from a DEF.

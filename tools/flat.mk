@@ -1,0 +1,58 @@
+# FLAT TIMING
+# The block with every partition's own netlist and parasitics, timed by the
+# router in one session for each mode and corner. The inputs default to the
+# sign-off runs of both levels.
+FLAT_DIR ?= $(BUILD)/flat
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+FLAT_THREADS ?= $(NUM_CORES)
+FLAT_SDC ?= constraints/fdeq_top.sdc
+FLAT_PART_NETLIST ?= $(BUILD)/signoff/fdeq_part/layout/final.v
+FLAT_TOP_NETLIST ?= $(BUILD)/signoff/fdeq_top/layout/final.v
+FLAT_PART_SPEF_slow ?= $(BUILD)/signoff/fdeq_part/parasitics/SS.spef
+FLAT_PART_SPEF_fast ?= $(BUILD)/signoff/fdeq_part/parasitics/FF.spef
+FLAT_TOP_SPEF_slow ?= $(BUILD)/signoff/fdeq_top/parasitics/SS.spef
+FLAT_TOP_SPEF_fast ?= $(BUILD)/signoff/fdeq_top/parasitics/FF.spef
+
+# Drivers that carry loads but no parasitics, at most, over both levels.
+FLAT_UNANNOTATED_LIMIT ?= 10
+
+# For development only: FLAT_PARASITICS = none times without SPEF, and
+# FLAT_CLOCKS = ideal leaves the clocks ideal on a layout without a tree.
+# Either makes the run fail, with the checks it left out marked skipped.
+FLAT_PARASITICS ?= spef
+FLAT_CLOCKS ?= propagated
+
+# One session: $(1) folder, $(2) mode, $(3) corner, $(4) SDC files read
+# after the block's own.
+flat_session = rm -f $(1)/$(2)_$(3).tsv && echo "flat timing $(2) $(3)" && \
+	PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(2) FLAT_CORNER=$(3) \
+	FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	FLAT_PART_SPEF=$(FLAT_PART_SPEF_$(3)) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(3)) \
+	FLAT_SDC=$(FLAT_SDC) FLAT_SDC_OVERLAY="$(4)" FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+	FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_RESULT=$(1)/$(2)_$(3).tsv \
+	laypnr -exit -no_init -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(1)/$(2)_$(3).log 2>&1
+
+.PHONY: flat-timing flat-timing-bad
+
+# Every session runs, even after one has failed, so that the table is whole.
+flat-timing:
+	mkdir -p $(FLAT_DIR)
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),($(call flat_session,$(FLAT_DIR),$(mode),$(corner),)) || status=1;)) \
+	python3 scripts/flat_summary.py --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" $(FLAT_DIR) || status=1; \
+	exit $$status
+
+# The check must fail with the DSP clock at 400 ps, and on setup, not on a
+# missing input.
+FLAT_TIGHT_DIR := $(FLAT_DIR)/tight_clock
+
+flat-timing-bad:
+	mkdir -p $(FLAT_TIGHT_DIR)
+	if $(call flat_session,$(FLAT_TIGHT_DIR),func,slow,tests/cases/flat_tight_clock.sdc); then \
+	  echo "error: flat timing passed with the DSP clock at 400 ps"; exit 1; \
+	fi
+	if python3 scripts/flat_summary.py --modes func --corners slow $(FLAT_TIGHT_DIR); then \
+	  echo "error: the flat timing summary passed with the DSP clock at 400 ps"; exit 1; \
+	fi
+	grep -P '^func\tslow\tsetup_wns\tall\t[^\t]+\t[^\t]*\tFAIL\t' $(FLAT_TIGHT_DIR)/func_slow.tsv
