@@ -5,7 +5,8 @@ SHELL := bash
 comma := ,
 
 BUILD ?= build
-NUM_CORES ?= 4
+# Flow runs repeat exactly only at one thread count, so it is fixed.
+NUM_CORES := 8
 PYTHON_EXE ?= python3
 PLATFORM_DIR := $(abspath build/platform/asap7)
 export PLATFORM_DIR
@@ -96,8 +97,10 @@ include tools/flat.mk
 
 # CONTINUOUS INTEGRATION
 # The reference model, the function checks of sign-off, the partition's flow
-# through placement with its floorplan and equivalence checks, and the early
-# constraint checks of both levels on their placed layouts.
+# through placement with its floorplan and equivalence checks, the early
+# constraint checks of both levels on their placed layouts (the top's on the
+# routed partition's views), and the bad inputs of the own checks that need
+# no layout.
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: ci ci-model ci-function ci-flow early-part early-top check-withdrawn
@@ -112,7 +115,7 @@ ci-function:
 	signoff run signoff/fdeq_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
 	signoff run signoff/fdeq_part.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_part_function
 
-ci-flow: check-floorplan check-floorplan-bad check-withdrawn equiv-part early-part early-top
+ci-flow: check-floorplan check-floorplan-bad check-withdrawn check-withdrawn-bad ir-total-cases equiv-part early-part early-top
 
 # The withdrawn macro in no netlist; the check must also refuse a netlist
 # that names it.
@@ -142,7 +145,7 @@ signoff: signoff-part signoff-top
 signoff-part: final-part views-part
 	signoff run signoff/fdeq_part.toml --out $(SIGNOFF_OUT)/fdeq_part
 
-signoff-top: signoff-part final-top
+signoff-top: signoff-part final-top views-top
 	signoff run signoff/fdeq_top.toml --out $(SIGNOFF_OUT)/fdeq_top
 
 # Every check runs, and the target fails if any of them failed.

@@ -35,7 +35,11 @@ if {$mode eq "func"} {
 }
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views are written with TIMING_VIEW set and no driver, because
+# write_timing_model would count the driver's delay into every arc.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # ON-CHIP VARIATION

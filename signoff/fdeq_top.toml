@@ -90,6 +90,40 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout scripts after synthesis"
 
+# CROSSINGS
+# Both channels between the clocks hand over held data with a toggle, which
+# the other side takes through a two-flop synchronizer (the specification,
+# section Register port and crossings).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_dsp.write_ack", "u_reg_slave.write_req", "u_snapshot_receive.acknowledge", "u_snapshot_send.request"]
+reason = "request and acknowledge toggles of the write channel and the status channel, each into fdeq_sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_slave.write_addr", "u_reg_slave.write_data"]
+reason = "held address and data of the write channel, stable from before the request toggles until its acknowledge returns, and taken in the DSP domain only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_snapshot_send.snapshot"]
+to = ["u_snapshot_receive.status"]
+reason = "held status snapshot, loaded in the fabric domain only on the synchronized request and not changed until the acknowledge returns"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset_sync.meta", "u_fabric_reset_sync.rst_n_out"]
+modes = ["func"]
+reason = "the fabric reset enters the DSP domain through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_dsp_reset_hclk_sync.meta", "u_dsp_reset_hclk_sync.rst_n_out", "u_dsp_reset_sync.meta", "u_dsp_reset_sync.rst_n_out"]
+modes = ["func"]
+reason = "the DSP reset is synchronized into both domains"
+
 # POWER
 # The workload run goes on past its sustained stretch with corner cases;
 # power is taken from the sustained stretch alone.

@@ -7,7 +7,7 @@ read_lef $::env(PART_LEF)
 read_def $::env(DEF)
 
 # Cells, partitions, guides and pins, without the supply mesh and taps.
-save_image -resolution 0.25 \
+save_image -resolution $::env(IMAGE_RESOLUTION) \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} \

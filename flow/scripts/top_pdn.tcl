@@ -62,13 +62,15 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch -offset
 
 # The via arrays above M6 take a wider cut pitch than pdngen's default,
 # which breaks the V6 spacing rule between M6 and M7 and the wire rules
-# between M8 and M9.
+# between M8 and M9. The stacks from M5 to M8 keep two rows of cuts, because
+# a stack as tall as the 1.6 um M8 strap leaves M6 pads taller than the
+# 0.64 um that M6, a horizontal layer, allows (rule M6.W.2).
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
 # Stacked vias join each partition's M5 straps to the M8 mesh above it.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells fdeq_part
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 2

@@ -1,0 +1,31 @@
+set platform $::env(PLATFORM_DIR)
+
+if {![info exists ::env(VIEW_CORNER)]} {
+  # ABSTRACT
+  read_db $::env(TOP_ODB)
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/fdeq_top.lef
+} else {
+  # LIBRARIES OF ONE CORNER
+  # Each view is written in a session of its own, because with several
+  # corners loaded every view takes the slow corner's clock-to-output.
+  set corner $::env(VIEW_CORNER)
+  set process [dict get {slow SS typical TT fast FF} $corner]
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*]
+    }
+  }
+  read_liberty $::env(PART_VIEWS)/fdeq_part_$corner.lib
+
+  # TIMING MODEL
+  # The routed block in its functional mode, with its extracted wires, its
+  # trunk and trees, and the partitions by their own views of the corner.
+  read_db $::env(TOP_ODB)
+  set ::clock_tree_built 1
+  set ::SIGNOFF_MODE func
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(TOP_SPEF)
+  report_parasitic_annotation
+  write_timing_model -library_name fdeq_top_$corner $::env(VIEW_DIR)/fdeq_top_$corner.lib
+}
