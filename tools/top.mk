@@ -14,7 +14,7 @@ TOP_VIEWS := $(PART_VIEWS)/fdeq_part.lef $(PART_VIEWS)/fdeq_part_slow.lib $(PART
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 TOP_RESULTS := $(TOP_DIR)/orfs/results/asap7/fdeq_top/base
 
-.PHONY: synth-top floorplan-top place-top final-top image-top
+.PHONY: synth-top floorplan-top place-top final-top views-top image-top image-top-final
 
 synth-top: $(TOP_DIR)/synth/fdeq_top.v
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
@@ -22,6 +22,7 @@ place-top: $(TOP_RESULTS)/3_place.odb
 final-top: $(TOP_FINAL)/fdeq_top.gds $(TOP_FINAL)/fdeq_top.def $(TOP_FINAL)/fdeq_top.v \
 	$(TOP_FINAL)/fdeq_top.spef $(TOP_FINAL)/fdeq_top.sdc
 image-top: $(TOP_DIR)/fdeq_top_placed.png
+image-top-final: $(TOP_DIR)/fdeq_top_routed.png
 
 # SYNTHESIS
 # The partition is a box, timed by the slow view of the placed partition.
@@ -90,11 +91,34 @@ $(TOP_FINAL)/fdeq_top.%: $(TOP_RESULTS)/6_final.%
 	mkdir -p $(@D)
 	cp $< $@
 
+# TIMING VIEWS
+# From the routed block and its extracted parasitics, one session for each
+# corner, with the SDC's drivers left out.
+TOP_VIEW_DIR := $(TOP_DIR)/views
+
+views-top: $(TOP_VIEW_DIR)/fdeq_top.lef $(foreach corner,slow typical fast,$(TOP_VIEW_DIR)/fdeq_top_$(corner).lib)
+
+$(TOP_VIEW_DIR)/fdeq_top_%.lib: $(TOP_RESULTS)/6_final.gds flow/scripts/top_views.tcl $(PART_VIEWS)/fdeq_part_%.lib
+	mkdir -p $(@D)
+	TIMING_VIEW=1 VIEW_CORNER=$* VIEW_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) PART_VIEWS=$(PART_VIEWS) \
+	TOP_SDC=$(TOP_SDC) TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	laypnr -exit -no_init -threads $(NUM_CORES) flow/scripts/top_views.tcl > $(@D)/$*.log 2>&1
+
+$(TOP_VIEW_DIR)/fdeq_top.lef: $(TOP_RESULTS)/6_final.gds flow/scripts/top_views.tcl
+	mkdir -p $(@D)
+	VIEW_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) TOP_ODB=$(TOP_RESULTS)/6_final.odb \
+	laypnr -exit -no_init flow/scripts/top_views.tcl > $(@D)/lef.log 2>&1
+
 # PICTURE
 # openroad cannot read the router's database, so it draws from a DEF.
 $(TOP_DIR)/3_place.def: $(TOP_RESULTS)/3_place.odb flow/scripts/write_def.tcl
 	DB_FILE=$< DEF_FILE=$@ laypnr -exit -no_init flow/scripts/write_def.tcl > $@.log 2>&1
 
 $(TOP_DIR)/fdeq_top_placed.png: $(TOP_DIR)/3_place.def flow/scripts/top_image.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) PART_LEF=$(abspath $(PART_VIEWS)/fdeq_part.lef) DEF=$< IMAGE=$@ \
+	PLATFORM_DIR=$(PLATFORM_DIR) PART_LEF=$(abspath $(PART_VIEWS)/fdeq_part.lef) DEF=$< IMAGE=$@ IMAGE_RESOLUTION=0.25 \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/top_image.tcl > $@.log 2>&1
+
+$(TOP_DIR)/fdeq_top_routed.png: $(TOP_FINAL)/fdeq_top.def flow/scripts/top_image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PART_LEF=$(abspath $(PART_VIEWS)/fdeq_part.lef) DEF=$< IMAGE=$@ IMAGE_RESOLUTION=0.5 \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/top_image.tcl > $@.log 2>&1
+
