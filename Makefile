@@ -111,7 +111,7 @@ ci-model:
 	python3 -m pytest -q model
 	python3 model/make_cases.py --check
 
-ci-function:
+ci-function: $(PLATFORM_DIR)/.inputs.sha256
 	signoff run signoff/fdeq_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
 	signoff run signoff/fdeq_part.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_part_function
 
@@ -135,21 +135,29 @@ FORCE:
 # SIGN-OFF
 # Both levels from a clean checkout to GDS and their hand-off views, the
 # sign-off command at each level, the partition first because the top
-# needs its verdict, and then the project's own checks.
-.PHONY: signoff signoff-part signoff-top own-checks slvt-share ir-total ir-total-cases \
+# needs its verdict, and then the project's own checks. Every step runs
+# even after another has failed, and the target fails at the end.
+# SIGNOFF_FLAGS = --record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff signoff-part signoff-top own-checks slvt-share ir-total ir-total-cases ir-spread ir-spread-bad \
 	check-withdrawn-final check-withdrawn-bad
 
-signoff: signoff-part signoff-top
-	$(MAKE) --no-print-directory own-checks
+signoff: final-part views-part final-top views-top
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-part || failed="$$failed fdeq_part"; \
+	$(MAKE) --no-print-directory signoff-top || failed="$$failed fdeq_top"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [[ -n $$failed ]]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 signoff-part: final-part views-part
-	signoff run signoff/fdeq_part.toml --out $(SIGNOFF_OUT)/fdeq_part
+	signoff run signoff/fdeq_part.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fdeq_part
 
-signoff-top: signoff-part final-top views-top
-	signoff run signoff/fdeq_top.toml --out $(SIGNOFF_OUT)/fdeq_top
+signoff-top: final-top views-top
+	signoff run signoff/fdeq_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fdeq_top
 
 # Every check runs, and the target fails if any of them failed.
-OWN_CHECKS := scan-shift fourstate flat-timing flat-timing-bad ir-total ir-total-cases slvt-share \
+OWN_CHECKS := scan-shift fourstate flat-timing flat-timing-bad ir-total ir-total-cases ir-spread ir-spread-bad slvt-share \
 	check-withdrawn-final check-withdrawn-bad check-floorplan check-floorplan-bad
 
 own-checks:
@@ -196,4 +204,32 @@ ir-total-cases:
 	grep -x 'VSS .* FAIL' $(IR_CASE_LOGS)/over.log
 	grep 'the ir check did not run' $(IR_CASE_LOGS)/no_ir.log
 	grep 'no drop was measured on VSS' $(IR_CASE_LOGS)/rail_error.log
+
+# TOP IR DROP WITH SPREAD PARTITION CURRENT
+# Sign-off draws each partition's current at one node. This check draws it
+# along the partition's supply straps, where its cells and register files
+# take it, and fails above the top's share of the IR drop limit.
+IR_SPREAD_TOP ?= $(SIGNOFF_OUT)/fdeq_top
+IR_SPREAD_PART ?= $(SIGNOFF_OUT)/fdeq_part
+IR_SPREAD_DIR := $(BUILD)/irspread
+IR_SPREAD_INPUTS := $(IR_SPREAD_TOP)/layout/final.odb $(IR_SPREAD_TOP)/power/instances.tsv \
+	$(IR_SPREAD_PART)/layout/final.odb $(IR_SPREAD_PART)/power/instances.tsv $(IR_SPREAD_PART)/report.json
+IR_SPREAD_RUN = TOP_ODB=$(IR_SPREAD_TOP)/layout/final.odb TOP_POWER=$(IR_SPREAD_TOP)/power/instances.tsv \
+	PART_ODB=$(IR_SPREAD_PART)/layout/final.odb PART_POWER=$(IR_SPREAD_PART)/power/instances.tsv \
+	PART_REPORT=$(IR_SPREAD_PART)/report.json \
+	IR_LIMIT_PCT=$$(sed -n 's/^ir_drop_pct *= *//p' signoff/fdeq_top.limits.toml) \
+	openroad -exit -no_init -threads $(NUM_CORES) scripts/ir_spread.tcl
+
+ir-spread: $(IR_SPREAD_INPUTS)
+	mkdir -p $(IR_SPREAD_DIR)/good
+	IR_DIR=$(IR_SPREAD_DIR)/good PART_SCALE=1 $(IR_SPREAD_RUN) 2>&1 | tee $(IR_SPREAD_DIR)/good/ir_spread.log
+
+# Twenty times the partition power must fail on both rails.
+ir-spread-bad: $(IR_SPREAD_INPUTS)
+	mkdir -p $(IR_SPREAD_DIR)/bad
+	if IR_DIR=$(IR_SPREAD_DIR)/bad PART_SCALE=20 $(IR_SPREAD_RUN) > $(IR_SPREAD_DIR)/bad/ir_spread.log 2>&1; then \
+	  echo "error: the spread IR check passed twenty times the partition power"; exit 1; \
+	fi
+	grep '^spread *VDD .* FAIL$$' $(IR_SPREAD_DIR)/bad/ir_spread.log
+	grep '^spread *VSS .* FAIL$$' $(IR_SPREAD_DIR)/bad/ir_spread.log
 

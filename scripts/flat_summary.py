@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import sys
 from pathlib import Path
 
@@ -34,6 +35,8 @@ def read_session(path):
         row = dict(zip(COLUMNS, fields))
         if row["value"]:
             row["value"] = float(row["value"])
+            if not math.isfinite(row["value"]):
+                raise ValueError(f"{path}:{number}: {row['check']} of {row['scope']} is {row['value']}")
         rows[(row["check"], row["scope"])] = row
     return rows
 

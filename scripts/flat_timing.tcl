@@ -11,8 +11,8 @@ proc stop {message} {
 
 proc add_row {check scope value limit result {note ""}} {
   global rows mode corner
-  if {$value ne "" && ![string is double -strict $value]} {
-    stop "$check of $scope did not parse as a number: '$value'"
+  if {$value ne "" && (![string is double -strict $value] || !($value == $value && abs($value) < 1e12))} {
+    stop "$check of $scope did not parse as a finite number: '$value'"
   }
   if {$value ne ""} {
     set value [format %.1f $value]
@@ -122,9 +122,11 @@ foreach cell $partitions {
   }
 }
 
+# The -filter of sta keeps nothing on a boolean property, so these are read
+# one by one.
 set unlinked {}
-foreach cell [get_cells -hierarchical -filter "is_hierarchical == false" *] {
-  if {[get_property $cell liberty_cell] in {NULL {}}} {
+foreach cell [get_cells -hierarchical *] {
+  if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] in {NULL {}}} {
     lappend unlinked "[get_full_name $cell] ([get_property $cell ref_name])"
   }
 }
@@ -271,7 +273,7 @@ foreach {check side} {setup max hold min} {
 
 # CLOCK INSERTION
 # A pin's latency is taken midway between its early and late arrival, so the
-# 5% derates drop out. It counts from the clock edge at the clk port, and so
+# 5% derates drop out. It counts from the rising edge at the clk port, and so
 # holds the delay of the port's driving cell that the SDC sets.
 proc midway_arrival {pin} {
   set early [get_property $pin arrival_min_rise]
@@ -288,14 +290,25 @@ if {$mode eq "func" && $clocks eq "ideal"} {
   add_row insertion_max partitions "" "<= $insertion_limit" skipped "ideal clocks, no tree"
   add_row insertion_skew partitions "" "<= $skew_limit" skipped "ideal clocks, no tree"
 } elseif {$mode eq "func"} {
-  set port_arrival [midway_arrival [get_ports clk]]
-  set memories [get_cells -quiet -hierarchical -filter "is_memory == true" *]
-  set memory_names [lmap cell $memories {get_full_name $cell}]
+  with_output_to_variable text [list report_clock_properties clk]
+  if {![regexp -line {^clk\s+\S+\s+(\S+)\s+\S+\s*$} $text -> rising_edge] || ![string is double -strict $rising_edge]} {
+    stop "report_clock_properties gave no rising edge of clk: [string trim $text]"
+  }
+
+  set memory_names {}
   set clock_pins [dict create]
-  foreach pin [concat \
-    [all_registers -clock clk -edge_triggered -clock_pins] \
-    [get_pins -quiet -filter "is_clock == true" -of_objects $memories]] {
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     dict set clock_pins [get_full_name $pin] $pin
+  }
+  foreach cell [all_registers -cells] {
+    if {[get_property $cell is_memory]} {
+      lappend memory_names [get_full_name $cell]
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin is_clock]} {
+          dict set clock_pins [get_full_name $pin] $pin
+        }
+      }
+    }
   }
 
   set sinks [dict create]
@@ -307,7 +320,7 @@ if {$mode eq "func" && $clocks eq "ideal"} {
       continue
     }
     set group [expr {[file dirname $name] in $memory_names ? "memories" : "registers"}]
-    dict lappend sinks [list [level_of $name] $group] [expr {$latency - $port_arrival}]
+    dict lappend sinks [list [level_of $name] $group] [expr {$latency - $rising_edge}]
   }
   if {[llength $unclocked]} {
     stop "[llength $unclocked] clock pins have no clk arrival, first [lindex $unclocked 0]"

@@ -74,9 +74,12 @@ what = "unread_input"
 names = ["ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "bits outside the registers' fields are ignored on writes, as the interface specifies, and no field reaches above bit 23"
 
+# The register file counts with the specification's 2.5 mW, so its view is
+# the kit's own without the internal power tables (see flow/kit).
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
+lib = { typical = "build/platform/asap7/lib/NLDM/fakeregfile_64x64.no_power.lib" }
 
 [[macro]]
 name = "fdeq_part"

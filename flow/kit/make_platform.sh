@@ -51,6 +51,18 @@ find "$work" -name "*$withdrawn*" -print -delete
     sed -i -E "s#[^[:space:]\"{}]*$withdrawn[^[:space:]\"{}]*##g" "$file"
   done
 
+# REGISTER FILE POWER
+# The specification counts each 64x64 register file at 2.5 mW, which the
+# sign-off configurations add as the macro's own power. The kit's Liberty
+# view of it also has internal power tables, which would count it a second
+# time, so sign-off reads a copy without them. Its timing is unchanged.
+register_file=$work/lib/NLDM/fakeregfile_64x64
+perl -0777 -pe 's/internal_power\s*\(\s*\)\s*(\{(?:[^{}]++|(?1))*\})//g' "$register_file.lib" > "$register_file.no_power.lib"
+if grep -q internal_power "$register_file.no_power.lib" || ! grep -q 'cell *( *fakeregfile_64x64 *)' "$register_file.no_power.lib"; then
+  echo "error: the register file's view without power tables is malformed" >&2
+  exit 1
+fi
+
 # KLAYOUT TECHNOLOGY
 # The kit's .lyt finds its layer properties and technology LEF through paths
 # relative to the flow's folder. Point them at the copy instead.

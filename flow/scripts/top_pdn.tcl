@@ -53,24 +53,30 @@ foreach centre [list $west_band $east_band] {
 }
 
 # One M8 pair is centred in the strip, and the pitch repeats it over the
-# partitions.
-set mesh_pitch 10.8
+# partitions. At 5.4 um no cell of the strip is more than 2.7 um of M5
+# from an M8 strap of its rail, and the partitions' M5 straps, which carry
+# their register files' current, are tapped every 5.4 um. With twice that
+# pitch the strip's southern rows and the straps over the register files
+# each dropped about 2% of the supply.
+set mesh_pitch 5.4
 set mesh_width 1.6
 set m8_offset [expr {fmod($strip_centre - $mesh_pitch / 4 - $mesh_width / 2 - $core_y, $mesh_pitch)}]
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $m8_offset
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+
+set pin_pitch 10.8
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $pin_pitch -offset [expr {$pin_pitch / 4}]
 
 # The via arrays above M6 take a wider cut pitch than pdngen's default,
 # which breaks the V6 spacing rule between M6 and M7 and the wire rules
-# between M8 and M9. The stacks from M5 to M8 keep two rows of cuts, because
+# between M8 and M9. The stacks from M5 to M8 keep six rows of cuts, because
 # a stack as tall as the 1.6 um M8 strap leaves M6 pads taller than the
 # 0.64 um that M6, a horizontal layer, allows (rule M6.W.2).
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
 # Stacked vias join each partition's M5 straps to the M8 mesh above it.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells fdeq_part
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
