@@ -135,8 +135,9 @@ Clocks
      - fabric clock, asynchronous to ``clk``. Register port only.
 
 Both clocks run at 100 MHz in shift mode. The block's insertion on ``clk`` is at
-most 595 ps and is carried in its Liberty view, so the spine is balanced to the
-blocks' clock pins with that insertion included. ``rst_n`` is asynchronous and
+most 595 ps (454 ps at the slow corner in flat timing) and is carried in its
+Liberty view, so the spine is balanced to the blocks' clock pins with that
+insertion included. ``rst_n`` is asynchronous and
 ``hresetn`` is synchronous to ``hclk`` with a 900 ps input budget.
 
 Hand-off views
@@ -157,8 +158,8 @@ with the views below. The Makefile builds all of them from a clean checkout.
      - abstract with pins and blockages, partition routing up to M5 and top
        routing up to M7
    * - Liberty
-     - one timing view per corner, slow (SS, 0.63 V, 100 C) and fast (FF,
-       0.77 V, 0 C)
+     - one timing view per corner, slow (SS, 0.63 V, 100 C), typical (TT) and
+       fast (FF, 0.77 V, 0 C)
    * - netlist
      - Verilog after routing, with scan
    * - SPEF
@@ -189,8 +190,12 @@ Power
 =====
 
 The static IR drop inside the block is at most 3% per rail, shared as 1.0% in a
-partition and 2.0% in the top. The chip's grid down to the block's M9 mesh
-is outside this figure. Each of the 32 macros is counted at 2.5 mW.
+partition and 2.0% in the top. The block is fed over its M9 straps, which are
+its supply pins (10.8 um pitch, 1.6 um wide). The chip's grid down to them is
+outside this figure. Each of the 32 macros is counted at 2.5 mW, the
+specification's figure, in place of the internal power of the macro's
+Liberty view, which the kit set-up leaves out of the view that sign-off
+reads.
 
 Test
 ====

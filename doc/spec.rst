@@ -459,12 +459,15 @@ is seen.
 Clocking
 ========
 
-``clk`` enters at the southwest corner from the spine shared with the FFT. The
-top's trunk runs on M7 along the south strip to its centre and splits into a
-balanced tree, so that each partition's clock pin, at the middle of its south
-edge, sees the same wire length (about 430 um from the port) and the same buffer
-count. Each partition builds its own tree from that pin. LVT is the first
-threshold for the clock buffers and flops.
+``clk`` enters at the southwest corner from the spine shared with the FFT. A
+script builds the top's trunk: BUFx12f repeaters at most 80 um apart run from
+the port along the highest full row of the strip to its middle, where a
+balanced tree of three levels splits it to the eight partition clock pins at
+the middle of their south edges. Every pin sees the same wire length and the
+same number of buffers. The trunk is routed on M6 and M7, because M7 runs north
+to south in this kit and the runs along the strip need M6. Each partition
+builds its own tree from its pin. LVT is the first threshold for the clock
+buffers and flops.
 
 .. list-table::
    :header-rows: 1
@@ -492,9 +495,12 @@ threshold for the clock buffers and flops.
      - 90 ps
      - specification's limit 100 ps
 
-The top's registers on partition paths (broadcast, link and configuration
-registers) are balanced to the partitions' insertion taken from their timing
-views. Port registers are kept within 30 ps of the mean clock arrival. Port
+The top's own registers get their tree from the tree builder, started at the
+port, which is then hung on a tap behind the trunk's first repeater. Buffers at
+its root delay it until its mean arrival is within half a buffer of the
+partitions' registers, that is the arrival at their pins plus the mean register
+latency that the partition's slow timing view reports. This keeps the
+broadcast, link and configuration registers in step with the partitions. Port registers are kept within 30 ps of the mean clock arrival. Port
 budgets count from the mean clock arrival at the registers, so the insertion
 does not consume them.
 
@@ -525,7 +531,15 @@ leave the equalizer about half the slice and pack it past 90%.
 
 The strip holds the register port, the crossings and the reset synchronizers at
 the southwest corner, near their pins, and the estimator and broadcast registers
-at the centre, next to the tone pins. The link registers sit in the channels.
+near the centre, next to the tone pins. The link registers sit in the channels.
+Only the register port and the link registers are held by placement guides. A
+guide for the estimator left too little room outside it, and legalization then
+moved cells up to 220 um.
+
+``fft_valid`` enters at the centre of the south edge and must reach the
+``in_valid`` pin of every partition, up to half the block away. A balanced tree
+of buffers from the middle of the strip, routed on M6 and M7, gives every
+partition the same delay (run 13).
 
 Outline
 -------
@@ -546,8 +560,8 @@ Because s depends on W, a second pass settles it. Widths round up to the
 0.054 um site and heights to the 0.270 um row. The slice must also be at least
 39 um wide for its south pins (see Pin counts).
 
-The first synthesis (runs, first synthesis) gave these figures. They are not
-frozen yet.
+The first synthesis (runs, first synthesis) gave these figures. They are
+frozen with the RTL (see RTL freeze).
 
 .. list-table::
    :header-rows: 1
@@ -571,11 +585,27 @@ frozen yet.
    * - south strip
      - 15.12 um, partitions from y = 17.28 um
 
+RTL freeze
+----------
+
+The RTL and the outline above are frozen from the first routed sign-off run of
+both levels on. The partition is 44.766 by 198.72 um and the block 439.776 by
+219.78 um (0.0967 mm2, 2:1), with channels of 10.43 um. A later RTL change needs
+a reason from a sign-off report, a review finding or a failing test. It is then
+made as an ECO on the frozen design's database, with the RTL change kept as a
+patch, so that the frozen RTL and scripts still rebuild the database.
+
 Layers and power
 ----------------
 
 Partitions route on M1 to M5 and the top on M1 to M7. M8 and M9 carry the top's
-power mesh, which reaches each partition's M5 straps through stacked vias. The
+power mesh, which reaches each partition's M5 straps through stacked vias.
+The M8 straps run east to west at a 5.4 um pitch, so that every row of the
+strip is within 2.7 um of a strap of its rail and the partitions' straps,
+which carry the register files' current, are tapped every 5.4 um. The M9
+straps run north to south at 10.8 um and are the block's supply pins. Each
+stack from M5 to M8 keeps at most six rows of cuts, because a taller one
+leaves M6 pads above the 0.64 um that the layer allows. The
 specification's static IR limit of 3% per rail is shared out as 1.0% inside a
 partition and 2.0% in the top, since the drops add. Each macro is counted at
 2.5 mW, 10 mW per partition and 80 mW for the block.
@@ -625,8 +655,9 @@ enable through the wrapper ``fdeq_clock_gate``.
 Sizes and margins
 =================
 
-These figures use the planning outline of about 440 by 220 um (slices of about
-46 by 202 um) until the first synthesis fixes the outline. Figures that rest on
+These figures were worked out on the planning outline of about 440 by 220 um
+(slices of about 46 by 202 um), which the frozen outline keeps within 2%.
+Figures that rest on
 the macro's Liberty view, which has one typical corner only, are estimates.
 
 Port budgets

@@ -4,8 +4,11 @@ Runs
 Runs 1 to 7 are at the slow corner (SS, 0.63 V, 100 C) with 5% derates,
 30 ps setup uncertainty, ideal clocks and placement parasitics, so hold,
 overflow and DRC are not measured there. Run 8 is a trial of the partition
-through routing with the flow's stock stages, judged by the sign-off command. The register file has only a typical view, so paths through it are
-estimates.
+through routing with the flow's stock stages, judged by the sign-off command.
+Runs 9 to 17 are the project's flow to GDS. Runs 11 to 13 were judged by a
+timing session on the routed database with its extracted parasitics, the
+others by whole sign-off runs. The register file has only a typical view, so
+paths through it are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +97,91 @@ estimates.
      - 0
      - 4,045 cells (8,634 core)
 
+   * - 9
+     - partition, project flow, first sign-off
+     - GDS and a whole sign-off run
+     - 0 (worst +34.6, SS)
+     - 0
+     - +5.5 ps (FF)
+     - 0
+     - 0
+     - 3,986 cells (8,634 core)
+   * - 10
+     - partition, port buffers kept
+     - GDS, ``SIGNOFF PASS``
+     - 0 (worst +30.5, SS)
+     - 0
+     - +13.0 ps (FF)
+     - 0
+     - 0
+     - 3,985 cells (8,634 core)
+   * - 11
+     - top, trunk with per-net trees
+     - clock tree
+     - -36.3 after repair
+     - n/a
+     - 2,530 hold buffers
+     - not run
+     - not run
+     - 96,654 die
+   * - 12
+     - top, trunk spliced after the tree, estimator guide
+     - clock tree
+     - -418.0 before repair
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - 96,654 die
+   * - 13
+     - top, estimator guide removed
+     - GDS
+     - -64.2 (8 ``in_valid`` pins)
+     - -97.4
+     - +9.8 ps (FF)
+     - 0
+     - 0 (router)
+     - 96,654 die
+   * - 14
+     - top, fft_valid tree, first sign-off
+     - GDS and a whole sign-off run
+     - 0 (worst +33.0, sign-off)
+     - 0
+     - +10.2 ps
+     - 0
+     - 543 M6.W.2, 54 V7.M7.EN.1
+     - 96,654 die
+   * - 15
+     - top, two-row via stacks, crossings listed
+     - sign-off, stopped before DRC
+     - 0 (slack passed)
+     - 0
+     - passed
+     - 0
+     - not run
+     - 96,654 die
+   * - 16
+     - partition, register files at 2.5 mW
+     - GDS, ``SIGNOFF PASS``
+     - 0 (worst +30.5, SS)
+     - 0
+     - +13.0 ps (FF)
+     - 0
+     - 0
+     - 3,985 cells (8,634 core)
+   * - 17
+     - both levels by ``make signoff`` from a clean checkout, M8 at 5.4 um
+     - GDS and whole sign-off runs, own checks
+     - 0 / 0 (worst +30.5 / +36.9, SS)
+     - 0 / 0
+     - +13.0 / +12.5 ps (FF)
+     - 0
+     - 0 / 0 (sampled windows)
+     - 8,896 / 96,654 die
+
 Records: ``first_synthesis.rst`` (run 1), ``partition_placement.rst``
 (runs 2 and 6), ``top_placement.rst`` (runs 3 to 7),
-``partition_trial_signoff.rst`` (run 8).
+``partition_trial_signoff.rst`` (run 8), ``partition_signoff.rst`` (runs 9
+and 10), ``top_route.rst`` (runs 11 to 13), ``top_signoff.rst`` (runs 14
+to 17). ``signoff.csv`` holds the figures of the recorded sign-off runs, which
+later runs are compared with.
