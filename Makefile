@@ -115,7 +115,7 @@ ci-function: $(PLATFORM_DIR)/.inputs.sha256
 	signoff run signoff/fdeq_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
 	signoff run signoff/fdeq_part.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_part_function
 
-ci-flow: check-floorplan check-floorplan-bad check-withdrawn check-withdrawn-bad ir-total-cases equiv-part early-part early-top
+ci-flow: check-floorplan check-floorplan-bad check-withdrawn check-withdrawn-bad ir-total-cases slvt-share-bad equiv-part early-part early-top
 
 # The withdrawn macro in no netlist; the check must also refuse a netlist
 # that names it.
@@ -140,7 +140,7 @@ FORCE:
 # SIGNOFF_FLAGS = --record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-part signoff-top own-checks slvt-share ir-total ir-total-cases ir-spread ir-spread-bad \
+.PHONY: signoff signoff-part signoff-top own-checks slvt-share slvt-share-bad ir-total ir-total-cases ir-spread ir-spread-bad \
 	check-withdrawn-final check-withdrawn-bad
 
 signoff: final-part views-part final-top views-top
@@ -157,7 +157,7 @@ signoff-top: final-top views-top
 	signoff run signoff/fdeq_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fdeq_top
 
 # Every check runs, and the target fails if any of them failed.
-OWN_CHECKS := scan-shift fourstate flat-timing flat-timing-bad ir-total ir-total-cases ir-spread ir-spread-bad slvt-share \
+OWN_CHECKS := scan-shift fourstate flat-timing flat-timing-bad ir-total ir-total-cases ir-spread ir-spread-bad slvt-share slvt-share-bad \
 	check-withdrawn-final check-withdrawn-bad check-floorplan check-floorplan-bad
 
 own-checks:
@@ -169,9 +169,13 @@ own-checks:
 	if [[ -n $$failed ]]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
-# SLVT share of the cells of each level, at most 28%.
+# SLVT share of the cells of each level, at most 28%. The check must refuse
+# a layout with half its cells in SLVT.
 slvt-share: $(PART_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
 	python3 scripts/slvt_share.py $^
+
+slvt-share-bad:
+	! python3 scripts/slvt_share.py tests/cases/slvt_over.def
 
 # The withdrawn macro in no netlist and no GDS of either level.
 check-withdrawn-final: $(PART_FINAL)/fdeq_part.v $(PART_FINAL)/fdeq_part.gds $(TOP_FINAL)/fdeq_top.v $(TOP_FINAL)/fdeq_top.gds
