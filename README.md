@@ -84,9 +84,12 @@ Known weaknesses, listed so that they are not lost:
   their margin moves with each synthesis.
 - The equivalence check runs with `polarity: either` and `control_rule: off`,
   and holds `scan_en` low (see `tools/README.rst`).
-- Three mutants in the tap factors' refresh condition survive. They only keep
-  the factor registers' clock gate open longer, which loads the same values on
-  the same edges, so no port shows them.
+- Three mutants in the tap factors' refresh condition survive the
+  partition's run, and one more (the change detector of `u_part4` inverted)
+  the top's. They only keep the factor registers' clock gate open longer,
+  which loads the same values on the same edges, so no port shows them. A
+  bench check on the gate's enable would see them, but the bench also runs
+  on the netlists, where that signal has no name.
 - The specification does not define `ifft_data` while `ifft_valid` is low, or
   `ahb_hrdata` outside a read data phase, so the bench does not check them.
 - PAR_COUNT saturation at 65,535, and a clear in the same cycle as a parity
