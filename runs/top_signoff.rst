@@ -60,10 +60,11 @@ The partition alone again, with each register file at 2.5 mW:
 Run 17
 ------
 
-``make signoff`` on a clean checkout of commit ``a6e81d5``, with the M8 mesh
-at 5.4 um and the register files at 2.5 mW, rebuilt both levels to GDS and
-their views and ran both sign-off runs and the own checks, in 58 minutes of
-which 48 were sign-off and checks.
+A clean checkout of commit ``a6e81d5``, with the M8 mesh at 5.4 um and the
+register files at 2.5 mW, was built in two make calls: the flow targets of
+both levels to GDS and their views (5 minutes), then ``make signoff``, which
+found them up to date and ran both sign-off runs and the own checks (48
+minutes).
 
 ``SIGNOFF PASS fdeq_part``, 27 checks passed. The top passed 28 checks and
 failed one::
