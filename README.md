@@ -78,8 +78,9 @@ specification's 2.5 mW.
 Known weaknesses, listed so that they are not lost:
 
 - The register port answers a refused write in the same cycle, so
-  `ahb_hwdata` reaches `ahb_hresp` and `ahb_hreadyout` through logic. The
-  path meets with a few picoseconds to spare after routing.
+  `ahb_hwdata` reaches `ahb_hresp` and `ahb_hreadyout` through logic. It is
+  the top's worst setup path, with 36.9 ps in sign-off and 4.6 ps in flat
+  timing (run 17), and the cause of the difference was not traced.
 - The estimator's stage-2 and stage-7 products are close to the period, and
   their margin moves with each synthesis.
 - The equivalence check runs with `polarity: either` and `control_rule: off`,
