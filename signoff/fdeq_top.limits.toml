@@ -66,3 +66,14 @@ min = 24
 [[goal]]
 figure = "bench_tap_latency_cycles"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"
+min = 96640
+max = 96660
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.98
+max = 2.02
