@@ -379,18 +379,49 @@ and ``ahb_htrans`` is NONSEQ or SEQ. IDLE and BUSY transfers complete with OKAY
 and no wait state. ``ahb_hburst`` and ``ahb_hprot`` are ignored, and bursts are
 served beat by beat, each beat with its own response.
 
-- Reads complete with no wait state.
-- A write completes with no wait state when the write channel is free. If the
-  channel still holds an earlier write, ``ahb_hreadyout`` stays low until the
-  DSP side has acknowledged it (one round trip through the synchronizers, a few
-  ``hclk`` cycles), and the write then completes with OKAY.
-- An ERROR takes two cycles, ``ahb_hreadyout`` low with ``ahb_hresp`` high and
-  then both high. A refused write ends in ERROR at once, without waiting for the
-  channel, and changes nothing.
-- ``ahb_hrdata`` is defined only in the data phase of a read that completes with
-  OKAY. Bits that the register table does not name read as 0.
+Every response output (``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata``) is
+driven straight from a register, so no path runs from an ``ahb_*`` input to an
+``ahb_*`` output. The slave decides each transfer in the first cycle of its
+data phase, from the registered address phase and the write data, and answers
+from the next cycle on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Outcome
+     - Data phase
+     - ``ahb_hreadyout``, ``ahb_hresp`` in each cycle
+   * - read, OKAY
+     - 2 cycles
+     - (0, 0), then (1, 0) with ``ahb_hrdata`` valid
+   * - write, OKAY, channel free
+     - 2 cycles
+     - (0, 0), then (1, 0)
+   * - write, OKAY, channel busy
+     - 2 + n cycles
+     - (0, 0) until the DSP side has acknowledged the earlier write, then
+       (1, 0)
+   * - ERROR, read or write
+     - 3 cycles
+     - (0, 0), (0, 1), then (1, 1)
+
+- Every transfer that the slave takes has at least one wait state.
+- A write needs the write channel, except a write of 0 to ``SWAP``. If the
+  channel still holds an earlier write, the first cycle repeats until the DSP
+  side has acknowledged it (one round trip through the synchronizers, a few
+  ``hclk`` cycles). The register copy is updated and the write is sent at the
+  end of the last of these cycles.
+- The ERROR cases below are judged in each repetition of the first cycle. A
+  refused write ends in ERROR without waiting for the channel, and changes
+  nothing.
+- A read samples its register at the end of the first cycle, so it returns
+  every write that completed before its address phase ended.
+- ``ahb_hrdata`` is defined only in the last cycle of a read that completes
+  with OKAY. Bits that the register table does not name read as 0.
 - While ``hresetn`` is low, and whenever the slave is not addressed,
-  ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY.
+  ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY. An address phase in the
+  first cycle after ``hresetn`` rises is taken.
 
 A transfer ends in ERROR in these cases:
 
