@@ -419,9 +419,13 @@ from the next cycle on:
   every write that completed before its address phase ended.
 - ``ahb_hrdata`` is defined only in the last cycle of a read that completes
   with OKAY. Bits that the register table does not name read as 0.
-- While ``hresetn`` is low, and whenever the slave is not addressed,
-  ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY. An address phase in the
-  first cycle after ``hresetn`` rises is taken.
+- From the first ``hclk`` edge that samples ``hresetn`` low until its release,
+  and whenever the slave is not addressed, ``ahb_hreadyout`` is 1 and
+  ``ahb_hresp`` is OKAY. An address phase in the first cycle after ``hresetn``
+  rises is taken.
+- Whether a register that needs the DSP domain can be read is judged with the
+  address phase, so a read taken then returns the held snapshot even if
+  ``rst_n`` falls during its first data-phase cycle.
 
 A transfer ends in ERROR in these cases:
 

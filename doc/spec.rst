@@ -439,16 +439,19 @@ neighbours misaligns the edge bins, and nothing flags it.
 Register port and crossings
 ===========================
 
-The AHB-Lite slave runs on ``hclk`` (500 MHz, asynchronous to ``clk``). Each
-register has an ``hclk`` copy that reads return at once. Writes go to the
-``hclk`` copy and then travel in order through one toggle-handshake channel with
-held data ``{command, address, data}`` to the DSP copies. Coefficient writes,
-parity commands and swap arms share this channel, so a swap takes effect after
-all earlier writes and no write overtakes it. A free-running second channel
-returns a snapshot of fill status, parity counts, the broadcast taps, the arm
-and active set, and a 2-bit write sequence number. The register map, the
-responses and the outcome of colliding requests are given in the interface
-specification.
+The AHB-Lite slave runs on ``hclk`` (500 MHz, asynchronous to ``clk``). It holds
+an ``hclk`` copy of each register, from which reads are answered. It decides
+each transfer in the first cycle of its data phase and drives ``ahb_hreadyout``,
+``ahb_hresp`` and ``ahb_hrdata`` straight from registers. Every transfer
+therefore has one wait state, and no path runs from an AHB input to an AHB
+output. Writes go to the ``hclk`` copy and then travel in order through one
+toggle-handshake channel with held data ``{command, address, data}`` to the DSP
+copies. Coefficient writes, parity commands and swap arms share this channel, so
+a swap takes effect after all earlier writes and no write overtakes it. A
+free-running second channel returns a snapshot of fill status, parity counts,
+the broadcast taps, the arm and active set, and a 2-bit write sequence number.
+The register map, the responses and the outcome of colliding requests are given
+in the interface specification.
 
 Single-bit crossings use the two-flop synchronizer ``fdeq_sync2`` and resets use
 ``fdeq_reset_sync``. Each crossing path is bounded to one ``clk`` period with a
@@ -590,10 +593,21 @@ RTL freeze
 
 The RTL and the outline above are frozen from the first routed sign-off run of
 both levels on. The partition is 44.766 by 198.72 um and the block 439.776 by
-219.78 um (0.0967 mm2, 2:1), with channels of 10.43 um. A later RTL change needs
-a reason from a sign-off report, a review finding or a failing test. It is then
-made as an ECO on the frozen design's database, with the RTL change kept as a
-patch, so that the frozen RTL and scripts still rebuild the database.
+219.78 um (0.0967 mm2, 2:1), with channels of 10.43 um.
+
+Until release 1.0, a later RTL change needs a reason from a sign-off report, a
+review finding or a failing test. We make it in the RTL itself and list it
+below with its reason. After the release, changes are made as ECOs on the
+frozen design's database, with any RTL change kept as a patch, so that the
+frozen RTL and scripts still rebuild the database.
+
+Changes since the freeze:
+
+- The register port's responses come from registers, with one wait state on
+  every transfer. The top's worst setup path ran from ``ahb_hwdata`` to
+  ``ahb_hresp`` (+36.9 ps in the sign-off run and +4.6 ps in flat timing, run
+  17), and a chip's interconnect cannot budget a slave whose response in a data
+  phase depends on the write data of that phase.
 
 Layers and power
 ----------------

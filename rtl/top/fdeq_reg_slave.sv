@@ -84,10 +84,10 @@ module fdeq_reg_slave (
   assign address_error = bad_size || !mapped || (ahb_hwrite ? read_only : needs_dsp && !dsp_ready);
 
   // DATA PHASE STATE
-  logic       data_phase;
+  logic       deciding;
+  logic       error_first;
   logic       is_write;
   logic       early_error;
-  logic       error_tail;
   logic [9:0] data_word;
   logic       sel_id;
   logic       sel_ctrl;
@@ -105,7 +105,6 @@ module fdeq_reg_slave (
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      data_phase <= 1'b0;
       is_write <= 1'b0;
       early_error <= 1'b0;
       data_word <= '0;
@@ -123,7 +122,6 @@ module fdeq_reg_slave (
       sel_tap_lo <= 1'b0;
       sel_coef <= 1'b0;
     end else if (ahb_hready) begin
-      data_phase <= take;
       is_write <= ahb_hwrite;
       early_error <= address_error;
       data_word <= word;
@@ -143,14 +141,11 @@ module fdeq_reg_slave (
     end
   end
 
-  // RESPONSE
-  // The range checks on hwdata reach hreadyout and hresp without a register,
-  // because a refused write must end at once with ERROR.
+  // DECISION
   logic       active;
   logic       pending;
   logic [1:0] sequence_count;
   logic       write_ack_sync;
-  logic       first_cycle;
   logic       depth_range_error;
   logic       bin_base_range_error;
   logic       data_error;
@@ -167,29 +162,36 @@ module fdeq_reg_slave (
     .q(write_ack_sync)
   );
 
-  assign first_cycle = data_phase && !error_tail;
   assign depth_range_error = ahb_hwdata[7:0] < 8'd16 || ahb_hwdata[7:0] > 8'd128;
   assign bin_base_range_error = ahb_hwdata[7:0] > 8'd143;
   assign data_error = (sel_depth && depth_range_error)
                    || (sel_bin_base && bin_base_range_error)
                    || (sel_swap && pending)
                    || (sel_coef && (pending || data_word[5] == active));
-  assign refuse = first_cycle && (early_error || (is_write && data_error));
+  assign refuse = deciding && (early_error || (is_write && data_error));
   assign use_channel = !(sel_swap && !ahb_hwdata[0]);
   assign channel_busy = write_req != write_ack_sync;
-  assign stall = first_cycle && is_write && !early_error && !data_error && use_channel && channel_busy;
-  assign accept = first_cycle && is_write && !early_error && !channel_busy;
+  assign stall = deciding && is_write && !early_error && !data_error && use_channel && channel_busy;
+  assign accept = deciding && is_write && !early_error && !channel_busy;
   assign write_load = accept && !data_error && use_channel;
 
+  // RESPONSE
+  // Every response output is a register. A transfer is decided in the first
+  // cycle of its data phase and answered from the next, which costs one wait
+  // state on each transfer but keeps the ahb inputs off the response outputs.
   always_ff @(posedge hclk) begin
-    if (!hresetn)
-      error_tail <= 1'b0;
-    else
-      error_tail <= refuse;
+    if (!hresetn) begin
+      deciding <= 1'b0;
+      error_first <= 1'b0;
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp <= 1'b0;
+    end else begin
+      deciding <= take || stall;
+      error_first <= refuse;
+      ahb_hreadyout <= !take && !stall && !refuse;
+      ahb_hresp <= refuse || error_first;
+    end
   end
-
-  assign ahb_hreadyout = !refuse && !stall;
-  assign ahb_hresp = refuse || error_tail;
 
   // FABRIC COPIES
   logic [1:0]  ctrl;
@@ -346,6 +348,9 @@ module fdeq_reg_slave (
       read_data[15:0] = coef_read;
   end
 
-  assign ahb_hrdata = read_data;
+  always_ff @(posedge hclk) begin
+    if (deciding && !is_write)
+      ahb_hrdata <= read_data;
+  end
 
 endmodule
