@@ -10,6 +10,8 @@ module fdeq_tb;
   localparam int SHOWN = 24;            // mismatch lines printed per run
   localparam int CASE_BLOCKS = 1024;
   localparam int STATUS_LAG = 120;      // clk edges a status snapshot may trail the DSP side
+  localparam int CHANNEL_CYCLES = 12;   // hclk cycles from sending a write to its acknowledgement, at most
+  localparam int STALL_CYCLES = 400;
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID         = 12'h000;
@@ -65,8 +67,9 @@ module fdeq_tb;
     int           min_waits;
     int           max_waits;
     int           other_waits;
-    bit           status_view;   // prediction redone when the address phase starts
+    bit           late_view;     // prediction redone when the data phase starts
     int           id;
+    longint       address_cycle; // hclk cycle that carries the address phase
   } transfer_t;
 
   typedef struct {
@@ -74,6 +77,7 @@ module fdeq_tb;
     bit           error;
     bit  [31:0]   rdata;
     int           waits;
+    longint       address_cycle;
   } outcome_t;
 
   // RUN OPTIONS
@@ -761,10 +765,20 @@ module fdeq_tb;
   bit          address_live;
   bit          data_live;
   bit          bus_ready;
-  bit          error_started;
+  bit          data_error;          // data phase ended with hresp high
   int          data_cycles;
-  int          data_waits;
+  bit [1:0]    data_trace [$];      // {hreadyout, hresp} of each data cycle
   bit [31:0]   data_seen;
+  int          data_taken;          // data cycle in which hrdata was taken
+  bit [31:0]   data_early;          // hrdata in the cycle before the last
+  longint      data_start;
+  longint      bus_cycle;           // counts falling hclk edges
+  longint      channel_sent;        // cycle at whose end the last write entered the channel
+  longint      hresetn_release;     // cycle in which hresetn rose
+  longint      rst_n_release;       // hclk cycle in which rst_n rose
+  int          channel_writes;
+  int          busy_writes;
+  int          most_waits;
   int          reset_cycles;
   bit          hresetn_request;
   bit          bus_checking;
@@ -937,59 +951,119 @@ module fdeq_tb;
     end
   endfunction
 
+  // A write of 0 to SWAP changes nothing on the DSP side and is the one write that needs no channel.
+  function automatic bit needs_channel(transfer_t transfer);
+    return transfer.write && !(transfer.addr == ADDR_SWAP && transfer.wdata == 32'd0);
+  endfunction
+
+  function automatic string trace_text();
+    string text;
+    text = "";
+    foreach (data_trace[cycle])
+      text = {text, $sformatf("(%b, %b) ", data_trace[cycle][1], data_trace[cycle][0])};
+    return text.substr(0, text.len() - 2);
+  endfunction
+
+  function automatic string early_hint();
+    if (data_trace.size() < 2 || ((data_early ^ data_phase.rdata) & data_phase.rmask) != 0)
+      return "";
+    return " (the expected value was on hrdata one cycle early)";
+  endfunction
+
   function automatic void complete_transfer();
     outcome_t outcome;
+    string kind;
+    int waits;
+    int least;
+    longint most;
+    bit okay_shape;
+    bit error_shape;
+
+    waits = 0;
+    while (waits < data_trace.size() && data_trace[waits] == 2'b00)
+      waits++;
+    okay_shape = data_trace.size() == waits + 1 && data_trace[waits] == 2'b10;
+    error_shape = data_trace.size() == waits + 2 && data_trace[waits] == 2'b01 && data_trace[waits + 1] == 2'b11;
+
     outcome.done = 1'b1;
-    outcome.error = error_started;
+    outcome.error = data_error;
     outcome.rdata = data_seen;
-    outcome.waits = data_waits;
+    outcome.waits = waits;
+    outcome.address_cycle = data_phase.address_cycle;
     bus_outcome[data_phase.id % 4096] = outcome;
 
     if (!data_phase.ours || data_phase.trans == HTRANS_IDLE || data_phase.trans == HTRANS_BUSY)
       return;
 
+    // Response timing
+    kind = data_phase.write ? "write" : "read";
+    least = (data_phase.min_waits > 1) ? data_phase.min_waits : 1;
+    most = channel_sent + CHANNEL_CYCLES - data_start;
+    most = (most > 0) ? most + 1 : 1;
+    if (most > data_phase.max_waits)
+      most = data_phase.max_waits;
+
+    if (!okay_shape && !error_shape)
+      fail($sformatf("%s of %03h shows %s, which is not a legal response sequence", kind, data_phase.addr, trace_text()));
+    else if (error_shape && waits != 1)
+      fail($sformatf("refused %s of %03h waited %0d cycles before ERROR, expected 1", kind, data_phase.addr, waits));
+    else if (okay_shape && !needs_channel(data_phase) && waits != 1)
+      fail($sformatf("%s of %03h took %0d wait states, expected 1", kind, data_phase.addr, waits));
+    else if (okay_shape && needs_channel(data_phase) && waits < least)
+      fail($sformatf("write of %03h took %0d wait states, expected at least %0d", data_phase.addr, waits, least));
+    else if (okay_shape && needs_channel(data_phase) && waits > most)
+      fail($sformatf("write of %03h took %0d wait states, at most %0d allowed (last write sent %0d cycles before it)",
+                     data_phase.addr, waits, most, data_start - channel_sent));
+
+    if (!data_phase.write && !data_error && (data_taken != data_trace.size() - 1 || data_trace[data_taken] != 2'b10))
+      fail($sformatf("bench: hrdata of %03h taken in data cycle %0d, not the last of %s",
+                     data_phase.addr, data_taken, trace_text()));
+
+    if (needs_channel(data_phase) && !data_error) begin
+      channel_sent = data_start + waits - 1;
+      channel_writes++;
+      busy_writes += (waits > 1);
+      if (waits > most_waits)
+        most_waits = waits;
+    end
+
+    // Response and read data
     case (data_phase.response)
       RESPONSE_OKAY: begin
-        if (error_started)
-          fail($sformatf("%s of %03h gave ERROR, expected OKAY", data_phase.write ? "write" : "read", data_phase.addr));
+        if (data_error)
+          fail($sformatf("%s of %03h gave ERROR, expected OKAY", kind, data_phase.addr));
         else if (!data_phase.write && ((data_seen ^ data_phase.rdata) & data_phase.rmask) != 0)
-          fail($sformatf("read of %03h returned %08h, expected %08h (mask %08h)",
-                         data_phase.addr, data_seen, data_phase.rdata, data_phase.rmask));
-        if (data_phase.write && data_waits < data_phase.min_waits)
-          fail($sformatf("write of %03h took %0d wait states, expected at least %0d",
-                         data_phase.addr, data_waits, data_phase.min_waits));
-        if (data_waits > data_phase.max_waits)
-          fail($sformatf("%s of %03h took %0d wait states, at most %0d allowed",
-                         data_phase.write ? "write" : "read", data_phase.addr, data_waits, data_phase.max_waits));
+          fail($sformatf("read of %03h returned %08h, expected %08h (mask %08h)%s",
+                         data_phase.addr, data_seen, data_phase.rdata, data_phase.rmask, early_hint()));
       end
       RESPONSE_ERROR: begin
-        if (!error_started)
+        if (!data_error)
           fail($sformatf("%s of %03h (size %0d, data %08h) gave OKAY, expected ERROR",
-                         data_phase.write ? "write" : "read", data_phase.addr, data_phase.size, data_phase.wdata));
-        else if (data_waits != 0)
-          fail($sformatf("refused transfer to %03h waited %0d cycles before ERROR", data_phase.addr, data_waits));
+                         kind, data_phase.addr, data_phase.size, data_phase.wdata));
       end
       default: begin
-        if (!error_started && !data_phase.write && ((data_seen ^ data_phase.rdata) & data_phase.rmask) != 0)
-          fail($sformatf("read of %03h returned %08h, expected %08h (mask %08h)",
-                         data_phase.addr, data_seen, data_phase.rdata, data_phase.rmask));
+        if (!data_error && !data_phase.write && ((data_seen ^ data_phase.rdata) & data_phase.rmask) != 0)
+          fail($sformatf("read of %03h returned %08h, expected %08h (mask %08h)%s",
+                         data_phase.addr, data_seen, data_phase.rdata, data_phase.rmask, early_hint()));
       end
     endcase
 
     // While a swap is pending, ACTIVE may flip only together with PENDING clearing.
-    if (!data_phase.write && !error_started && data_phase.addr == ADDR_SWAP && data_phase.rmask[1:0] == 2'b00) begin
+    if (!data_phase.write && !data_error && data_phase.addr == ADDR_SWAP && data_phase.rmask[1:0] == 2'b00) begin
       if (data_seen[1:0] != {1'b1, reg_active} && !(model_active != reg_active && data_seen[1:0] == {1'b0, model_active}))
         fail($sformatf("SWAP reads %08h during a swap from set %0d (DSP side now %0d)", data_seen, reg_active, model_active));
     end
-    if (!data_phase.write && !error_started && (data_phase.addr == ADDR_TAP_UP || data_phase.addr == ADDR_TAP_LO)) begin
+    if (!data_phase.write && !data_error && (data_phase.addr == ADDR_TAP_UP || data_phase.addr == ADDR_TAP_LO)) begin
       if (!tap_seen(data_seen, data_phase.addr == ADDR_TAP_LO))
         fail($sformatf("read of %03h returned %08h, not a broadcast value of the last 256 clk edges", data_phase.addr, data_seen));
     end
 
-    if (data_phase.write && !error_started)
+    if (data_phase.write && !data_error)
       apply_write(data_phase);
   endfunction
 
+  // The master follows hreadyout and takes hrdata only in the last data cycle. The responses seen are
+  // judged together when the data phase ends.
   function automatic void evaluate_response();
     bit ours_active;
     ours_active = data_live && data_phase.ours && (data_phase.trans == HTRANS_NONSEQ || data_phase.trans == HTRANS_SEQ);
@@ -998,41 +1072,46 @@ module fdeq_tb;
       if (bus_checking && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
         fail($sformatf("register port not addressed but hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
       bus_ready = (data_live && !data_phase.ours) ? (data_cycles >= data_phase.other_waits) : 1'b1;
-    end else if (error_started) begin
-      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)
-        fail($sformatf("second ERROR cycle of %03h shows hreadyout %b hresp %b", data_phase.addr, ahb_hreadyout, ahb_hresp));
+    end else if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+      fail($sformatf("transfer to %03h sees hreadyout %b hresp %b", data_phase.addr, ahb_hreadyout, ahb_hresp));
+      data_trace.push_back({ahb_hreadyout === 1'b1, ahb_hresp === 1'b1});
+      data_error = 1'b1;
       bus_ready = 1'b1;
-    end else if (ahb_hresp === 1'b1) begin
-      if (ahb_hreadyout !== 1'b0)
-        fail($sformatf("ERROR of %03h without the low hreadyout cycle", data_phase.addr));
-      error_started = 1'b1;
-      bus_ready = 1'b0;
-    end else if (ahb_hresp === 1'b0 && ahb_hreadyout === 1'b0) begin
-      data_waits++;
-      if (!data_phase.write)
-        fail($sformatf("read of %03h waited", data_phase.addr));
-      bus_ready = data_waits > 400;
-      if (bus_ready)
-        fail($sformatf("transfer to %03h stalls the bus", data_phase.addr));
-    end else if (ahb_hresp === 1'b0 && ahb_hreadyout === 1'b1) begin
-      data_seen = ahb_hrdata;
-      if (!data_phase.write && $isunknown(ahb_hrdata & data_phase.rmask))
-        fail($sformatf("read of %03h returned unknown bits %08h", data_phase.addr, ahb_hrdata));
+    end else if (ahb_hreadyout) begin
+      data_trace.push_back({1'b1, ahb_hresp});
+      data_error = ahb_hresp;
+      if (!ahb_hresp) begin
+        data_seen = ahb_hrdata;
+        data_taken = data_cycles;
+        if (!data_phase.write && $isunknown(ahb_hrdata & data_phase.rmask))
+          fail($sformatf("read of %03h returned unknown bits %08h", data_phase.addr, ahb_hrdata));
+      end
       bus_ready = 1'b1;
     end else begin
-      fail($sformatf("transfer to %03h sees hreadyout %b hresp %b", data_phase.addr, ahb_hreadyout, ahb_hresp));
-      bus_ready = 1'b1;
+      data_trace.push_back({1'b0, ahb_hresp});
+      data_early = ahb_hrdata;
+      bus_ready = data_cycles >= STALL_CYCLES;
+      if (bus_ready)
+        fail($sformatf("transfer to %03h stalls the bus", data_phase.addr));
     end
     data_cycles++;
   endfunction
 
   always @(negedge hclk) begin
+    bus_cycle++;
     if (!hresetn_request) begin
+      // A transfer that ended at the edge before the reset is still judged, and the reset then
+      // clears whatever it wrote.
+      if (data_live && bus_ready) begin
+        complete_transfer();
+        reset_fabric_copies();
+      end
       hresetn = 1'b0;
       reset_cycles++;
       address_live = 1'b0;
       data_live = 1'b0;
       bus_ready = 1'b1;
+      channel_sent = -CHANNEL_CYCLES;
       ahb_hready = 1'b1;
       ahb_hsel = 1'b0;
       ahb_htrans = HTRANS_IDLE;
@@ -1041,6 +1120,7 @@ module fdeq_tb;
         fail($sformatf("register port in reset shows hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
     end else if (reset_cycles > 0) begin
       hresetn = 1'b1;
+      hresetn_release = bus_cycle;
       reset_cycles = 0;
       drive_address(address_phase, 1'b0);
       #0.2ns;
@@ -1052,14 +1132,18 @@ module fdeq_tb;
         data_phase = address_phase;
         data_live = address_live;
         data_cycles = 0;
-        data_waits = 0;
-        error_started = 1'b0;
+        data_trace.delete();
+        data_error = 1'b0;
         data_seen = '0;
+        data_early = '0;
+        data_taken = -1;
+        data_start = bus_cycle;
+        if (data_live && data_phase.late_view)
+          predict(data_phase);
         if (bus_queue.size() > 0) begin
           address_phase = bus_queue.pop_front();
+          address_phase.address_cycle = bus_cycle;
           address_live = 1'b1;
-          if (address_phase.status_view)
-            predict(address_phase);
         end else begin
           address_live = 1'b0;
         end
@@ -1083,12 +1167,13 @@ module fdeq_tb;
     transfer.wdata = wdata;
     transfer.burst = 3'(random_word());
     transfer.prot = 4'(random_word());
-    transfer.min_waits = 0;
-    transfer.max_waits = 200;
+    transfer.min_waits = 1;
+    transfer.max_waits = CHANNEL_CYCLES + 1;
     transfer.other_waits = 0;
     transfer.id = 0;
+    transfer.address_cycle = -1;
     predict(transfer);
-    transfer.status_view = !write && (needs_dsp(addr) || addr == ADDR_SWAP);
+    transfer.late_view = !write;
     return transfer;
   endfunction
 
@@ -1111,9 +1196,24 @@ module fdeq_tb;
     do
       @(posedge hclk);
     while (!(data_live && data_phase.id == id && bus_ready));
-    if (error_started)
+    if (data_error)
       fail($sformatf("write of %03h refused", data_phase.addr));
   endtask
+
+  // Returns at the hclk edge that ends the first data cycle, where a write that finds the channel free is sent.
+  task automatic bus_wait_first_cycle(int id);
+    do
+      @(posedge hclk);
+    while (!(data_live && data_phase.id == id && data_cycles == 1));
+    if (data_trace[0] != 2'b00)
+      fail($sformatf("write of %03h shows %s in its first data cycle", data_phase.addr, trace_text()));
+  endtask
+
+  function automatic void check_first_cycle(outcome_t outcome, longint release_cycle, string what);
+    if (outcome.address_cycle != release_cycle + 1)
+      fail($sformatf("%s: address phase in hclk cycle %0d, not in the first cycle after the release in cycle %0d",
+                     what, outcome.address_cycle, release_cycle));
+  endfunction
 
   task automatic bus_run(transfer_t transfer, output outcome_t outcome);
     int id;
@@ -1145,7 +1245,7 @@ module fdeq_tb;
     transfer_t transfer;
     outcome_t outcome;
     transfer = make_transfer(1'b0, addr, 32'(random_word()));
-    transfer.status_view = 1'b0;
+    transfer.late_view = 1'b0;
     transfer.rdata = value;
     transfer.rmask = mask;
     bus_run(transfer, outcome);
@@ -1197,7 +1297,7 @@ module fdeq_tb;
     transfer_t transfer;
     outcome_t outcome;
     transfer = make_transfer(1'b0, ADDR_STATUS, 32'(random_word()));
-    transfer.status_view = 1'b0;
+    transfer.late_view = 1'b0;
     transfer.rdata = value;
     transfer.rmask = mask;
     bus_run(transfer, outcome);
@@ -1381,6 +1481,7 @@ module fdeq_tb;
   task automatic dsp_reset_end();
     @(negedge clk);
     rst_n = 1'b1;
+    rst_n_release = bus_cycle;
     dsp_view = DSP_UNKNOWN;
   endtask
 
@@ -1731,6 +1832,9 @@ module fdeq_tb;
   endtask
 
   task automatic test_swap();
+    transfer_t transfer;
+    outcome_t outcome;
+    int last_id;
     longint first_swap;
 
     configure(20, 3, 16'h0400, 2, 24'h000400, 2'b11);
@@ -1742,8 +1846,21 @@ module fdeq_tb;
     load_set(1, 48);
     bus_write_expect(coef_addr(0, 5), 32'h0000_1234, RESPONSE_ERROR);
     bus_read_check(coef_addr(0, 5), 32'h0000_4000, '1);
+
+    // Writes right behind the arm are refused at once, although the arm still holds the channel.
     arm_outstanding = 1'b1;
-    bus_write_expect(ADDR_SWAP, 32'd1, RESPONSE_OKAY);
+    transfer = make_transfer(1'b1, ADDR_SWAP, 32'd1);
+    transfer.max_waits = 1;
+    void'(bus_push(transfer));
+    transfer = make_transfer(1'b1, coef_addr(1, 6), 32'h0000_0101);
+    transfer.trans = HTRANS_SEQ;
+    transfer.response = RESPONSE_ERROR;
+    void'(bus_push(transfer));
+    transfer = make_transfer(1'b1, ADDR_SWAP, 32'd1);
+    transfer.trans = HTRANS_SEQ;
+    transfer.response = RESPONSE_ERROR;
+    last_id = bus_push(transfer);
+    bus_wait(last_id, outcome);
     bus_read_check(ADDR_SWAP, 32'h0000_0002, '1);
     bus_write_expect(coef_addr(1, 7), 32'h0000_0101, RESPONSE_ERROR);
     bus_write_expect(coef_addr(0, 7), 32'h0000_0101, RESPONSE_ERROR);
@@ -1781,6 +1898,7 @@ module fdeq_tb;
 
   task automatic test_dsp_reset();
     transfer_t transfer;
+    int status_id;
     int read_id;
     int write_id;
     outcome_t outcome;
@@ -1814,16 +1932,20 @@ module fdeq_tb;
     // First fabric cycles after release
     dsp_reset_end();
     transfer = make_transfer(1'b0, ADDR_STATUS, 32'd0);
-    transfer.status_view = 1'b0;
+    transfer.late_view = 1'b0;
     transfer.response = RESPONSE_ERROR;
-    read_id = bus_push(transfer);
+    status_id = bus_push(transfer);
     transfer = make_transfer(1'b1, coef_addr(int'(!reg_active), 9), 32'h0000_3C0C);
     void'(bus_push(transfer));
     transfer = make_transfer(1'b1, ADDR_SWAP, 32'd1);
+    transfer.trans = HTRANS_SEQ;
+    transfer.min_waits = 2;
     arm_outstanding = 1'b1;
     void'(bus_push(transfer));
     transfer = make_transfer(1'b0, ADDR_DEPTH, 32'd0);
     read_id = bus_push(transfer);
+    bus_wait(status_id, outcome);
+    check_first_cycle(outcome, rst_n_release, "STATUS read after rst_n rose");
     bus_wait(read_id, outcome);
     $display("dsp reset: rst_n first sampled high at edge %0d (r1), first block accepted at edge %0d",
              release_edge, first_accept_edge);
@@ -1859,7 +1981,7 @@ module fdeq_tb;
     tone_mode = TONE_OFF;
     clk_wait(30);
     write_id = bus_push(make_transfer(1'b1, ADDR_DEPTH, 32'd40));
-    bus_wait_data_end(write_id);
+    bus_wait_first_cycle(write_id);
     clk_wait(1);
     dsp_reset_start();
     clk_wait(16);
@@ -1879,7 +2001,7 @@ module fdeq_tb;
     clk_wait(30);
     arm_outstanding = 1'b1;
     write_id = bus_push(make_transfer(1'b1, ADDR_SWAP, 32'd1));
-    bus_wait_data_end(write_id);
+    bus_wait_first_cycle(write_id);
     clk_wait(1);
     dsp_reset_start();
     clk_wait(16);
@@ -1907,8 +2029,8 @@ module fdeq_tb;
     hclk_wait(cycles);
   endtask
 
-  // The write completes on the bus, and hresetn falls on the next hclk falling edge, before the
-  // DSP end of the channel can have taken it.
+  // The write completes on the bus, and hresetn falls on the next hclk falling edge, while the write
+  // is still in the channel.
   task automatic fabric_reset_in_write(logic [11:0] addr, logic [31:0] value, int cycles);
     int write_id;
     tone_mode = TONE_OFF;
@@ -1971,6 +2093,7 @@ module fdeq_tb;
     read_id = bus_push(transfer);
     fabric_reset_end();
     bus_wait(read_id, outcome);
+    check_first_cycle(outcome, hresetn_release, "DEPTH read after hresetn rose");
     read_defaults();
     settle();
     fabric_hold = 1'b0;
@@ -1982,12 +2105,14 @@ module fdeq_tb;
     swap_sets();
     clk_wait(60);
 
+    // The reset leaves the channel empty, so this write has exactly one wait state.
     fabric_reset_pulse(12);
     transfer = make_transfer(1'b1, ADDR_DEPTH, 32'd40);
-    transfer.max_waits = 0;
+    transfer.max_waits = 1;
     write_id = bus_push(transfer);
     fabric_reset_end();
     bus_wait(write_id, outcome);
+    check_first_cycle(outcome, hresetn_release, "DEPTH write after hresetn rose");
     bus_read_check(ADDR_DEPTH, 32'd40, '1);
     bus_write(ADDR_INV_FT, 32'h0000_0C00);
     bus_write(ADDR_BIN_BASE, 32'd140);
@@ -2004,6 +2129,7 @@ module fdeq_tb;
     read_id = bus_push(make_transfer(1'b0, ADDR_STATUS, 32'd0));
     fabric_reset_end();
     bus_wait(read_id, outcome);
+    check_first_cycle(outcome, hresetn_release, "STATUS read after hresetn rose");
     if (!outcome.error)
       fail("STATUS read in the first cycle after hresetn rose was served before any snapshot");
     read_defaults();
@@ -2014,7 +2140,10 @@ module fdeq_tb;
     check_status(32'h0000_00FF, 32'h0000_00FF, "all partitions filled after the INV_FT write was cut");
 
     fabric_reset_in_write(coef_addr(1, 13), 32'h0000_2F11, 10);
+    read_id = bus_push(make_transfer(1'b0, coef_addr(1, 13), 32'd0));
     fabric_reset_end();
+    bus_wait(read_id, outcome);
+    check_first_cycle(outcome, hresetn_release, "COEF read after the reset that cut its write");
     read_defaults();
     settle();
     fabric_hold = 1'b0;
@@ -2155,24 +2284,61 @@ module fdeq_tb;
     read_coefficients();
 
     // The first of these back-to-back writes finds the channel empty, and the next ones must wait for it.
+    // The read right behind the last write must already return it.
     hclk_wait(40);
     transfer = make_transfer(1'b1, coef_addr(1, 0), 32'h0000_0A0B);
-    transfer.max_waits = 0;
+    transfer.max_waits = 1;
     first_id = bus_push(transfer);
     transfer = make_transfer(1'b1, coef_addr(1, 1), 32'h0000_0C0D);
     transfer.trans = HTRANS_SEQ;
-    transfer.min_waits = 1;
+    transfer.min_waits = 2;
     second_id = bus_push(transfer);
     transfer = make_transfer(1'b1, coef_addr(1, 2), 32'h0000_0E0F);
     transfer.trans = HTRANS_SEQ;
-    transfer.min_waits = 1;
-    last_id = bus_push(transfer);
+    transfer.min_waits = 2;
+    void'(bus_push(transfer));
+    transfer = make_transfer(1'b0, coef_addr(1, 2), 32'd0);
+    transfer.trans = HTRANS_SEQ;
+    void'(bus_push(transfer));
     transfer = make_transfer(1'b0, ADDR_ID, 32'd0);
     last_id = bus_push(transfer);
     bus_wait(last_id, outcome);
+    bus_wait(second_id, outcome);
+    $display("register port: a write right behind another took %0d wait states", outcome.waits);
     bus_read_check(coef_addr(1, 0), 32'h0A0B, '1);
     bus_read_check(coef_addr(1, 1), 32'h0C0D, '1);
     bus_read_check(coef_addr(1, 2), 32'h0E0F, '1);
+
+    // Behind a write that holds the channel, a refused write and a SWAP write of 0 wait for nothing.
+    hclk_wait(40);
+    transfer = make_transfer(1'b1, coef_addr(1, 3), 32'h0000_1A1B);
+    transfer.max_waits = 1;
+    void'(bus_push(transfer));
+    transfer = make_transfer(1'b1, coef_addr(1, 4), 32'h0000_1C1D);
+    transfer.trans = HTRANS_SEQ;
+    transfer.min_waits = 2;
+    void'(bus_push(transfer));
+    transfer = make_transfer(1'b1, ADDR_DEPTH, 32'd15);
+    transfer.trans = HTRANS_SEQ;
+    void'(bus_push(transfer));
+    transfer = make_transfer(1'b1, coef_addr(0, 4), 32'h0000_1E1F);
+    transfer.trans = HTRANS_SEQ;
+    void'(bus_push(transfer));
+    transfer = make_transfer(1'b1, ADDR_SWAP, 32'd0);
+    transfer.trans = HTRANS_SEQ;
+    void'(bus_push(transfer));
+    transfer = make_transfer(1'b0, 12'h030, 32'd0);
+    transfer.trans = HTRANS_SEQ;
+    void'(bus_push(transfer));
+    transfer = make_transfer(1'b1, coef_addr(1, 5), 32'h0000_2A2B);
+    transfer.trans = HTRANS_SEQ;
+    last_id = bus_push(transfer);
+    bus_wait(last_id, outcome);
+    bus_read_check(coef_addr(1, 3), 32'h1A1B, '1);
+    bus_read_check(coef_addr(1, 4), 32'h1C1D, '1);
+    bus_read_check(coef_addr(1, 5), 32'h2A2B, '1);
+    bus_read_check(coef_addr(0, 4), 32'h4000, '1);
+    bus_read_check(ADDR_DEPTH, 32'd16, '1);
 
     // IDLE and BUSY transfers
     transfer = make_transfer(1'b1, ADDR_DEPTH, 32'd99);
@@ -2575,10 +2741,19 @@ module fdeq_tb;
     address_live = 1'b0;
     data_live = 1'b0;
     bus_ready = 1'b1;
-    error_started = 1'b0;
+    data_error = 1'b0;
     data_cycles = 0;
-    data_waits = 0;
     data_seen = '0;
+    data_taken = -1;
+    data_early = '0;
+    data_start = 0;
+    bus_cycle = 0;
+    channel_sent = -CHANNEL_CYCLES;
+    hresetn_release = -1;
+    rst_n_release = -1;
+    channel_writes = 0;
+    busy_writes = 0;
+    most_waits = 0;
     reset_cycles = 0;
     bus_checking = 1'b0;
     for (int index = 0; index < 4096; index++)
@@ -2613,6 +2788,8 @@ module fdeq_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
+    $display("register port: %0d writes through the channel, %0d waited for it, wait states per write at most %0d",
+             channel_writes, busy_writes, most_waits);
     $display("SUMMARY test=%s seed=%0d period_ns=%0.3f: %0d clk edges, %0d output blocks checked, %0d register transfers, %0d errors",
              test_name, seed, period_ns, edge_count, blocks_checked, bus_issued, errors);
     if (errors == 0) begin
