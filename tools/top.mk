@@ -13,6 +13,8 @@ TOP_SDC := constraints/fdeq_top.sdc
 TOP_VIEWS := $(PART_VIEWS)/fdeq_part.lef $(PART_VIEWS)/fdeq_part_slow.lib $(PART_VIEWS)/fdeq_part_fast.lib
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 TOP_RESULTS := $(TOP_DIR)/orfs/results/asap7/fdeq_top/base
+TOP_ECO_RESULTS := $(TOP_DIR)/orfs/results/asap7/fdeq_top/$(ECO_VARIANT)
+TOP_STAMPS := $(TOP_DIR)/stamps
 
 .PHONY: synth-top floorplan-top place-top final-top views-top image-top image-top-final
 
@@ -26,7 +28,7 @@ image-top-final: $(TOP_DIR)/fdeq_top_routed.png
 
 # SYNTHESIS
 # The partition is a box, timed by the slow view of the placed partition.
-$(TOP_DIR)/synth/fdeq_top.v: $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl $(TOP_VIEWS) $(PLATFORM_DIR)/.inputs.sha256
+$(TOP_DIR)/synth/fdeq_top.v: $(TOP_STAMPS)/synth.sha256 $(TOP_VIEWS)
 	mkdir -p $(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(abspath $(@D)) NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(abspath $(TOP_RTL))" SDC_FILE=$(abspath $(TOP_SDC)) TOP_DONT_USE="$(TOP_DONT_USE)" \
@@ -38,8 +40,9 @@ $(TOP_DIR)/synth/fdeq_top.v: $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl $(TOP_VIE
 # PLACE AND ROUTE
 # The flow runs on the router's own binary and takes the netlist as it
 # stands. make is told not to rebuild from the netlist, so a new netlist
-# clears every later stage. The platform sets DONT_USE_CELLS itself, so the
-# list goes on the command line.
+# clears every later stage. The hooks are named with -o too, because the
+# stage stamps decide when a stage is redone. The platform sets
+# DONT_USE_CELLS itself, so the list goes on the command line.
 ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/fdeq_top/config.mk) \
 	WORK_HOME=$(abspath $(TOP_DIR)/orfs) \
@@ -53,7 +56,8 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PART_FAST_LIB=$(abspath $(PART_VIEWS)/fdeq_part_fast.lib) \
 	PART_CLOCK_FILE=$(abspath $(PART_VIEWS)/fdeq_part_clock_slow.txt) \
 	PART_GDS=$(abspath $(PART_GDS)) \
-	-o $(abspath $(TOP_RESULTS)/1_2_yosys.v) -o $(abspath $(TOP_RESULTS)/1_2_yosys.sdc)
+	-o $(abspath $(TOP_RESULTS)/1_2_yosys.v) -o $(abspath $(TOP_RESULTS)/1_2_yosys.sdc) \
+	$(addprefix -o ,$(abspath $(TOP_FLOW_FILES)))
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_DIR)/synth/fdeq_top.v
 	mkdir -p $(@D)
@@ -61,33 +65,26 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_DIR)/synth/fdeq_top.v
 	cp $< $@
 	cp $(TOP_SDC) $(@D)/1_2_yosys.sdc
 
-# The floorplan's scripts source each other, which the flow does not track,
-# so a change to any of them starts the floorplan again.
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v flow/fdeq_top/config.mk $(addprefix flow/scripts/,top_floorplan.tcl top_pins.tcl top_regions.tcl top_pdn.tcl) \
-	flow/scripts/scan_swap.tcl flow/scripts/clock_root.tcl
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAMPS)/floorplan.sha256
 	rm -f $(@D)/2_*
 	$(ORFS_TOP) $(abspath $@)
 
-# The chains are stitched in global placement, so a change to the stitch
-# starts placement again.
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl flow/scripts/clock_root.tcl \
-	$(addprefix flow/scripts/,top_repair.tcl port_buffers.tcl top_valid_tree.tcl buffer_tree.tcl)
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.sha256
 	rm -f $(@D)/3_*
 	$(ORFS_TOP) $(abspath $@)
 
 # Clock trunk and trees, routing, fill and the merged GDS with the
 # partitions' own.
-TOP_ROUTE_SCRIPTS := $(addprefix flow/scripts/,top_pre_cts.tcl pre_cts.tcl top_clock_trunk.tcl top_post_cts.tcl \
-	top_clock_balance.tcl post_cts_repair.tcl top_route_layers.tcl buffer_tree.tcl)
-
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(TOP_ROUTE_SCRIPTS) $(PART_VIEWS)/fdeq_part_clock_slow.txt $(PART_GDS)
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/final.sha256 $(PART_VIEWS)/fdeq_part_clock_slow.txt $(PART_GDS)
 	rm -f $(@D)/[456]_*
 	$(ORFS_TOP) $(abspath $@) $(abspath $(@D)/6_final.sdc) > $(TOP_DIR)/final.log 2>&1 || (tail -30 $(TOP_DIR)/final.log; exit 1)
 
-$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc: $(TOP_RESULTS)/6_final.gds ;
+# The same call writes these. They only wait for the GDS, and their users
+# depend on the GDS, as for the partition.
+$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc: | $(TOP_RESULTS)/6_final.gds ;
 
 # HAND-OFF
-$(TOP_FINAL)/fdeq_top.%: $(TOP_RESULTS)/6_final.%
+$(TOP_FINAL)/fdeq_top.%: $(TOP_ECO_RESULTS)/6_final.% $(TOP_ECO_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -98,20 +95,20 @@ TOP_VIEW_DIR := $(TOP_DIR)/views
 
 views-top: $(TOP_VIEW_DIR)/fdeq_top.lef $(foreach corner,slow typical fast,$(TOP_VIEW_DIR)/fdeq_top_$(corner).lib)
 
-$(TOP_VIEW_DIR)/fdeq_top_%.lib: $(TOP_RESULTS)/6_final.gds flow/scripts/top_views.tcl $(PART_VIEWS)/fdeq_part_%.lib
+$(TOP_VIEW_DIR)/fdeq_top_%.lib: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_STAMPS)/views_%.sha256 $(PART_VIEWS)/fdeq_part_%.lib
 	mkdir -p $(@D)
 	TIMING_VIEW=1 VIEW_CORNER=$* VIEW_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) PART_VIEWS=$(PART_VIEWS) \
-	TOP_SDC=$(TOP_SDC) TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	TOP_SDC=$(TOP_SDC) TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
 	laypnr -exit -no_init -threads $(NUM_CORES) flow/scripts/top_views.tcl > $(@D)/$*.log 2>&1
 
-$(TOP_VIEW_DIR)/fdeq_top.lef: $(TOP_RESULTS)/6_final.gds flow/scripts/top_views.tcl
+$(TOP_VIEW_DIR)/fdeq_top.lef: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_STAMPS)/views_lef.sha256
 	mkdir -p $(@D)
-	VIEW_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) TOP_ODB=$(TOP_RESULTS)/6_final.odb \
+	VIEW_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb \
 	laypnr -exit -no_init flow/scripts/top_views.tcl > $(@D)/lef.log 2>&1
 
 # PICTURE
 # openroad cannot read the router's database, so it draws from a DEF.
-$(TOP_DIR)/3_place.def: $(TOP_RESULTS)/3_place.odb flow/scripts/write_def.tcl
+$(TOP_DIR)/3_place.def: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/def.sha256
 	DB_FILE=$< DEF_FILE=$@ laypnr -exit -no_init flow/scripts/write_def.tcl > $@.log 2>&1
 
 $(TOP_DIR)/fdeq_top_placed.png: $(TOP_DIR)/3_place.def flow/scripts/top_image.tcl
