@@ -25,12 +25,12 @@ FLAT_CLOCKS ?= propagated
 
 # One session: $(1) folder, $(2) mode, $(3) corner, $(4) SDC files read
 # after the block's own.
-flat_session = rm -f $(1)/$(2)_$(3).tsv && echo "flat timing $(2) $(3)" && \
+flat_session = rm -f $(1)/$(2)_$(3).tsv $(1)/$(2)_$(3)_setup.rpt $(1)/$(2)_$(3)_hold.rpt && echo "flat timing $(2) $(3)" && \
 	PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(2) FLAT_CORNER=$(3) \
 	FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	FLAT_PART_SPEF=$(FLAT_PART_SPEF_$(3)) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(3)) \
 	FLAT_SDC=$(FLAT_SDC) FLAT_SDC_OVERLAY="$(4)" FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
-	FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_RESULT=$(1)/$(2)_$(3).tsv \
+	FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_RESULT=$(1)/$(2)_$(3).tsv FLAT_REPORT=$(1)/$(2)_$(3) \
 	laypnr -exit -no_init -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(1)/$(2)_$(3).log 2>&1
 
 .PHONY: flat-timing flat-timing-bad
