@@ -2,8 +2,6 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-comma := ,
-
 BUILD ?= build
 # Flow runs repeat exactly only at one thread count, so it is fixed.
 NUM_CORES := 8
@@ -11,30 +9,79 @@ PYTHON_EXE ?= python3
 PLATFORM_DIR := $(abspath build/platform/asap7)
 export PLATFORM_DIR
 
+# STAGE STAMPS
+# A stage's targets depend on its stamp, not on its scripts, so that the
+# new file dates of a checkout start nothing. The stamp holds the digest of
+# the stage's input files and settings, and it is written only when that
+# digest changes. The digest is compared while make reads this file, so that
+# make -n lists a changed stage without writing its stamp.
+# $(1) stamp, $(2) input files, $(3) settings that change the result
+PLATFORM_STAMP := $(PLATFORM_DIR)/.inputs.sha256
+STAGE_STAMPS :=
+
+define stage_stamp
+$(1): $(filter %.sha256,$(2)) $(if $(filter same,$(shell scripts/stage_stamp.sh --check $(1) $(2) -- $(3))),,FORCE)
+	scripts/stage_stamp.sh $$@ $(2) -- $(3)
+
+STAGE_STAMPS += $(1)
+endef
+
+FLOW_SETTINGS = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+
 # PARTITION
 PART_DIR := $(BUILD)/fdeq_part
 PART_RTL := rtl/fdeq_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/mem/*.sv)) $(sort $(wildcard rtl/part/*.sv))
 PART_SDC := constraints/fdeq_part.sdc
 PART_RESULTS := $(PART_DIR)/orfs/results/asap7/fdeq_part/base
+# The ECO stage writes the routed database again as a flow variant of its
+# own, whose results every later step takes.
+ECO_VARIANT := eco
+ECO_EXTRA_SDC ?=
+ECO_SETTINGS = $(FLOW_SETTINGS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+PART_ECO_RESULTS := $(PART_DIR)/orfs/results/asap7/fdeq_part/$(ECO_VARIANT)
 PART_FINAL := $(PART_DIR)/final
-# Each flow stage starts again when one of its own inputs has changed, and
-# the flow then redoes the stages after it. The netlist and SDC count here
-# too, because the flow is told to take them as old.
-PART_STAGE_SCRIPTS := \
-	1_synth:flow/fdeq_part/config.mk,$(PART_RESULTS)/1_2_yosys.v,$(PART_RESULTS)/1_2_yosys.sdc \
-	2_1_floorplan:flow/scripts/scan_swap.tcl,flow/scripts/clock_root.tcl \
-	2_2_floorplan_macro:flow/scripts/fdeq_part_macros.tcl,flow/scripts/fdeq_part_pins.tcl \
-	2_4_floorplan_pdn:flow/scripts/fdeq_part_pdn.tcl \
-	3_3_place_gp:flow/scripts/scan_stitch.tcl,flow/scripts/clock_root.tcl \
-	3_4_place_resized:flow/scripts/fdeq_part_repair.tcl,flow/scripts/port_buffers.tcl \
-	4_1_cts:flow/scripts/pre_cts.tcl,flow/scripts/post_cts_repair.tcl
-PART_FLOW_FILES := $(filter-out $(PART_RESULTS)/%,$(foreach entry,$(PART_STAGE_SCRIPTS),$(subst $(comma), ,$(lastword $(subst :, ,$(entry))))))
-PART_DROP_STALE = for entry in $(PART_STAGE_SCRIPTS); do \
-	  stage=$(PART_RESULTS)/$$(echo $$entry | cut -d: -f1).odb; \
-	  for script in $$(echo $$entry | cut -d: -f2 | tr , ' '); do \
-	    if [[ -f $$stage && $$script -nt $$stage ]]; then rm -f $$stage; fi; \
-	  done; \
+PART_STAMPS := $(PART_DIR)/stamps
+
+# PARTITION SYNTHESIS
+PART_SYNTH_INPUTS := $(PART_RTL) $(PART_SDC) tools/synth.tcl $(PLATFORM_STAMP)
+
+$(eval $(call stage_stamp,$(PART_STAMPS)/synth.sha256,$(PART_SYNTH_INPUTS),NUM_CORES=$(NUM_CORES)))
+$(foreach span,1 2,$(eval $(call stage_stamp,$(PART_STAMPS)/synth_span$(span).sha256,$(PART_SYNTH_INPUTS),NUM_CORES=$(NUM_CORES) SPAN=$(span))))
+
+# PARTITION FLOW STAGES
+# The flow's steps that take our hooks, in order, each with its own inputs
+# and the stamp of the step before it. Placement ends with 3_4 and the final
+# stage starts with 4_1.
+PART_STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_3_place_gp 3_4_place_resized 4_1_cts
+PART_INPUTS_1_synth := $(PART_STAMPS)/synth.sha256 flow/fdeq_part/config.mk $(PART_SDC)
+PART_INPUTS_2_1_floorplan := $(PART_STAMPS)/1_synth.sha256 flow/scripts/scan_swap.tcl flow/scripts/clock_root.tcl
+PART_INPUTS_2_2_floorplan_macro := $(PART_STAMPS)/2_1_floorplan.sha256 flow/scripts/fdeq_part_macros.tcl flow/scripts/fdeq_part_pins.tcl
+PART_INPUTS_2_4_floorplan_pdn := $(PART_STAMPS)/2_2_floorplan_macro.sha256 flow/scripts/fdeq_part_pdn.tcl
+PART_INPUTS_3_3_place_gp := $(PART_STAMPS)/2_4_floorplan_pdn.sha256 flow/scripts/scan_stitch.tcl flow/scripts/clock_root.tcl
+PART_INPUTS_3_4_place_resized := $(PART_STAMPS)/3_3_place_gp.sha256 flow/scripts/fdeq_part_repair.tcl flow/scripts/port_buffers.tcl
+PART_INPUTS_4_1_cts := $(PART_STAMPS)/3_4_place_resized.sha256 flow/scripts/pre_cts.tcl flow/scripts/post_cts_repair.tcl
+
+$(foreach stage,$(PART_STAGES),$(eval $(call stage_stamp,$(PART_STAMPS)/$(stage).sha256,$(PART_INPUTS_$(stage)),$(FLOW_SETTINGS))))
+
+PART_FLOW_FILES := $(sort $(filter-out $(PART_STAMPS)/%,$(foreach stage,$(PART_STAGES),$(PART_INPUTS_$(stage)))))
+
+# The flow reuses every database it finds, so the database of each step
+# whose stamp is newer is dropped, and the flow then redoes that step and
+# the ones after it.
+PART_DROP_STALE = for stage in $(PART_STAGES); do \
+	  database=$(PART_RESULTS)/$$stage.odb; \
+	  if [[ -f $$database && $(PART_STAMPS)/$$stage.sha256 -nt $$database ]]; then rm -f $$database; fi; \
 	done
+
+# PARTITION VIEWS AND REPORTS
+$(eval $(call stage_stamp,$(PART_STAMPS)/eco.sha256,$(PART_STAMPS)/4_1_cts.sha256 flow/scripts/eco.tcl tools/eco.mk $(PART_SDC) $(ECO_EXTRA_SDC),$(ECO_SETTINGS)))
+
+PART_VIEW_INPUTS := $(PART_STAMPS)/eco.sha256 flow/scripts/fdeq_part_views.tcl $(PART_SDC) $(PLATFORM_STAMP)
+
+$(eval $(call stage_stamp,$(PART_STAMPS)/views_lef.sha256,$(PART_VIEW_INPUTS),VIEW=lef))
+$(foreach corner,slow typical fast,$(eval $(call stage_stamp,$(PART_STAMPS)/views_$(corner).sha256,$(PART_VIEW_INPUTS),VIEW_CORNER=$(corner) NUM_CORES=$(NUM_CORES))))
+$(eval $(call stage_stamp,$(PART_STAMPS)/timing.sha256,flow/scripts/fdeq_part_timing.tcl $(PART_SDC) $(PLATFORM_STAMP),NUM_CORES=$(NUM_CORES)))
+$(eval $(call stage_stamp,$(PART_STAMPS)/def.sha256,flow/scripts/write_def.tcl,))
 
 .PHONY: platform synth-part place-part final-part counts check-floorplan check-floorplan-bad views-part image-part timing-part
 
@@ -42,8 +89,10 @@ platform:
 	flow/kit/make_platform.sh $(PLATFORM_DIR)
 
 # Runs every time, but the copy's stamp only changes with its inputs' content.
-$(PLATFORM_DIR)/.inputs.sha256: FORCE
-	flow/kit/make_platform.sh $(PLATFORM_DIR)
+# The recipe runs under make -n as well, and so rebuilds a stale copy even
+# then, because a dry run would otherwise list every stage after it.
+$(PLATFORM_STAMP): FORCE
+	+flow/kit/make_platform.sh $(PLATFORM_DIR)
 
 synth-part: $(PART_DIR)/synth/fdeq_part.v
 
@@ -90,10 +139,46 @@ views-part: $(PART_DIR)/views/fdeq_part.lef $(PART_DIR)/views/fdeq_part_slow.lib
 
 include tools/tools.mk
 include tools/top.mk
+include tools/eco.mk
 include tools/equiv.mk
 include tools/scan_shift.mk
 include tools/fourstate.mk
 include tools/flat.mk
+
+# TOP STAGES
+# The floorplan's scripts source each other, and so do the others, so every
+# script that a stage reads is listed, not only the hook that the flow names.
+TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl $(PLATFORM_STAMP) $(addprefix $(PART_STAMPS)/views_,lef.sha256 slow.sha256 fast.sha256)
+TOP_INPUTS_floorplan := $(TOP_STAMPS)/synth.sha256 flow/fdeq_top/config.mk \
+	$(addprefix flow/scripts/,top_floorplan.tcl top_pins.tcl top_regions.tcl top_pdn.tcl scan_swap.tcl clock_root.tcl)
+TOP_INPUTS_place := $(TOP_STAMPS)/floorplan.sha256 \
+	$(addprefix flow/scripts/,scan_stitch.tcl clock_root.tcl top_repair.tcl port_buffers.tcl top_valid_tree.tcl buffer_tree.tcl)
+TOP_INPUTS_final := $(TOP_STAMPS)/place.sha256 \
+	$(addprefix flow/scripts/,top_pre_cts.tcl pre_cts.tcl top_clock_trunk.tcl top_post_cts.tcl top_clock_balance.tcl \
+	post_cts_repair.tcl top_route_layers.tcl buffer_tree.tcl top_layer_rc.tcl)
+TOP_ECO_INPUTS := $(TOP_STAMPS)/final.sha256 flow/scripts/eco.tcl tools/eco.mk $(TOP_SDC) $(ECO_EXTRA_SDC)
+TOP_VIEW_INPUTS := $(TOP_STAMPS)/eco.sha256 flow/scripts/top_views.tcl $(TOP_SDC) $(PLATFORM_STAMP)
+
+$(eval $(call stage_stamp,$(TOP_STAMPS)/synth.sha256,$(TOP_SYNTH_INPUTS),NUM_CORES=$(NUM_CORES) 'TOP_DONT_USE=$(TOP_DONT_USE)'))
+$(foreach stage,floorplan place final,$(eval $(call stage_stamp,$(TOP_STAMPS)/$(stage).sha256,$(TOP_INPUTS_$(stage)),$(FLOW_SETTINGS))))
+$(eval $(call stage_stamp,$(TOP_STAMPS)/eco.sha256,$(TOP_ECO_INPUTS),$(ECO_SETTINGS)))
+$(eval $(call stage_stamp,$(TOP_STAMPS)/views_lef.sha256,$(TOP_VIEW_INPUTS),VIEW=lef))
+$(foreach corner,slow typical fast,$(eval $(call stage_stamp,$(TOP_STAMPS)/views_$(corner).sha256,$(TOP_VIEW_INPUTS),VIEW_CORNER=$(corner) NUM_CORES=$(NUM_CORES))))
+$(eval $(call stage_stamp,$(TOP_STAMPS)/def.sha256,flow/scripts/write_def.tcl,))
+
+TOP_FLOW_FILES := $(sort $(filter-out $(TOP_STAMPS)/%,$(TOP_INPUTS_floorplan) $(TOP_INPUTS_place) $(TOP_INPUTS_final)))
+
+# ADOPTING A BUILD
+# stamps-adopt writes the stamp of every stage from the checkout as it
+# stands, and dates these stamps and the platform stamp 1970, so that every
+# result already in build/ counts as newer. It must only be used once, on a
+# build/ whose results are known to come from exactly these inputs (one kept
+# from before the stamps existed), because it checks nothing and runs no
+# stage.
+.PHONY: stamps-adopt
+
+stamps-adopt: $(STAGE_STAMPS)
+	touch -d @0 $(PLATFORM_STAMP) $^
 
 # CONTINUOUS INTEGRATION
 # The reference model, the function checks of sign-off, the partition's flow
@@ -171,7 +256,7 @@ own-checks:
 
 # SLVT share of the cells of each level, at most 28%. The check must refuse
 # a layout with half its cells in SLVT.
-slvt-share: $(PART_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+slvt-share: $(PART_ECO_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/6_final.def
 	python3 scripts/slvt_share.py $^
 
 slvt-share-bad:
