@@ -158,11 +158,60 @@ proc read_constraints {files} {
   }
 }
 
+# The SDC refers each port delay to the register nearest the mean clock
+# arrival. This timer takes that register's late arrival at launch and its
+# early arrival at capture, with no reconvergence credit, so a path from port
+# to port loses the whole early-to-late spread of that register's tree. The
+# reference pin is therefore dropped and the mean arrival is added to an input
+# delay and taken from an output delay instead.
+proc delay_from_mean {command sign args} {
+  global mean_arrivals
+  set reference [lsearch -exact $args -reference_pin]
+  if {$reference < 0} {
+    return [$command {*}$args]
+  }
+  set args [lreplace $args $reference [expr {$reference + 1}]]
+
+  set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+  if {![dict exists $mean_arrivals $clock]} {
+    dict set mean_arrivals $clock [mean_clock_arrival $clock]
+  }
+
+  set index 0
+  while {$index < [llength $args]} {
+    set word [lindex $args $index]
+    if {$word eq "-clock"} {
+      incr index 2
+    } elseif {[string index $word 0] eq "-" && ![string is double -strict $word]} {
+      incr index
+    } else {
+      break
+    }
+  }
+  if {![string is double -strict [lindex $args $index]]} {
+    stop "no delay value in $command $args"
+  }
+  lset args $index [expr {[lindex $args $index] + $sign * [dict get $mean_arrivals $clock]}]
+  $command {*}$args
+}
+
 # Port budgets count from the mean clock arrival over every clk register,
 # the partitions' included, where the top alone counts only its own.
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
+set mean_arrivals {}
+foreach {command sign} {set_input_delay 1 set_output_delay -1} {
+  rename ::$command ::sdc_$command
+  interp alias {} ::$command {} delay_from_mean ::sdc_$command $sign
+}
 read_constraints $sdc_files
+foreach command {set_input_delay set_output_delay} {
+  interp alias {} ::$command {}
+  rename ::sdc_$command ::$command
+}
+dict for {clock arrival} $mean_arrivals {
+  add_row port_reference $clock $arrival "" info "mean arrival that the port delays count from"
+}
 
 # The partition's own SDC is not read, so the clocks reach the partitions
 # through their clk pins, and its 10% derate on the register file, which has
@@ -268,6 +317,17 @@ foreach {check side} {setup max hold min} {
     } else {
       add_row ${check}_wns $scope "" "" info "no path"
     }
+  }
+}
+
+# PATH REPORTS
+if {[info exists ::env(FLAT_REPORT)]} {
+  foreach {check side} {setup max hold min} {
+    with_output_to_variable text [list report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
+      -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1]
+    set file [open $::env(FLAT_REPORT)_$check.rpt w]
+    puts $file $text
+    close $file
   }
 }
 
