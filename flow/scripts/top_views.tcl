@@ -11,8 +11,14 @@ if {![info exists ::env(VIEW_CORNER)]} {
   set corner $::env(VIEW_CORNER)
   set process [dict get {slow SS typical TT fast FF} $corner]
   foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*]
+    # The releases are the flow's. The kit ships a second SIMPLE RVT FF
+    # release, which a wildcard would also read.
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      set library [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${release}.lib*]
+      if {[llength $library] != 1} {
+        error "expected one $group $vt $process library of release $release, found [llength $library]"
+      }
+      read_liberty $library
     }
   }
   read_liberty $::env(PART_VIEWS)/fdeq_part_$corner.lib
