@@ -535,9 +535,12 @@ leave the equalizer about half the slice and pack it past 90%.
 The strip holds the register port, the crossings and the reset synchronizers at
 the southwest corner, near their pins, and the estimator and broadcast registers
 near the centre, next to the tone pins. The link registers sit in the channels.
-Only the register port and the link registers are held by placement guides. A
-guide for the estimator left too little room outside it, and legalization then
-moved cells up to 220 um.
+The register port, the link registers and the configuration broadcast
+registers are held by placement guides. The broadcast registers drive the
+configuration pins of all eight partitions, so their guide is in the middle of
+the strip, no more than half the block from any partition. A guide for the
+estimator left too little room outside it, and legalization then moved cells
+up to 220 um.
 
 ``fft_valid`` enters at the centre of the south edge and must reach the
 ``in_valid`` pin of every partition, up to half the block away. A balanced tree

@@ -86,6 +86,8 @@ export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_post_cts.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
+# Hold is repaired once, after global routing, on the router's wires.
+export POST_CTS_REPAIR = setup
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 15
 export SKIP_VT_SWAP = 1

@@ -10,7 +10,15 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # SETUP AND HOLD REPAIR
-repair_timing_helper
+# POST_CTS_REPAIR = setup leaves hold to the repair after global routing.
+# Placement wires put the top's partition pins about 20 ps early against
+# the port budgets' reference register, so hold repaired here is repaired
+# again there on other figures.
+if {[info exists ::env(POST_CTS_REPAIR)] && $::env(POST_CTS_REPAIR) eq "setup"} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -70,10 +70,9 @@ set strip_height [expr {$strip_top - $strip_bottom}]
 # crossing so that its paths stay short.
 set register_port [members {u_reg_slave. u_snapshot_receive. u_snapshot_send. u_cfg_dsp. u_dsp_reset_hclk_sync. u_fabric_reset_sync. u_dsp_reset_sync.}]
 
-# Synthesis leaves part of the response and read logic at the top level, so
-# every cell between the AHB pins and the first registers joins as well.
-# The response path from the write data to HRESP is combinational and has
-# little time beside its two port budgets.
+# Synthesis leaves part of the address decode at the top level, so every
+# cell between the AHB pins and the first registers joins as well, to keep
+# the port budgets' paths short.
 set chosen {}
 foreach inst $register_port {
   dict set chosen $inst 1
@@ -89,6 +88,17 @@ set register_port [dict keys $chosen]
 set width [expr {[cell_area $register_port] / $fill / $strip_height}]
 set west_end [expr {[$core xMin] + $side_band}]
 make_guide register_port $register_port $west_end $strip_bottom [expr {$west_end + $width}] $strip_top
+
+# CONFIGURATION BROADCAST
+# The registers that drive the partitions' configuration pins sit in the
+# middle of the strip, so that no partition is more than half the block
+# away. Left free, they followed their drivers into the register port's
+# corner, and the nets to the east partitions took hundreds of repair
+# buffers.
+set broadcast [members {part_}]
+set width [expr {max([cell_area $broadcast] / $fill / $strip_height, 4.0 * $dbu)}]
+set middle [expr {([$core xMin] + [$core xMax]) / 2.0}]
+make_guide config_broadcast $broadcast [expr {$middle - $width / 2}] $strip_bottom [expr {$middle + $width / 2}] $strip_top
 
 # LINK REGISTERS
 # Each channel holds the link registers between its two partitions, level
