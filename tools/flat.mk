@@ -24,16 +24,16 @@ FLAT_PARASITICS ?= spef
 FLAT_CLOCKS ?= propagated
 
 # One session: $(1) folder, $(2) mode, $(3) corner, $(4) SDC files read
-# after the block's own.
+# after the block's own, $(5) another top netlist.
 flat_session = rm -f $(1)/$(2)_$(3).tsv $(1)/$(2)_$(3)_setup.rpt $(1)/$(2)_$(3)_hold.rpt && echo "flat timing $(2) $(3)" && \
 	PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(2) FLAT_CORNER=$(3) \
-	FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_TOP_NETLIST=$(or $(5),$(FLAT_TOP_NETLIST)) \
 	FLAT_PART_SPEF=$(FLAT_PART_SPEF_$(3)) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(3)) \
 	FLAT_SDC=$(FLAT_SDC) FLAT_SDC_OVERLAY="$(4)" FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
 	FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_RESULT=$(1)/$(2)_$(3).tsv FLAT_REPORT=$(1)/$(2)_$(3) \
 	laypnr -exit -no_init -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(1)/$(2)_$(3).log 2>&1
 
-.PHONY: flat-timing flat-timing-bad
+.PHONY: flat-timing flat-timing-bad flat-timing-port-bad
 
 # Every session runs, even after one has failed, so that the table is whole.
 flat-timing:
@@ -56,3 +56,15 @@ flat-timing-bad:
 	  echo "error: the flat timing summary passed with the DSP clock at 400 ps"; exit 1; \
 	fi
 	grep -P '^func\tslow\tsetup_wns\tall\t[^\t]+\t[^\t]*\tFAIL\t' $(FLAT_TIGHT_DIR)/func_slow.tsv
+
+# The check must also fail on a top netlist in which ahb_hwdata[0] drives
+# ahb_hresp through the port buffer, and on the port-to-port row.
+FLAT_PORT_DIR := $(FLAT_DIR)/port_path
+
+flat-timing-port-bad:
+	mkdir -p $(FLAT_PORT_DIR)
+	python3 tests/cases/port_path_netlist.py $(FLAT_TOP_NETLIST) $(FLAT_PORT_DIR)/fdeq_top.v
+	if $(call flat_session,$(FLAT_PORT_DIR),func,slow,,$(FLAT_PORT_DIR)/fdeq_top.v); then \
+	  echo "error: flat timing passed a netlist with a path from port to port"; exit 1; \
+	fi
+	grep -P '^func\tslow\tport_to_port\tall\t1\.0\t0\tFAIL\tahb_hwdata\[0\] -> ahb_hresp' $(FLAT_PORT_DIR)/func_slow.tsv

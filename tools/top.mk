@@ -56,6 +56,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PART_FAST_LIB=$(abspath $(PART_VIEWS)/fdeq_part_fast.lib) \
 	PART_CLOCK_FILE=$(abspath $(PART_VIEWS)/fdeq_part_clock_slow.txt) \
 	PART_GDS=$(abspath $(PART_GDS)) \
+	ROUTE_REPAIR_TCL=$(abspath tools/route_repair.tcl) \
 	-o $(abspath $(TOP_RESULTS)/1_2_yosys.v) -o $(abspath $(TOP_RESULTS)/1_2_yosys.sdc) \
 	$(addprefix -o ,$(abspath $(TOP_FLOW_FILES)))
 
