@@ -157,7 +157,7 @@ TOP_INPUTS_place := $(TOP_STAMPS)/floorplan.sha256 \
 	$(addprefix flow/scripts/,scan_stitch.tcl clock_root.tcl top_repair.tcl port_buffers.tcl top_valid_tree.tcl buffer_tree.tcl)
 TOP_INPUTS_final := $(TOP_STAMPS)/place.sha256 \
 	$(addprefix flow/scripts/,top_pre_cts.tcl pre_cts.tcl top_clock_trunk.tcl top_post_cts.tcl top_clock_balance.tcl \
-	post_cts_repair.tcl top_route_layers.tcl buffer_tree.tcl top_layer_rc.tcl)
+	post_cts_repair.tcl top_route_layers.tcl buffer_tree.tcl top_layer_rc.tcl) tools/route_repair.tcl
 TOP_ECO_INPUTS := $(TOP_STAMPS)/final.sha256 flow/scripts/eco.tcl tools/eco.mk $(TOP_SDC) $(ECO_EXTRA_SDC)
 TOP_VIEW_INPUTS := $(TOP_STAMPS)/eco.sha256 flow/scripts/top_views.tcl $(TOP_SDC) $(PLATFORM_STAMP)
 
@@ -244,7 +244,7 @@ signoff-top: final-top views-top
 	signoff run signoff/fdeq_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fdeq_top
 
 # Every check runs, and the target fails if any of them failed.
-OWN_CHECKS := scan-shift fourstate flat-timing flat-timing-bad ir-total ir-total-cases ir-spread ir-spread-bad slvt-share slvt-share-bad \
+OWN_CHECKS := scan-shift fourstate flat-timing flat-timing-bad flat-timing-port-bad ir-total ir-total-cases ir-spread ir-spread-bad slvt-share slvt-share-bad \
 	check-withdrawn-final check-withdrawn-bad check-floorplan check-floorplan-bad handoff-check handoff-check-bad
 
 own-checks:

@@ -320,6 +320,17 @@ foreach {check side} {setup max hold min} {
   }
 }
 
+# PORT TO PORT
+# No input of the block may reach an output without a register between, so
+# that chip integration can budget every port against the clock alone.
+set port_paths [find_timing_paths -from [all_inputs -no_clocks] -to [all_outputs] -unconstrained \
+  -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+set port_ends [lmap path $port_paths {
+  string cat [get_full_name [get_property $path startpoint]] " -> " [get_full_name [get_property $path endpoint]]
+}]
+add_row port_to_port all [llength $port_paths] "0" [expr {[llength $port_paths] == 0 ? "pass" : "FAIL"}] \
+  [join [lrange $port_ends 0 4] {, }]
+
 # PATH REPORTS
 if {[info exists ::env(FLAT_REPORT)]} {
   foreach {check side} {setup max hold min} {
