@@ -88,7 +88,7 @@ set_output_delay {*}$dsp_clock -max 600 $status_outputs
 set_output_delay {*}$dsp_clock -min 0 $status_outputs
 
 # TEST PORTS
-# 40% of the period on either side, as at the top.
+# 40% of the period on either side.
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}$dsp_clock -max [expr {0.4 * $period}] $test_inputs
 set_input_delay {*}$dsp_clock -min 0 $test_inputs

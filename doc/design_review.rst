@@ -42,7 +42,7 @@ model tests by their pytest name, and flow runs by stage.
        issued from the acceptance falls on the write edge (undefined data) or
        one edge later (block k+128, delay zero).
      - high
-     - The read address register loads the oldest entry on each edge, so the
+     - The macros sample the oldest entry's address on each edge, so the
        entry is read at edge a and overwritten at a+1. The macro model stops on
        a read and write of one row at one edge.
      - ``test=latency +depth=128`` and ``test=latency +depth=16``, back to

@@ -11,8 +11,12 @@ edge-bin ports are ``24 * SPAN`` bits wide in general.
 Top ports
 =========
 
-Budgets are the external delays and count from the mean clock arrival at the
-registers.
+Budgets are the external delays and count from the mean arrival of the port's
+clock at the block's registers. The top level's sign-off sees the partitions
+through their timing views and so takes the mean over the top's own registers,
+whose tree is balanced to the partitions' mean latency. Flat timing takes the
+mean over all registers, the partitions' included. The two differed by 26.5 ps
+at the slow corner in run 17.
 
 .. list-table::
    :header-rows: 1
@@ -560,8 +564,10 @@ Partition ports
 ===============
 
 Integration sees the partition in the hand-off views. Each partition input from
-the top is driven by a top register, so all eight copies see the same register
-count. The eight copies have the same ports.
+the top is driven by a top register, except ``in_valid`` and ``in_data``, and
+``west_in`` of ``u_part0`` and ``east_in`` of ``u_part7``, which come from the
+block's ports through port buffers. Every path of a kind therefore has the same
+register count in all eight copies. The eight copies have the same ports.
 
 .. list-table::
    :header-rows: 1

@@ -41,10 +41,13 @@ the 80-bit width, and the depth then sets the count.
      - 4:1
 
 We use the 64x64 shape. It needs half the macros, so a slice has fewer halos,
-fewer pins to reach and a simpler placement low in the slice. It also draws less
-power, and its 2:1 bank mux is one level shallower on the read path, which
-starts 218 ps after the clock in both shapes. The 32x46 shape saves about
-120 um2 of macro area but adds four macros' halos and 392 pins to route.
+392 fewer pins to reach and a simpler placement low in the slice. At the
+specification's 2.5 and 1.5 mW a macro it also draws 2 mW less a partition.
+The block's 32 macros count 80 mW, which enters the power and static IR
+analysis of both levels. Both shapes give data 218 ps after the
+clock in their Liberty views, and the 2:1 bank mux is one level shallower on
+the read path. The 32x46 shape would save about 120 um2 of macro area a
+partition.
 
 Bank split
 ==========
@@ -70,31 +73,105 @@ Bank split
      - [79:40]
 
 Bit 6 of the entry address selects the bank and bits 5 to 0 address the row.
-A write enables only the addressed bank. Macro bits 63 to 40 are written as zero
-and never read. Both ports of each macro run on ``clk``.
+A write enables only the addressed bank. Macro bits 63 to 40 are written as
+zero and never read. Both ports of each macro run on ``clk``.
 
-Bank mux and read latency
-=========================
+Read latency
+============
 
-The read address is registered ahead of the macros, as it was for the 128x64
-macro, and the bank mux sits between the macro outputs and the read data
-register. Its select is bit 6 of the registered read address, which is stable
-from the same edge that starts the macro read. The read data therefore reaches
-the read register one cycle after the address, as before, and the
-pipeline and its latency are unchanged.
+The read address of the oldest entry is formed from the write pointer and D
+ahead of each edge. On the edge the macros capture it and start the read, and
+``read_bank`` captures its bank bit. The address reaches the macros with at
+least +155.8 ps of setup slack at SS (run 17, sign-off). The bank mux between the macro outputs and the read
+data register is selected by ``read_bank``, which is therefore steady before
+the data arrive. The read register takes the entry on the next edge, one
+cycle after the address, as with the 128x64 macro, so the pipeline and its
+latency are unchanged.
+
+The bench's latency runs check this in every partition. ``+test=latency`` at
+``+depth=16`` and at ``+depth=128`` compares each partition's output cycle for
+cycle with the specification. In run 17 every block left each partition 11
+edges after the acceptance that released it (352 blocks a partition at
+D = 16 and 1,021 at D = 128), and both runs also passed on the synthesized and
+routed netlists.
+
+Bank mux timing
+===============
 
 The macros of a bank pair face each other with their pin edges across the
-column that holds the bank mux and read register, so the mux inputs are a few
-microns long. We estimate the read path at about 360 ps, of which the macro's
-clock-to-output is 240 ps with the derate for a typical-only view. The macro's
-Liberty view has one typical corner only, so this figure is an estimate.
+column that holds the bank mux and the read register, and the mux is one
+AO32x1 cell a bit. The partition's sign-off reports keep only the five worst
+paths of each check, and none of them starts at a macro. We therefore timed
+the read path in an OpenSTA session of our own on the partition's sign-off
+netlist, parasitics and SDC of run 17 (mode ``func``, propagated clocks). At
+all 80 inputs of the read register its worst setup and hold slacks at SS and
+FF equal those that sign-off recorded, from the same startpoints.
+
+The worst path from a macro output at SS (run 17 data):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Time
+   * - clock at ``u_buffer.u_b0_lo.u_macro/rclk``
+     - 237.0 ps
+   * - macro clock to ``rdata_out[15]`` (218 ps in Liberty, with the
+       partition SDC's 10% derate for a typical-only view)
+     - 239.8 ps
+   * - wire to the bank mux
+     - 0.1 ps
+   * - bank mux, AO32x1, driving 7.0 fF with a 114 ps slew
+     - 78.2 ps
+   * - wire to ``u_buffer.read_entry[15]``
+     - 4.2 ps
+   * - arrival at the read register
+     - 559.3 ps
+   * - required time (clock at 1,197.0 ps, 30.0 ps uncertainty, 12.2 ps
+       reconvergence credit, 36.0 ps setup)
+     - 1,143.2 ps
+   * - slack
+     - +583.9 ps
+
+From the macro's clock pin to the read register's input the path takes
+322.3 ps, and 388.3 ps with setup and uncertainty, where the estimate before
+layout was about 360 ps. The mux is slower than the 45 ps estimated, and the
+wire to it shorter. The read register's clock arrives 40.0 ps before the
+macro's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 12 32
+
+   * - Other paths to the read register, run 17 data
+     - Corner
+     - Slack
+   * - ``read_bank`` through an inverter, two buffers and the mux select,
+       setup
+     - SS
+     - +507.1 ps
+   * - macro ``rdata_out`` through the mux, setup
+     - FF
+     - +660.9 ps
+   * - macro ``rdata_out`` through the mux, hold
+     - FF
+     - +182.4 ps
+   * - ``read_bank`` through the mux select, hold
+     - FF
+     - +63.2 ps
+
+The select path is the tighter one for setup at SS, because ``read_bank``
+drives 80 mux selects, and for hold at FF, because it has no macro in it. All
+these figures rest on the register file's typical-only Liberty view and are
+estimates.
 
 Read and write at D = 128
 =========================
 
-At D = 128 the leaving block and the arriving block share one entry. The read
-address register loads the entry of the oldest block on each edge, so the
-rule holds on both edges:
+At D = 128 the leaving block and the arriving block share one entry. The
+macros read the entry of the oldest block on every edge, so the rule holds on
+both edges:
 
 - The leaving block's entry is read on the edge that accepts the arriving
   block, one edge before the arriving block is written there. A read on the
@@ -105,10 +182,3 @@ rule holds on both edges:
 The specification, section Buffer, gives the proof. The project's simulation
 model of the macro stops the simulation if one edge reads and writes the same
 row, so all bench runs check the rule.
-
-Power
-=====
-
-Each macro is counted at 2.5 mW, which gives 10 mW per partition and 80 mW
-for the block's 32 macros. These figures enter the static IR analysis of both
-levels.

@@ -255,10 +255,10 @@ Write and read addressing
 -------------------------
 
 The write pointer counts accepted blocks modulo 128, and block j lives in entry
-j mod 128. The read address register loads the entry of the oldest block,
-(next block index - D) mod 128, on each edge, and the macros read on each edge
-as well. The bank bit of the registered read address drives the bank mux, so
-the read latency stays one cycle, as with the withdrawn macro.
+j mod 128. On each edge the macros sample the address of the oldest block,
+(next block index - D) mod 128, as a synchronous read, and the register
+``read_bank`` samples its bank bit beside them. ``read_bank`` drives the bank
+mux, so the read latency stays one cycle, as with the withdrawn macro.
 
 At D = 128 the leaving block k and the arriving block k+128 share one entry. The
 rule has two edges, and both hold for all D from 16 to 128:
@@ -806,7 +806,8 @@ Bank-mux read path
 ------------------
 
 The read path runs from the macro clock pin through ``rdata_out``, a few
-microns of wire to the bank mux, the 2:1 mux, and the read register:
+microns of wire to the bank mux, the 2:1 mux, and the read register. Measured
+on the routed partition at the slow corner (run 17 data, the rebanking note):
 
 .. list-table::
    :header-rows: 1
@@ -817,19 +818,17 @@ microns of wire to the bank mux, the 2:1 mux, and the read register:
    * - macro clock to output (Liberty, 218 ps, with the 10% derate of a
        typical-only view)
      - 240 ps
-   * - wire to the bank mux
-     - 10 ps
-   * - bank mux
-     - 45 ps
+   * - wire and bank mux (AO32x1)
+     - 82 ps
    * - read register setup and setup uncertainty
-     - 60 ps
+     - 66 ps
    * - total
-     - about 360 ps
+     - 388 ps
 
-This leaves about 640 ps of the period. The figure rests on the macro's
-typical-only Liberty view and is an estimate. The bank select comes from the
-registered read address, in parallel with the macro access, and fans out to 80
-mux selects. On the write side, parity adds four XOR levels between the input
+This leaves about 584 ps of the period. The figure rests on the macro's
+typical-only Liberty view and is an estimate. The bank select comes from
+``read_bank``, in parallel with the macro access, and fans out to 80 mux
+selects. On the write side, parity adds four XOR levels between the input
 register and the macro's 50 ps setup.
 
 Cell counts
