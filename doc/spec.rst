@@ -834,8 +834,36 @@ register and the macro's 50 ps setup.
 Cell counts
 -----------
 
-The planning estimates are about 28,000 cells a partition and 14,000 cells for
-the top's own logic. The multiplier mapping that this clock needs may add about
-20% of area. The cell counts in the limits are ceilings at twice the estimates,
-not sizes. The counts of the first synthesis, for both spans, are recorded in
-runs/. LVT is the first threshold, and SLVT is limited to 28% of cells.
+The planning estimates were about 28,000 cells a partition and 14,000 cells for
+the top's own logic, 238,000 placed cells in all. The cell counts in the limits
+are ceilings at twice the estimates, not sizes. We now plan with the measured
+figures of the routed databases (run 20):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Plan
+     - Synthesized
+     - Placed
+   * - partition
+     - 28,000
+     - 24,855
+     - 29,084
+   * - top's own logic
+     - 14,000
+     - 17,290
+     - 29,696
+   * - block
+     - 238,000
+     - 216,130
+     - 262,368
+
+A partition grows by 17% from synthesis to placement, mostly by repair and
+hold buffers at its register-file and port paths. The top's own logic grows by
+72%. Timing-driven placement adds about 6,300 buffers on the estimator's nets,
+the tap broadcast and the configuration fan-out, hold repair adds about 3,200
+(1,800 of them on the FFT inputs at the fast corner), and every switching port
+has its buffer (1,429). The breakdown by class and region is in runs/. LVT is
+the first threshold, and SLVT is limited to 28% of cells.

@@ -117,16 +117,11 @@ valid tree              0     15     0     0    0       0     0         0     0 
 Hold buffers
 ------------
 
-From the stage logs::
-
-    worst slack min -63.2                                       (4_1, after the tree)
-    [INFO RSZ-0046] Found 1369 endpoints with hold violations.
-    [INFO RSZ-0032] Inserted 1598 hold buffers.
-    [INFO RSZ-0046] Found 1012 endpoints with hold violations.  (5_1, worst -16.7 at u_part0/in_data[71])
-    [INFO RSZ-0032] Inserted 1891 hold buffers.
-    [INFO RSZ-0032] Inserted 3 hold buffers.
-    [INFO RSZ-0046] Found 4 endpoints with hold violations.     (worst +14.935 against the 15 ps margin)
-    [INFO RSZ-0032] Inserted 908 hold buffers.
+From the stage logs: after the tree the worst hold slack was -63.2 ps, and
+the repair there found 1,369 endpoints with hold misses and put in 1,598
+buffers. After global routing it found 1,012 endpoints (worst -16.7 ps at
+``u_part0/in_data[71]``) and put in 1,891 buffers, then 3 more, and then 908
+for four endpoints whose worst was +14.935 ps against the 15 ps margin.
 
 The hold buffers by the chains they stand in:
 
@@ -222,10 +217,8 @@ At a margin of 0 ps all endpoints met after 965 buffers, and it stopped at
 Rebuffers and restructured logic
 --------------------------------
 
-Timing-driven global placement added 6,056 rebuffers::
-
-    [INFO GPL-0107] Timing-driven: repair_design delta area: 456.689 um^2 (+22.34%)
-    [INFO GPL-1013] Total timing-driven delta area: 486.45 (+23.79%)
+Timing-driven global placement added 6,056 rebuffers, which its log counts
+as 22.3% more cell area from its design repair (23.8% in all).
 
 They sit mostly on the estimator's own nets (multiplier carries and
 correlators, 3,573 cells on plain logic) in the strip and channels 2 to 4,
@@ -249,13 +242,10 @@ which rebuilds no logic, it ended at +10.0 ps with 25,088 cells against
 Design repair after global routing
 ----------------------------------
 
-::
-
-    [INFO RSZ-0037] Found 1238 long wires.
-    [INFO RSZ-0038] Inserted 2954 buffers in 2386 nets.
-    [INFO RSZ-0094] Found 249 endpoints with setup violations.   (worst -313.8 at u_part7/cfg_coef_data[9])
-
-The same repair on the placement had found 79 long wires and inserted 115
+The design repair after global routing found 1,238 long wires and put
+2,954 buffers on 2,386 nets. Setup repair then started from 249 endpoints
+with setup misses, the worst -313.8 ps at ``u_part7/cfg_coef_data[9]``. The
+same repair on the placement had found 79 long wires and inserted 115
 buffers. The router also counted 1,999 nets into or over the partitions as
 needing faster edges, which no limit of the constraints or of sign-off sets
 (the slow view's pins allow 320 ps). The buffers went on the configuration
@@ -276,56 +266,99 @@ designed: 228 tree builder cells, 19 trunk cells, three balance buffers and
 the 15 buffers of the ``fft_valid`` tree. Six tie cells remain of 14 that
 the floorplan put in.
 
-Proposed fixes
---------------
+Fixes
+-----
 
-In order of the cells that they would save, each measured alone on run 17's
-databases as above. The savings overlap.
+Three causes were fixed where they arise, and the top rebuilt from the same
+netlist (run 20, commit 789f360):
 
-#. Repair hold once, after global routing, and pad only the endpoints that
-   miss the margin (a router setting, in ``tools/``). The tree stage would
-   repair setup only. About 2,900 cells (4,397 to 1,492).
-#. Run setup repair after placement without rebuilding logic
-   (``-skip_pin_swap`` in ``top_repair.tcl``, ``SKIP_PIN_SWAP`` for the later
-   stages). 1,051 cells at placement, at +10.0 ps instead of +36.9 ps before
-   the tree. The later stages were not run on it.
-#. Give the ``fft``, tone and edge inputs a hold budget that matches the
-   block's surroundings, that is a minimum input delay for the sending
-   block's fastest launch, or count the budgets from the mean over the
-   partitions' registers too, as flat timing does. About 790 hold buffers
-   on top of the first fix (1,545 to 751, fast corner). This changes the
-   interface constraints and belongs in the integration notes.
-#. Lower ``HOLD_SLACK_MARGIN`` from 15 to 5 ps, mostly on the scan shift
-   paths (561 of 585 scan endpoints miss only the margin). About 560 cells
-   on top of the first fix (1,492 to 936).
-#. Place the configuration broadcast registers under a guide at the middle
-   of the strip, where the ``fft_valid`` tree starts, so that no leg runs
-   300 um. The configuration group holds 1,288 added cells. Not measured.
-#. Keep global placement's repairs (``GPL_KEEP_OVERFLOW``) as they are. Taking
-   them out saved 548 cells at placement but left setup repair to mend
-   -673 ps, and the later stages were not run on it.
+- The tree stage repairs setup only (``POST_CTS_REPAIR = setup``), so hold is
+  repaired once, on the router's wires, and there only at endpoints that miss
+  the margin (``tools/route_repair.tcl``).
+- The design repair after global routing runs only where a slew,
+  capacitance or fanout limit is broken. None was, so it put in no buffers.
+- The configuration broadcast registers (``part_*``) have a placement guide
+  in the middle of the strip, so no partition is more than half the block
+  from them.
 
-Checks and what was not run
----------------------------
+Setup repair after placement still rebuilds logic, because without it the
+placement ended only 10 ps from the period. The hold budget of the ``fft``,
+tone and edge inputs is the interface's and was not changed, and the hold
+margin stays at 15 ps.
 
-``make added-cells-bad`` runs the count on the routed database with
-``u_part3`` taken out (``tests/cases/remove_partition.tcl``) and with a
-wrong expected total, and both stop::
+Routed database of run 20, by class and region:
 
-    error: partition u_part4 stands in slot 3, where u_part3 belongs
-    error: the database holds 32591 of the top's own cells, 1 were expected
+==================  ======  ====  =====  ===  =====  =====  =====  ===  ===  ====  =====  ======
+class                strip  west    ch0  ch1    ch2    ch3    ch4  ch5  ch6  east  north   total
+==================  ======  ====  =====  ===  =====  =====  =====  ===  ===  ====  =====  ======
+synthesized logic   10,107    28    524  192  1,980  2,136  1,159  192  192     0      0  16,510
+tie cells                8     0      0    0      0      0      0    0    0     0      0       8
+port buffers           709    70     25    0      0      0      0    0    0    48    577   1,429
+hold buffers         2,778    73     58   54     80     40     46   35    2    77      0   3,243
+rebuffers            3,980    22    275   46    586    921    438   39   27     0      0   6,334
+restructured logic   1,095     5     17    0    110    250    241    0    0     0      0   1,718
+design repair          115     3     14   10      7     13      3    4    3     0      0     172
+clock tree             171     0     18    6     15     16     11    5    3     0      0     245
+clock trunk             19     0      0    0      0      0      0    0    0     0      0      19
+clock balance            2     1      0    0      0      0      0    0    0     0      0       3
+valid tree              15     0      0    0      0      0      0    0    0     0      0      15
+total               18,999   202    931  308  2,778  3,376  1,898  275  227   125    577  29,696
+==================  ======  ====  =====  ===  =====  =====  =====  ===  ===  ====  =====  ======
 
-On ``1_synth.odb`` the count stops with ``error: partition u_part0 is not
-placed``, and on ``3_3_place_gp.odb`` without ``ADDED_CELLS_GLOBAL_PLACEMENT
-= 1`` it stops on a cell over ``u_part1``.
+And by net group:
 
-The hold and placement experiments ran in timing sessions on copies in
-memory of run 17's databases, with placement or global-route estimates, and
-none of them was legalized, routed, extracted or signed off. The hold
-experiments did not check setup after the repair. The placement experiments
-ran on 2 threads against the flow's 8, and their control from
-``3_3_place_gp.odb`` reproduced run 17's 26,139 cells and +36.9 ps exactly.
-Those from ``3_2_place_iop.odb`` left out the scan stitching, so their
-control ended with 26,050 cells.
-The router's faster-edge buffering after global routing was not tried
-without.
+==================  =====  =====  ====  ====  ===  ======  ====  ========  ====  =====  =====
+class               clock    fft  ifft  edge  tap  config  tone  reg port  scan  logic  total
+==================  =====  =====  ====  ====  ===  ======  ====  ========  ====  =====  =====
+port buffers            0    577   577    96    0       0    72        78    28      1  1,429
+hold buffers            0  1,817     0   421    0       0   289         1   713      2  3,243
+rebuffers               0      6     0     0  664   1,041    92       441   641  3,449  6,334
+restructured logic      0      0     0     0    0       1     1        14     0  1,702  1,718
+design repair           0     12     0     0   10      16     2        14   105     13    172
+clock cells           267      0     0     0    0       0     0         0     0      0    267
+valid tree              0     15     0     0    0       0     0         0     0      0     15
+==================  =====  =====  ====  ====  ===  ======  ====  ========  ====  =====  =====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 17
+     - Run 19 (tree and guide)
+     - Run 20 (and route repair)
+   * - synthesized own cells
+     - 17,492
+     - 17,290
+     - 17,290
+   * - placed own cells
+     - 32,591
+     - 32,357
+     - 29,696
+   * - hold buffers
+     - 4,397
+     - 3,736
+     - 3,243
+   * - design repair buffers
+     - 2,776
+     - 2,992
+     - 172
+   * - rebuffers
+     - 4,838
+     - 5,566
+     - 6,334
+
+The netlist of runs 19 and 20 has the register port with registered
+responses, so the synthesized count differs from run 17's. Setting hold aside
+at the tree stage alone saved 661 hold buffers, but timing-driven repair then
+put 728 more rebuffers on the paths it had left, so run 19 saved only 234
+cells. The route repair's settings took 2,820 design repair buffers and 493
+hold buffers off, while setup repair on the router's wires added 768
+rebuffers in their place, and the worst setup slack of the flow's own timing
+rose from +29.1 to +55.0 ps.
+
+The 1,817 hold buffers on the ``fft`` inputs remain, about three a bit. Their
+cause is the fast corner's clock: the top's own registers, which the port
+budgets count from, are balanced to the partitions' latency at the slow corner
+and arrive about 30 ps before the partitions' registers at the fast one.
+Balancing at both corners would need a tree whose delay scales with the
+corner as the partitions' trees do, and was not tried.
