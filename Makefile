@@ -146,6 +146,7 @@ include tools/fourstate.mk
 include tools/flat.mk
 include tools/handoff.mk
 include tools/added_cells.mk
+include tools/mutant_proofs.mk
 
 # TOP STAGES
 # The floorplan's scripts source each other, and so do the others, so every
@@ -245,7 +246,7 @@ signoff-top: final-top views-top
 
 # Every check runs, and the target fails if any of them failed.
 OWN_CHECKS := scan-shift fourstate flat-timing flat-timing-bad flat-timing-port-bad ir-total ir-total-cases ir-spread ir-spread-bad slvt-share slvt-share-bad \
-	check-withdrawn-final check-withdrawn-bad check-floorplan check-floorplan-bad handoff-check handoff-check-bad
+	check-withdrawn-final check-withdrawn-bad check-floorplan check-floorplan-bad handoff-check handoff-check-bad mutant-proofs
 
 own-checks:
 	@failed=""; \

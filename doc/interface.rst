@@ -568,6 +568,9 @@ the top is driven by a top register, except ``in_valid`` and ``in_data``, and
 ``west_in`` of ``u_part0`` and ``east_in`` of ``u_part7``, which come from the
 block's ports through port buffers. Every path of a kind therefore has the same
 register count in all eight copies. The eight copies have the same ports.
+The configuration inputs (``cfg_*``) of a partition never change on two
+``clk`` edges in a row outside a reset, because the write channel applies at
+most one write per round trip through its synchronizers.
 
 .. list-table::
    :header-rows: 1
