@@ -7,15 +7,15 @@ carries two such rings. The blocks of a ring exchange edge bins with their
 neighbours on every cycle, and because bin 143 and bin 0 are adjacent in
 frequency the last block links back to the first. These notes cover what the
 chip must provide around the blocks. Ports and registers are specified in the
-interface specification. Measured figures come from run 17, the last whole
-sign-off run (commit ``a6e81d5``), whose records are in runs/.
+interface specification. Measured figures come from run 21, the last whole
+sign-off run (commit ``f37076d``), whose records are in runs/.
 
 Pins
 ====
 
 A script places every signal pin of ``fdeq_top`` on the die edge, on M5 on the
 south and north edges and on M4 on the west and east edges, two tracks
-(96 nm) apart. The positions below are those of the routed block of run 17,
+(96 nm) apart. The positions below are those of the routed block of run 21,
 from its southwest corner, on a die of 439.776 by 219.78 um.
 
 .. list-table::
@@ -86,8 +86,7 @@ repeater, with delay buffers at its root that bring them into step with the
 partitions' registers. ``hclk`` enters two pins above ``clk``, and its tree
 stays in the southwest corner.
 
-Flat timing of the run 17 layout gave these figures, except where the top's
-sign-off is named:
+Flat timing of the run 21 layout gave these figures:
 
 .. list-table::
    :header-rows: 1
@@ -98,30 +97,29 @@ sign-off is named:
      - FF
      - Limit
    * - ``clk`` insertion, pin to partition registers
-     - 434.5 to 454.1 ps
-     - 265.7 to 282.5 ps
+     - 442.6 to 464.0 ps
+     - 271.3 to 289.3 ps
      - 595 ps
    * - ``clk`` skew across all partitions
-     - 19.6 ps
-     - 16.8 ps
+     - 21.4 ps
+     - 18.0 ps
      - 100 ps
    * - ``clk`` insertion to the top's own registers, largest
-     - 434.1 ps
-     - 247.9 ps
+     - 422.9 ps
+     - 240.3 ps
      -
    * - ``clk`` mean arrival, all registers of the block
-     - 440.2 ps
-     - 268.7 ps
-     -
-   * - ``clk`` mean arrival, the top's own registers, which the top's
-       sign-off counts from
-     - 413.7 ps
-     - 237.1 ps
+     - 446.9 ps
+     - 273.1 ps
      -
    * - ``hclk`` mean arrival
-     - 202.7 ps
-     - 107.4 ps
+     - 196.8 ps
+     - 104.1 ps
      -
+
+The top's sign-off counts the port budgets from the mean arrival at the top's
+own registers, which the top's tree holds close to the partitions' at the
+slow corner and about 30 ps earlier at the fast one.
 
 The block's insertion is carried in its Liberty view as the clock tree path of
 the ``clk`` pin. The chip's spine must:
@@ -340,7 +338,7 @@ block, 1.6 um wide, one of each rail every 10.8 um (40 for VDD and 41 for
 VSS). Sign-off takes every strap as an ideal supply, so the chip must connect
 all of them. The chip grid's own drop down to the straps is outside the 3%.
 
-Static drop in run 17:
+Static drop in run 21:
 
 .. list-table::
    :header-rows: 1
@@ -358,23 +356,23 @@ Static drop in run 17:
      - pass
    * - top, sign-off, each partition lumped at one node
      - 2.0%
-     - 3.17%
-     - 2.81%
-     - fail, pending
+     - 3.15%
+     - 2.79%
+     - open, pending
    * - top, spread-load check (``make ir-spread``)
      - 2.0%
-     - 0.81%
-     - 1.06%
+     - 0.88%
+     - 1.01%
      - pass
    * - both levels, with the top's sign-off figure
      - 3.0%
-     - 3.82%
-     - 3.46%
+     - 3.80%
+     - 3.44%
      - fail, pending
    * - both levels, with the spread-load figure
      - 3.0%
-     - 1.46%
-     - 1.71%
+     - 1.53%
+     - 1.66%
      - pass
 
 Sign-off draws each partition's power at one node at its centre, which is a
@@ -384,8 +382,8 @@ places it. With the lumped load it reproduces the sign-off figure.
 
 Each of the 32 register files is counted at the specification's 2.5 mW, in
 place of the internal power of its Liberty view, which the kit set-up leaves
-out of the view that sign-off reads. The block draws 197.9 mW at TT on the
-sustained workload, each partition 22.6 mW (run 17). Power and drop rest on
+out of the view that sign-off reads. The block draws 197.1 mW at TT on the
+sustained workload, each partition 22.5 mW (run 21). Power and drop rest on
 the 2.5 mW and are estimates.
 
 Test
@@ -514,7 +512,7 @@ macro and on one that is missing, unreadable or empty.
      - ``check-withdrawn-bad``, a GDS holding the macro (written by
        tests/cases/withdrawn_macro_gds.py) and the netlist above
 
-In run 17 both levels passed, and the bad inputs failed.
+In run 21 both levels passed, and the bad inputs failed.
 
 Open items
 ==========
@@ -523,20 +521,16 @@ The open items below concern chip integration.
 
 - Top IR drop (``fdeq_top:ir`` and ``ir_total`` in signoff/pending). The top
   fails its 2.0% share on sign-off's lumped figure and passes on the
-  spread-load check (table under Power, run 17). The check stands in until
+  spread-load check (table under Power, run 21). The check stands in until
   sign-off can take a block's current along its supply pins.
-- Register port. Run 17 was made before the port's responses were
-  registered, so its views and figures are those of the earlier port, whose
-  path from ``ahb_hwdata`` to ``ahb_hresp`` was the top's worst setup path
-  (+36.9 ps at SS). The registered port has had no whole sign-off run yet.
-- DRC coverage. The sign-off deck ran on 36 of the partition's 100 windows and
-  194 of the top's 968 (run 17), and the other windows have not been checked.
-  It also leaves 10,826 markers in the partition (10 rules) and 72,015 at the
-  top (15 rules) in rules that stock blocks break too, and the chip's DRC will
-  report them.
+- DRC coverage. Two draws of the sign-off deck covered 53 of the partition's
+  100 windows and 280 of the top's 968 (run 21), and the other windows have
+  not been checked. The deck also leaves markers in rules that stock blocks
+  break too (10 rules in the partition, 16 at the top), which the chip's DRC
+  will report.
 - Register file view. Its Liberty view is typical only, and the partition's
   SDC derates its arcs by 10%. Paths through it, the partition's timing views,
   power and drop are estimates. The bank mux read path is given in the note
   on the rebanking of the alignment buffer.
-- Cell count. The block has 265,263 placed cells in run 17 (eight partitions
-  of 29,084 and 32,591 in the top), against the plan's 238,000.
+- Cell count. The block has 262,368 placed cells in run 21 (eight partitions
+  of 29,084 and 29,696 in the top), against the plan's 238,000.

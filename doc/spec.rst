@@ -837,7 +837,7 @@ Cell counts
 The planning estimates were about 28,000 cells a partition and 14,000 cells for
 the top's own logic, 238,000 placed cells in all. The cell counts in the limits
 are ceilings at twice the estimates, not sizes. We now plan with the measured
-figures of the routed databases (run 20):
+figures of the routed databases (run 21):
 
 .. list-table::
    :header-rows: 1

@@ -266,3 +266,90 @@ we did not change:
   traced.
 
 Sign-off itself was not rerun, and the typical corner was not compared.
+
+After the rebuild (run 21)
+--------------------------
+
+Run 21 has the register port with registered responses, so the AHB response
+path is gone. Flat timing now also counts the paths from port to port, and
+finds none in either mode at either corner. The five worst setup endpoints of
+the top's sign-off at SS and the five worst hold endpoints at FF (func), with
+the flat session's slack on the same endpoints (a flat session of run 21's
+inputs, queried endpoint by endpoint):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 16 12 12
+
+   * - Endpoint
+     - Check
+     - Corner
+     - Sign-off (ps)
+     - Flat (ps)
+   * - ``u_est.g_smooth[2].u_smooth.state[13]``
+     - setup
+     - SS
+     - +67.6
+     - +60.4
+   * - ``u_est.g_smooth[2].u_smooth.state[12]``
+     - setup
+     - SS
+     - +68.3
+     - +61.0
+   * - ``u_est.g_smooth[0].u_smooth.state[21]``
+     - setup
+     - SS
+     - +68.5
+     - +63.4
+   * - ``u_est.u_correlate_up.imag_imag[19]``
+     - setup
+     - SS
+     - +69.0
+     - +68.9
+   * - ``u_est.u_correlate_lo.imag_imag[19]``
+     - setup
+     - SS
+     - +70.5
+     - +70.4
+   * - ``u_est.tone_s1[54]`` (from ``tone_data[54]``)
+     - hold
+     - FF
+     - +8.2
+     - +64.3
+   * - ``g_link[1].westward[1][16]``
+     - hold
+     - FF
+     - +12.9
+     - +12.9
+   * - ``g_link[1].westward[1][13]``
+     - hold
+     - FF
+     - +13.1
+     - +13.1
+   * - ``g_link[1].westward[1][10]``
+     - hold
+     - FF
+     - +13.4
+     - +13.3
+   * - ``u_est.tone_s1[42]/SI`` (scan path from ``u_est.tone_s1[27]``)
+     - hold
+     - FF
+     - +13.8
+     - +13.8
+
+The flat session's own five worst setup endpoints all lie inside the
+partitions, on the path from ``u_factors.g_bin[2].value[1]`` to
+``u_taps.g_bin[0].first_above[29]``, at +30.2 ps. The partition's own
+sign-off gives that path +30.5 ps. Its five worst hold endpoints at FF are
+the link registers above and the coefficient banks of the register port,
+between +12.9 and +13.4 ps, as in sign-off.
+
+Register-to-register paths agree within 0.1 ps, except the smoother's state
+registers, which read up to 7.2 ps worse in flat timing. Their paths stay
+inside the estimator and were not traced further. The input paths differ by
+the reference of the port budgets. Sign-off at the top counts them from the
+mean arrival at the top's own registers, and flat timing from the mean over
+every ``clk`` register, the partitions' included, which is 26.5 ps later at
+SS and about 31 ps later at FF. Hold on the tone inputs therefore reads
+about 56 ps better in flat timing. The interface specification, section Top
+ports, names both references.

@@ -5,7 +5,8 @@ Runs 1 to 7 are at the slow corner (SS, 0.63 V, 100 C) with 5% derates,
 30 ps setup uncertainty, ideal clocks and placement parasitics, so hold,
 overflow and DRC are not measured there. Run 8 is a trial of the partition
 through routing with the flow's stock stages, judged by the sign-off command.
-Runs 9 to 17 are the project's flow to GDS. Runs 11 to 13 were judged by a
+Runs 9 to 21 are the project's flow to GDS, from run 19 on through the ECO
+stage. Runs 11 to 13 were judged by a
 timing session on the routed database with its extracted parasitics, the
 others by whole sign-off runs. The register file has only a typical view, so
 paths through it are estimates.
@@ -178,10 +179,48 @@ paths through it are estimates.
      - 0
      - 0 / 0 (sampled windows)
      - 8,896 / 96,654 die
+   * - 18
+     - top with registered register-port responses, on run 17's partition views
+     - GDS, sign-off slack, electrical and clocks
+     - 0 (worst +32.9, SS)
+     - 0
+     - +10.5 ps (FF)
+     - 0
+     - not run
+     - 96,654 die
+   * - 19
+     - both levels with the ECO stage, the views' library releases, setup-only repair at the tree, the broadcast guide
+     - GDS through the ECO stage
+     - 0 / 0 (flow +22.7 / +29.1, SS)
+     - 0 / 0
+     - +13.6 / +12.9 ps (flow, FF)
+     - 0
+     - not run
+     - 32,357 top cells
+   * - 20
+     - repair on the router's wires only where missed, ``make signoff`` in the working build
+     - GDS, whole sign-off runs, own checks
+     - 0 / 0 (worst +30.5 / +67.6, SS)
+     - 0 / 0
+     - +13.0 / +8.2 ps (FF)
+     - 0
+     - 0 / 0 (sampled windows)
+     - 29,696 top cells
+   * - 21
+     - ``make signoff`` and ``make handoff`` from a clean checkout of commit f37076d
+     - GDS, whole sign-off runs, own checks, hand-off set
+     - 0 / 0 (worst +30.5 / +67.6, SS)
+     - 0 / 0
+     - +13.0 / +8.2 ps (FF)
+     - 0
+     - 0 / 0 (sampled windows)
+     - 8,896 / 96,654 die
 
 Records: ``first_synthesis.rst`` (run 1), ``partition_placement.rst``
 (runs 2 and 6), ``top_placement.rst`` (runs 3 to 7),
 ``partition_trial_signoff.rst`` (run 8), ``partition_signoff.rst`` (runs 9
 and 10), ``top_route.rst`` (runs 11 to 13), ``top_signoff.rst`` (runs 14
-to 17). ``signoff.csv`` holds the figures of the recorded sign-off runs, which
+to 17), ``closure.rst`` (runs 18 to 21), ``top_added_cells.rst`` (runs 17,
+19 and 20), ``flat_vs_signoff.rst`` (runs 17 and 21), ``mutant_proofs.rst``
+(the survivors of run 17). ``signoff.csv`` holds the figures of the recorded sign-off runs, which
 later runs are compared with.

@@ -1,6 +1,6 @@
 name,figure,value
 fdeq_part,bench_bins_per_cycle,24
-fdeq_part,bench_workload_end_ns,5209
+fdeq_part,bench_workload_end_ns,5825
 fdeq_part,cell_area_um2,3984.74
 fdeq_part,core_area_um2,8634.1
 fdeq_part,die_area_um2,8895.9
@@ -8,24 +8,25 @@ fdeq_part,excepted_endpoints,0
 fdeq_part,exceptions,4
 fdeq_part,hold_slack_ns,0.012999
 fdeq_part,period_ns,1
-fdeq_part,power_mw,22.6425
+fdeq_part,power_mw,22.5432
 fdeq_part,setup_slack_ns,0.030454
 fdeq_part,synth_cells,24855
 fdeq_part,timed_endpoints,9204
 fdeq_part,wire_length_um,161399
 fdeq_top,bench_bins_per_cycle,24
 fdeq_top,bench_tap_latency_cycles,13
-fdeq_top,bench_workload_end_ns,5209
-fdeq_top,cell_area_um2,4249.3
+fdeq_top,bench_workload_end_ns,5825
+fdeq_top,cell_area_um2,4080.02
 fdeq_top,core_area_um2,93823.3
 fdeq_top,die_area_um2,96654
+fdeq_top,die_aspect,2.00098
 fdeq_top,excepted_endpoints,1284
 fdeq_top,exceptions,12
-fdeq_top,hold_slack_ns,0.012481
+fdeq_top,hold_slack_ns,0.008169
 fdeq_top,max_delays_ns,2.9
 fdeq_top,period_ns,1
-fdeq_top,power_mw,197.908
-fdeq_top,setup_slack_ns,0.036906
-fdeq_top,synth_cells,17480
-fdeq_top,timed_endpoints,20702
-fdeq_top,wire_length_um,241572
+fdeq_top,power_mw,197.094
+fdeq_top,setup_slack_ns,0.067608
+fdeq_top,synth_cells,17278
+fdeq_top,timed_endpoints,20838
+fdeq_top,wire_length_um,248757
