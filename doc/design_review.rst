@@ -6,7 +6,8 @@ The plan was reviewed against the requirements before design work, and the
 revised plan was reviewed once more. Each row gives a
 case that failed under the plan as it stood, the fix now in the specification,
 and the test or run that covers it. Rows R1 to R13 come from the first review
-and S1 to S4 from the second. Bench runs are named by their ``test`` plusarg,
+and S1 to S4 from the second. Rows T1 to T4 come from a review of the
+registered register-port responses, made after run 21. Bench runs are named by their ``test`` plusarg,
 model tests by their pytest name, and flow runs by stage.
 
 .. list-table::
@@ -173,3 +174,50 @@ model tests by their pytest name, and flow runs by stage.
        which is common to the ring and sampled with ``fft_valid``. Software
        arms all six blocks and waits for ``STATUS.ARMED``.
      - ``test=swap``
+   * - T1
+     - The channel is idle with request and acknowledge both 1. ``hresetn``
+       is low for one ``hclk`` edge only. The DSP end's reset synchronizer
+       can release while its request synchronizer still shows 1, with the
+       acknowledge reset to 0, so the DSP end applies the last held write,
+       and then again when the request falls. Its sequence count then runs
+       two ahead of the ``hclk`` side, and ``PENDING`` never clears after the
+       next arm.
+     - high
+     - The interface specification requires ``hresetn`` to fall and rise on
+       ``hclk`` and to stay low for at least four ``hclk`` cycles, and the
+       integration notes repeat it. No RTL guard against a shorter pulse, so
+       the case is outside the contract. A guard at the DSP end, which would
+       ignore the request until its synchronizer has settled after the
+       fabric reset, and loading the held data only on a sent write, are
+       open.
+     - ``test=fabric_reset`` and the reset cases of ``test=register_port``
+       hold ``hresetn`` low for 10 to 30 cycles. A shorter pulse is not
+       tested.
+   * - T2
+     - ``rst_n`` falls 50 ps before the ``hclk`` edge that ends the address
+       phase of a ``STATUS`` read. The reset synchronizer into ``hclk``
+       asserts at once, so its output changes inside the setup window of the
+       register that holds the read's verdict, and the response registers
+       can take different verdicts, which shows as an ERROR of one cycle.
+     - low
+     - The interface specification leaves the outcome free (OKAY with the held
+       snapshot, or ERROR). Judging the read from a copy of the
+       synchronizer's output two registers later is open.
+     - none, a timing hazard that simulation does not show
+   * - T3
+     - AHB-Lite lets ``hresetn`` fall at any time. Falling 50 ps before an
+       ``hclk`` edge, it breaks setup at the response registers, which take
+       it as a synchronous reset.
+     - low
+     - The interface specification and the integration notes require
+       ``hresetn`` to fall and rise on ``hclk``, which is stricter than
+       AHB-Lite.
+     - the 900 ps input budget on ``hresetn`` in the sign-off timing
+   * - T4
+     - The wait of a write behind a busy channel was given as a few ``hclk``
+       cycles, so a testbench could not tell a slow or stuck channel from a
+       correct one.
+     - low
+     - The interface specification bounds the extra wait at 12 ``hclk``
+       cycles. The crossing bounds give 2 or 3, one more with metastability.
+     - ``test=register_port``, which fails a write that waits longer

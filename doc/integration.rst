@@ -267,7 +267,15 @@ Resets
 
 Each block's ``rst_n`` and ``hresetn`` can be asserted alone, but a block in
 reset or refilling its buffer sends meaningless edge bins to its neighbours.
-We therefore reset the blocks of a ring together. At power-up:
+We therefore reset the blocks of a ring together.
+
+``hresetn`` must fall and rise on ``hclk``, with ``hclk`` running, and stay
+low for at least four ``hclk`` cycles. This is stricter than AHB-Lite, which
+lets the reset fall at any time. The register port takes ``hresetn`` as a
+synchronous reset, and a pulse of one cycle can make the DSP end of the write
+channel apply the last write again (the design review, row T1).
+
+At power-up:
 
 1. Assert ``rst_n`` and ``hresetn``.
 2. Release ``hresetn`` on ``hclk``. The first transfer after the release is

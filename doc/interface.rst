@@ -403,7 +403,7 @@ from the next cycle on:
      - 2 cycles
      - (0, 0), then (1, 0)
    * - write, OKAY, channel busy
-     - 2 + n cycles
+     - 2 + n cycles, n at most 12
      - (0, 0) until the DSP side has acknowledged the earlier write, then
        (1, 0)
    * - ERROR, read or write
@@ -429,7 +429,9 @@ from the next cycle on:
   rises is taken.
 - Whether a register that needs the DSP domain can be read is judged with the
   address phase, so a read taken then returns the held snapshot even if
-  ``rst_n`` falls during its first data-phase cycle.
+  ``rst_n`` falls during its first data-phase cycle. A read whose address
+  phase ends within one ``hclk`` cycle after ``rst_n`` falls may end either
+  way, OKAY with the held snapshot or ERROR.
 
 A transfer ends in ERROR in these cases:
 
@@ -510,7 +512,11 @@ Resets
 
 Each domain can be reset alone. ``rst_n`` may rise at any time, and if it rises
 with setup before ``clk`` edge r1 the first block accepted is the one at edge
-r5. ``hresetn`` rises on ``hclk`` and the first transfer after it is served.
+r5. ``hresetn`` falls and rises on ``hclk``, with ``hclk`` running, and stays
+low for at least four ``hclk`` cycles. The first transfer after it rises is
+served. A shorter pulse can release the DSP end of the write channel before
+the channel's request has returned to idle there, and the DSP end can then
+apply the last held write again.
 
 .. list-table::
    :header-rows: 1

@@ -97,6 +97,13 @@ Open:
 
 Known weaknesses, listed so that they are not lost:
 
+- The register port needs `hresetn` to fall and rise on `hclk` and to stay
+  low for at least four `hclk` cycles. A one-cycle pulse can make the DSP end
+  of the write channel apply the last write twice, and no RTL guard stops it
+  (the design review, row T1). A read that needs the DSP domain, with its
+  address phase ending just after `rst_n` falls, can see its verdict change
+  inside the register's setup window (row T2).
+
 - The sign-off DRC deck runs on a sample of windows. Two draws covered
   53 of the partition's 100 windows and 280 of the top's 968
   (`runs/closure.rst`). Other windows have not been checked.
