@@ -141,6 +141,21 @@ partitions' straps take it. The M8 mesh already has a 5.4 um pitch, and a
 finer grid, or more M9 feed, would be sized for the point load alone, so the
 grid was left as it is.
 
+Run 22: the release run
+-----------------------
+
+Commit 17b45b6 adds the rows of a review of the registered register port to
+the review table, and states the fabric reset that the port needs, in the
+interface and integration notes. No file that the flow or the checks read
+changed, and ``make signoff SIGNOFF_FLAGS=--record`` and ``make handoff`` ran
+again on a clean clone of it, as in run 21 (56 minutes for ``make
+signoff``). Both levels' routed DEF, every figure of both sign-off reports
+and the recorded runs/signoff.csv are those of run 21, and the verdicts too:
+``SIGNOFF PASS`` for the partition and ``SIGNOFF OPEN`` for the top, with
+the IR item alone open, and every own check passed but the IR sum. The
+hand-off set was written again by ``make handoff`` with the run's label, and
+``make handoff-check`` read it back with the figures of run 21.
+
 DRC on a second draw
 --------------------
 

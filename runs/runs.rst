@@ -215,12 +215,21 @@ paths through it are estimates.
      - 0
      - 0 / 0 (sampled windows)
      - 8,896 / 96,654 die
+   * - 22
+     - the release run, as run 21, on commit 17b45b6
+     - GDS, whole sign-off runs, own checks, hand-off set
+     - 0 / 0 (worst +30.5 / +67.6, SS)
+     - 0 / 0
+     - +13.0 / +8.2 ps (FF)
+     - 0
+     - 0 / 0 (sampled windows)
+     - 8,896 / 96,654 die
 
 Records: ``first_synthesis.rst`` (run 1), ``partition_placement.rst``
 (runs 2 and 6), ``top_placement.rst`` (runs 3 to 7),
 ``partition_trial_signoff.rst`` (run 8), ``partition_signoff.rst`` (runs 9
 and 10), ``top_route.rst`` (runs 11 to 13), ``top_signoff.rst`` (runs 14
-to 17), ``closure.rst`` (runs 18 to 21), ``top_added_cells.rst`` (runs 17,
+to 17), ``closure.rst`` (runs 18 to 22), ``top_added_cells.rst`` (runs 17,
 19 and 20), ``flat_vs_signoff.rst`` (runs 17 and 21), ``mutant_proofs.rst``
 (the survivors of run 17). ``signoff.csv`` holds the figures of the recorded sign-off runs, which
 later runs are compared with.

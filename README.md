@@ -13,9 +13,10 @@ clock-domain crossings. It is built on ASAP7.
 
 ![Routed top level, eight partitions west to east over the strip](runs/fdeq_top_routed.png)
 
-This is release 1.0, commit `f37076d`. Its figures come from run 21, a
+This is release 1.0, commit `17b45b6`. Its figures come from run 22, a
 `make signoff` and `make handoff` from a clean checkout of that commit,
-recorded in `runs/`.
+recorded in `runs/`. Run 21, the same on commit `f37076d` before the last
+design review's rows, gave the same layouts and figures.
 
 The design is **not signed off**. The partition gives `SIGNOFF PASS`. The
 top gives `SIGNOFF OPEN`: every check passed but the static IR drop, which
@@ -27,7 +28,7 @@ takes the command's lumped figure and is listed beside it.
 
 ## Targets and results
 
-Figures from run 21 unless the row names another source. Figures that rest
+Figures from run 22 unless the row names another source. Figures that rest
 on the register file's timing, power or drop are estimates, because its
 Liberty view is typical only and its power is the specification's 2.5 mW.
 
@@ -131,8 +132,11 @@ Known weaknesses, listed so that they are not lost:
 - The hand-off SDC is written once a corner as well as a mode, because the
   port delays' reference register differs between corners.
 - `make signoff` builds the hand-off set for its read-back check with the run
-  label `unrecorded`, and a later `make handoff` finds it up to date. In run
-  21 the set was removed and written again by `make handoff` with its label.
+  label `unrecorded`, and a later `make handoff` finds it up to date. In runs
+  21 and 22 the set was removed and written again by `make handoff` with its
+  label. `make handoff-check` writes the manifest's header again with the run
+  label of its own call, so run 22's header reads `unrecorded` while every
+  file's row names run 22.
 - The top's sign-off takes a hardened partition's power from that
   partition's own run only when that run passed. In run 20 the partition's
   run had failed its record check, and the top's power and IR drop then
@@ -162,7 +166,7 @@ scan shift, four-state, flat timing with the port-to-port check, the added IR
 drop and the spread-load IR check, the SLVT share, the withdrawn macro in
 netlists and GDS, the floorplan check, the hand-off SDC and read-back, and the
 mutant proofs, each with its bad input. It took 54 minutes
-in run 21. A `build/` kept from an earlier run is reused stage by stage when
+in runs 21 and 22. A `build/` kept from an earlier run is reused stage by stage when
 its inputs' content has not changed.
 
 `make handoff` writes the hand-off set of both levels into `build/handoff/`
