@@ -2,11 +2,11 @@
 FOURSTATE_DIR := $(BUILD)/fourstate
 FOURSTATE_SEED ?= 1
 PART_NETLIST ?= $(BUILD)/fdeq_part/final/fdeq_part.v
-TOP_NETLIST ?= $(BUILD)/fdeq_top/final/fdeq_top.v
+TOP_NETLIST ?= $(RELEASE_TOP_FINAL)/fdeq_top.v
 
 FOURSTATE_BENCH := rtl/fdeq_pkg.sv tb/fourstate_tb.sv
 FOURSTATE_MODELS := sim/fakeregfile_64x64.sv sim/ICGx1_ASAP7_75t_L.sv
-FOURSTATE_RTL := $(sort $(wildcard rtl/lib/*.sv rtl/mem/*.sv rtl/part/*.sv rtl/est/*.sv rtl/top/*.sv))
+FOURSTATE_RTL := $(sort $(wildcard rtl/lib/*.sv rtl/mem/*.sv rtl/part/*.sv rtl/est/*.sv)) $(RELEASE_TOP_RTL)
 FOURSTATE_CELLS := $(foreach vt,R L SL,$(FOURSTATE_DIR)/cells/cells_$(vt).v)
 
 .PHONY: fourstate fourstate-rtl fourstate-netlist fourstate-placed fourstate-bad

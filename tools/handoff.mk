@@ -4,7 +4,12 @@
 # not part of the set.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work
-HANDOFF_RUN ?= unrecorded
+# The top of the release, which is the ECO'd layout from release 1.1 on.
+HANDOFF_TOP_FINAL ?= $(ECO_DIR)/final
+HANDOFF_TOP_VIEWS ?= $(ECO_DIR)/views
+# Every call that writes a file of the set must name its run, for example
+# HANDOFF_RUN="run 23". make signoff gives its own label.
+HANDOFF_RUN ?=
 HANDOFF_THREADS ?= $(NUM_CORES)
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -18,15 +23,18 @@ handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v) \
 
 HANDOFF_FILES := $(call handoff_files,fdeq_part) $(call handoff_files,fdeq_top)
 
-.PHONY: handoff handoff-check handoff-check-bad
+.PHONY: handoff handoff-check handoff-check-bad handoff-manifest-bad
 
 handoff: $(HANDOFF_DIR)/MANIFEST.rst
 
 # RUN RECORD
 # Each file's commit and run label go beside it into HANDOFF_WORK, for the
-# manifest. A commit marked + had uncommitted changes.
+# manifest. A commit marked + had uncommitted changes. Make expands the
+# whole recipe before its first line runs, so a missing label stops the
+# rule before anything is copied.
 HANDOFF_COMMIT = $(shell git rev-parse --short=12 HEAD 2>/dev/null || echo unknown)$(if $(shell git status --porcelain 2>/dev/null),+)
-handoff_stamp = mkdir -p $(HANDOFF_WORK)/runs/$(notdir $(@D)) && \
+handoff_run_given = $(if $(filter-out unrecorded,$(strip $(HANDOFF_RUN))),,$(error HANDOFF_RUN names no run. Give the run that writes the hand-off set))
+handoff_stamp = $(handoff_run_given)mkdir -p $(HANDOFF_WORK)/runs/$(notdir $(@D)) && \
 	printf '%s\t%s\n' "$(HANDOFF_COMMIT)" "$(HANDOFF_RUN)" > $(HANDOFF_WORK)/runs/$(notdir $(@D))/$(@F)
 
 handoff_copy = mkdir -p $(@D) && cp $< $@ && $(handoff_stamp)
@@ -50,19 +58,19 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fdeq_part/fdeq_part_$(corner)
 	$(handoff_copy)
 
 # TOP
-$(HANDOFF_DIR)/fdeq_top/fdeq_top.gds: $(TOP_FINAL)/fdeq_top.gds
+$(HANDOFF_DIR)/fdeq_top/fdeq_top.gds: $(HANDOFF_TOP_FINAL)/fdeq_top.gds
 	$(handoff_copy)
 
-$(HANDOFF_DIR)/fdeq_top/fdeq_top.v: $(TOP_FINAL)/fdeq_top.v
+$(HANDOFF_DIR)/fdeq_top/fdeq_top.v: $(HANDOFF_TOP_FINAL)/fdeq_top.v
 	$(handoff_copy)
 
-$(HANDOFF_DIR)/fdeq_top/fdeq_top.lef: $(TOP_VIEW_DIR)/fdeq_top.lef
+$(HANDOFF_DIR)/fdeq_top/fdeq_top.lef: $(HANDOFF_TOP_VIEWS)/fdeq_top.lef
 	$(handoff_copy)
 
-$(HANDOFF_DIR)/fdeq_top/fdeq_top_%.lib: $(TOP_VIEW_DIR)/fdeq_top_%.lib
+$(HANDOFF_DIR)/fdeq_top/fdeq_top_%.lib: $(HANDOFF_TOP_VIEWS)/fdeq_top_%.lib
 	$(handoff_copy)
 
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fdeq_top/fdeq_top_$(corner).spef): $(TOP_FINAL)/fdeq_top.spef
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fdeq_top/fdeq_top_$(corner).spef): $(HANDOFF_TOP_FINAL)/fdeq_top.spef
 	$(handoff_copy)
 
 # SDC OF EACH MODE AND CORNER
@@ -141,3 +149,21 @@ handoff-check-bad: $(HANDOFF_FILES) scripts/handoff_check.tcl
 	  echo "error: the read-back passed a set without fdeq_part/fdeq_part_slow.lib"; exit 1; \
 	fi
 	grep '^FAIL missing fdeq_part/fdeq_part_slow.lib$$' $(HANDOFF_BAD_SET).log
+
+# The read-back must also fail on a set whose manifest names no run, once
+# with the label removed and once with the old placeholder. The read-back
+# takes the manifest before any view, so the copy holds the manifest alone.
+HANDOFF_NO_RUN_SET := $(HANDOFF_WORK)/no_run
+
+handoff-manifest-bad: $(HANDOFF_DIR)/MANIFEST.rst scripts/handoff_check.tcl
+	rm -rf $(HANDOFF_NO_RUN_SET)
+	mkdir -p $(HANDOFF_NO_RUN_SET)
+	grep -q '^:Run: ..*' $<
+	for label in "" unrecorded; do \
+	  sed "s/^:Run: .*/:Run: $$label/" $< > $(HANDOFF_NO_RUN_SET)/MANIFEST.rst; \
+	  log=$(HANDOFF_NO_RUN_SET)/label_$${label:-removed}.log; \
+	  if $(call handoff_check_session,$(HANDOFF_NO_RUN_SET),func,slow,$$log); then \
+	    echo "error: the read-back passed a manifest with the run label '$$label'"; exit 1; \
+	  fi; \
+	  grep '^FAIL MANIFEST.rst has no run label' $$log || exit 1; \
+	done

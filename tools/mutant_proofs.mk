@@ -84,8 +84,9 @@ mutant_miter = mkdir -p $(1) && \
 # Runs the pacing proof in folder $(1) with the write channel's DSP end from
 # file $(2). Prints the proof's last line and returns its exit code: 0 proved,
 # 2 refuted, others undecided.
+MUTANT_CFG_DSP := $(filter %/fdeq_cfg_dsp.sv,$(RELEASE_TOP_RTL))
 MUTANT_TOP_RTL = rtl/fdeq_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/mem/*.sv rtl/est/*.sv rtl/part/*.sv)) \
-	$(filter-out rtl/top/fdeq_cfg_dsp.sv,$(sort $(wildcard rtl/top/*.sv))) sim/fakeregfile_64x64.sv sim/ICGx1_ASAP7_75t_L.sv \
+	$(filter-out $(MUTANT_CFG_DSP),$(RELEASE_TOP_RTL)) sim/fakeregfile_64x64.sv sim/ICGx1_ASAP7_75t_L.sv \
 	$(MUTANT_TOOLS)/inv_ft_pacing.sv
 
 mutant_pacing = mkdir -p $(1) && \
@@ -113,7 +114,7 @@ $(foreach name,$(MUTANT_EQUAL),$(MUTANT_RUN)/$(name)/result.txt): $(MUTANT_RUN)/
 # two edges in a row. It is equal under the pacing that the top is proved to
 # keep, so all three proofs must come out as stated.
 $(MUTANT_RUN)/mutant_109/result.txt: $(MUTANT_RUN)/mutant_109/equiv/verdict.txt $(MUTANT_RUN)/mutant_109/mutant.sv \
-	$(MUTANT_MITER_INPUTS) $(MUTANT_TOP_RTL) rtl/top/fdeq_cfg_dsp.sv $(MUTANT_TOOLS)/inv_ft_pacing.sby
+	$(MUTANT_MITER_INPUTS) $(MUTANT_TOP_RTL) $(MUTANT_CFG_DSP) $(MUTANT_TOOLS)/inv_ft_pacing.sby
 	@case "$$(head -1 $<)" in \
 	  "exit 1"|"exit 2") ;; \
 	  "exit 0") echo "error: mutant_109: the equivalence check calls the free module equal"; exit 1 ;; \
@@ -123,7 +124,7 @@ $(MUTANT_RUN)/mutant_109/result.txt: $(MUTANT_RUN)/mutant_109/equiv/verdict.txt 
 	if [[ $$status -ne 1 ]]; then echo "error: mutant_109: the free miter was not refuted: $$free"; exit 1; fi; \
 	paced=$$($(call mutant_miter,$(@D)/miter_paced,-D INV_FT_PACED,$(MUTANT_STEPS))) || \
 	  { echo "error: mutant_109: the paced miter was not proved: $$paced"; exit 1; }; \
-	pacing=$$($(call mutant_pacing,$(MUTANT_DIR)/pacing,rtl/top/fdeq_cfg_dsp.sv)) || \
+	pacing=$$($(call mutant_pacing,$(MUTANT_DIR)/pacing,$(MUTANT_CFG_DSP))) || \
 	  { echo "error: mutant_109: the pacing at the top was not proved: $$pacing"; exit 1; }; \
 	{ echo "mutant_109: equivalent at the top's outputs"; \
 	  echo "  equivalence check of the free module: $$(head -1 $<)"; \
@@ -144,9 +145,9 @@ $(MUTANT_RUN)/rounding_constant/result.txt: $(MUTANT_RUN)/rounding_constant/equi
 
 # The pacing proof must fail when the DSP end applies a write on every cycle
 # that its request is high, instead of once a toggle.
-$(MUTANT_DIR)/apply_on_level/fdeq_cfg_dsp.sv: $(MUTANT_CASES)/apply_on_level.patch rtl/top/fdeq_cfg_dsp.sv
+$(MUTANT_DIR)/apply_on_level/fdeq_cfg_dsp.sv: $(MUTANT_CASES)/apply_on_level.patch $(MUTANT_CFG_DSP)
 	mkdir -p $(@D)
-	patch -s -o - rtl/top/fdeq_cfg_dsp.sv $< > $@
+	patch -s -o - $(MUTANT_CFG_DSP) $< > $@
 
 $(MUTANT_DIR)/apply_on_level/result.txt: $(MUTANT_DIR)/apply_on_level/fdeq_cfg_dsp.sv $(MUTANT_TOP_RTL) \
 	$(MUTANT_TOOLS)/inv_ft_pacing.sby

@@ -4,7 +4,7 @@ NUM_CORES ?= 4
 PLATFORM_DIR ?= $(abspath build/platform/asap7)
 SCAN_DIR := $(BUILD)/scan
 PART_NETLIST ?= $(BUILD)/fdeq_part/final/fdeq_part.v
-TOP_NETLIST ?= $(BUILD)/fdeq_top/final/fdeq_top.v
+TOP_NETLIST ?= $(RELEASE_TOP_FINAL)/fdeq_top.v
 
 SCAN_BENCH := rtl/fdeq_pkg.sv tb/scan_shift_tb.sv
 SCAN_MODELS := sim/ICGx1_ASAP7_75t_L.sv tb/scan_regfile_64x64.sv
