@@ -113,6 +113,29 @@ if {$corner ni {slow typical fast}} {
   stop "HANDOFF_CORNER must be slow, typical or fast, not '$corner'"
 }
 
+# RUN LABEL
+# The manifest's head must name the run that wrote the set. Earlier sets
+# carried "unrecorded" there, which counts as no label.
+set manifest $views/MANIFEST.rst
+if {![file isfile $manifest]} {
+  stop "missing MANIFEST.rst"
+}
+set channel [open $manifest]
+set head [lindex [regexp -inline {^.*?\n(?=Contents\n)} [read $channel]] 0]
+close $channel
+set labels [regexp -all -inline -line {^:Run:(.*)$} $head]
+if {[llength $labels] != 2} {
+  stop "MANIFEST.rst has no run label"
+}
+set run [string trim [lindex $labels 1]]
+if {$run eq ""} {
+  stop "MANIFEST.rst has no run label"
+}
+if {[string tolower $run] in {unrecorded "not recorded"}} {
+  stop "MANIFEST.rst has no run label (\"$run\")"
+}
+puts "set written by run \"$run\""
+
 # FILES
 set process [dict get {slow SS typical TT fast FF} $corner]
 set kit_lefs [list $platform/lef/asap7_tech_1x_201209.lef]

@@ -9,7 +9,7 @@ import sys
 parser = argparse.ArgumentParser(description="Manifest of the hand-off views of both levels.")
 parser.add_argument("--views", required=True, type=pathlib.Path)
 parser.add_argument("--runs", required=True, type=pathlib.Path)
-parser.add_argument("--run", default="unrecorded")
+parser.add_argument("--run", required=True, help="label of the run that writes the set")
 parser.add_argument("--corners", default="slow typical fast")
 parser.add_argument("--modes", default="func shift")
 parser.add_argument("--extraction-rules", default="")
@@ -22,9 +22,20 @@ corners = args.corners.split()
 modes = args.modes.split()
 problems = []
 
+# Placeholders that earlier sets carried instead of a run.
+NO_RUN = {"", "unrecorded", "not recorded"}
+
 
 def fail(message):
     problems.append(message)
+
+
+# RUN LABEL
+run = args.run.strip()
+if run.lower() in NO_RUN or not run.isprintable():
+    print(f"error: the run label {args.run!r} names no run. Give the run that writes the set as HANDOFF_RUN.",
+          file=sys.stderr)
+    sys.exit(1)
 
 
 def commit():
@@ -81,10 +92,13 @@ for name in expected:
     view, corner, mode = expected[name]
     digests[name] = sha256(path)
     stamp = args.runs / name
-    if stamp.is_file():
-        made_commit, _, made_run = stamp.read_text().rstrip("\n").partition("\t")
-    else:
-        made_commit, made_run = "not recorded", "not recorded"
+    if not stamp.is_file():
+        fail(f"{name} has no run record in {args.runs}")
+        continue
+    made_commit, _, made_run = stamp.read_text().rstrip("\n").partition("\t")
+    if made_run.strip().lower() in NO_RUN:
+        fail(f"{name} was copied without a run label. Remove it and build the set again with HANDOFF_RUN.")
+        continue
     level = LEVELS[name.split("/")[0]]
     corner_text = f"{corner} ({PROCESS[corner]})" if corner else ""
     rows.append([f"``{name}``", level, view, corner_text, mode, str(path.stat().st_size),
@@ -127,6 +141,9 @@ rules_name = rule_files[0].name
 text = f"""Leonids-FDEQ hand-off views
 ===========================
 
+:Run: {run}
+:Commit: {commit()}
+
 These are the views of the Leonids-FDEQ block on ASAP7 for chip integration:
 the hardened partition ``fdeq_part``, of which the top holds eight instances,
 and the top ``fdeq_top``. This file is written by
@@ -154,9 +171,10 @@ parasitics.
 Files
 -----
 
-The commit is that of the checkout which made the file, marked + where the
-checkout had uncommitted changes. The run is the label given as
-``HANDOFF_RUN``. This manifest was written at {commit()}, run "{args.run}".
+The run and commit at the head of this file are those of the call that wrote
+the manifest. Each file's own row gives the run label (``HANDOFF_RUN``) and
+the commit of the call that copied it, which can be an earlier one when the
+file had not changed. A commit marked + had uncommitted changes.
 
 {rule}
 {line(headers)}
