@@ -140,6 +140,10 @@ views-part: $(PART_DIR)/views/fdeq_part.lef $(PART_DIR)/views/fdeq_part_slow.lib
 include tools/tools.mk
 include tools/top.mk
 include tools/eco.mk
+include eco/eco.mk
+include tools/eco_patch.mk
+include tools/eco_apply.mk
+include tools/eco_views.mk
 include tools/equiv.mk
 include tools/scan_shift.mk
 include tools/fourstate.mk
@@ -203,7 +207,7 @@ ci-function: $(PLATFORM_DIR)/.inputs.sha256
 	signoff run signoff/fdeq_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
 	signoff run signoff/fdeq_part.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_part_function
 
-ci-flow: check-floorplan check-floorplan-bad check-withdrawn check-withdrawn-bad ir-total-cases slvt-share-bad equiv-part early-part early-top
+ci-flow: check-floorplan check-floorplan-bad check-withdrawn check-withdrawn-bad ir-total-cases check-level-pass-cases verdict-cone-cases slvt-share-bad equiv-part early-part early-top
 
 # The withdrawn macro in no netlist; the check must also refuse a netlist
 # that names it.
@@ -222,31 +226,69 @@ FORCE:
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS and their hand-off views, the
-# sign-off command at each level, the partition first because the top
+# functional ECO of release 1.1 on the routed top, the sign-off command on
+# the partition and on the ECO'd top, the partition first because the top
 # needs its verdict, and then the project's own checks. Every step runs
-# even after another has failed, and the target fails at the end.
+# even after another has failed, and the target fails at the end, but for
+# the level check. The target stops there when the partition's report does
+# not pass on the GDS that the top reads, because the top's power and IR
+# drop would then count the partitions at 0 mW without failing.
 # SIGNOFF_FLAGS = --record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-part signoff-top own-checks slvt-share slvt-share-bad ir-total ir-total-cases ir-spread ir-spread-bad \
+# One label for the whole call, given to the hand-off manifest.
+ifndef RUN_LABEL
+RUN_LABEL := make signoff of $(HANDOFF_COMMIT), $(shell date -u '+%Y-%m-%d %H:%M:%S UTC')
+endif
+
+.PHONY: signoff signoff-part signoff-top signoff-top-eco check-level-pass check-level-pass-cases own-checks slvt-share slvt-share-bad ir-total ir-total-cases ir-spread ir-spread-bad \
 	check-withdrawn-final check-withdrawn-bad
 
-signoff: final-part views-part final-top views-top
+signoff: final-part views-part final-top eco-final eco-views
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-part || failed="$$failed fdeq_part"; \
-	$(MAKE) --no-print-directory signoff-top || failed="$$failed fdeq_top"; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory check-level-pass || { echo "make signoff stopped before the top's sign-off:$$failed"; exit 1; }; \
+	$(MAKE) --no-print-directory signoff-top-eco || failed="$$failed fdeq_top_eco"; \
+	$(MAKE) --no-print-directory own-checks HANDOFF_RUN="$(RUN_LABEL)" || failed="$$failed own-checks"; \
 	if [[ -n $$failed ]]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 signoff-part: final-part views-part
 	signoff run signoff/fdeq_part.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fdeq_part
 
+# The 1.0 top alone, which release 1.1 no longer signs off.
 signoff-top: final-top views-top
+	$(MAKE) --no-print-directory check-level-pass LEVEL_TOP_CONFIG=signoff/fdeq_top.toml
 	signoff run signoff/fdeq_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fdeq_top
+
+signoff-top-eco: eco-final eco-views frozen-except-check check-level-pass
+	signoff run signoff/fdeq_top_eco.toml $(SIGNOFF_FLAGS) --out $(RELEASE_TOP_SIGNOFF)
+
+# The partition's own report must say PASS on the GDS that the top reads.
+LEVEL_TOP_CONFIG ?= signoff/fdeq_top_eco.toml
+
+check-level-pass:
+	python3 scripts/check_level_pass.py $(SIGNOFF_OUT)/fdeq_part/report.json $(LEVEL_TOP_CONFIG)
+
+# The level check must pass a report on the GDS that the top names, and
+# refuse a failed report and a report on another GDS.
+LEVEL_CASE_LOGS := $(BUILD)/level_pass
+
+check-level-pass-cases:
+	mkdir -p $(LEVEL_CASE_LOGS)
+	python3 scripts/check_level_pass.py tests/cases/level_pass_good.json tests/cases/level_pass_top.toml
+	for case in fail other_gds; do \
+	  if python3 scripts/check_level_pass.py tests/cases/level_pass_$$case.json tests/cases/level_pass_top.toml \
+	    > $(LEVEL_CASE_LOGS)/$$case.log 2>&1; then \
+	    echo "error: the level check passed tests/cases/level_pass_$$case.json"; exit 1; \
+	  fi; \
+	done
+	grep -x 'error: tests/cases/level_pass_fail.json says FAIL, not PASS' $(LEVEL_CASE_LOGS)/fail.log
+	grep '^error: tests/cases/level_pass_gds.txt differs from the one that tests/cases/level_pass_other_gds.json passed ' $(LEVEL_CASE_LOGS)/other_gds.log
 
 # Every check runs, and the target fails if any of them failed.
 OWN_CHECKS := scan-shift fourstate flat-timing flat-timing-bad flat-timing-port-bad ir-total ir-total-cases ir-spread ir-spread-bad slvt-share slvt-share-bad \
-	check-withdrawn-final check-withdrawn-bad check-floorplan check-floorplan-bad handoff-check handoff-check-bad mutant-proofs
+	check-withdrawn-final check-withdrawn-bad check-floorplan check-floorplan-bad handoff-check handoff-check-bad handoff-manifest-bad \
+	check-level-pass-cases verdict-cone verdict-cone-bad verdict-cone-cases frozen-except-bad mutant-proofs
 
 own-checks:
 	@failed=""; \
@@ -259,14 +301,14 @@ own-checks:
 
 # SLVT share of the cells of each level, at most 28%. The check must refuse
 # a layout with half its cells in SLVT.
-slvt-share: $(PART_ECO_RESULTS)/6_final.def $(TOP_ECO_RESULTS)/6_final.def
+slvt-share: $(PART_ECO_RESULTS)/6_final.def $(RELEASE_TOP_FINAL)/fdeq_top.def
 	python3 scripts/slvt_share.py $^
 
 slvt-share-bad:
 	! python3 scripts/slvt_share.py tests/cases/slvt_over.def
 
 # The withdrawn macro in no netlist and no GDS of either level.
-check-withdrawn-final: $(PART_FINAL)/fdeq_part.v $(PART_FINAL)/fdeq_part.gds $(TOP_FINAL)/fdeq_top.v $(TOP_FINAL)/fdeq_top.gds
+check-withdrawn-final: $(PART_FINAL)/fdeq_part.v $(PART_FINAL)/fdeq_part.gds $(RELEASE_TOP_FINAL)/fdeq_top.v $(RELEASE_TOP_FINAL)/fdeq_top.gds
 	scripts/check_withdrawn_macro.sh $^
 
 # A GDS cannot be committed, so the bad layout is written here.
@@ -280,7 +322,7 @@ check-withdrawn-bad:
 IR_CASE_LOGS := $(BUILD)/ir_total
 
 ir-total:
-	python3 scripts/ir_total.py $(SIGNOFF_OUT)/fdeq_part/report.json $(SIGNOFF_OUT)/fdeq_top/report.json
+	python3 scripts/ir_total.py $(SIGNOFF_OUT)/fdeq_part/report.json $(RELEASE_TOP_SIGNOFF)/report.json
 
 # The sum must pass a good pair, and refuse a pair over 3%, a report
 # without its ir check and a rail that was not measured.
@@ -297,11 +339,38 @@ ir-total-cases:
 	grep 'the ir check did not run' $(IR_CASE_LOGS)/no_ir.log
 	grep 'no drop was measured on VSS' $(IR_CASE_LOGS)/rail_error.log
 
+# READ VERDICT
+# The register port's read verdict takes only hclk registers without
+# asynchronous set or clear, AHB inputs and constants. The 1.0 top, whose
+# verdict took the DSP reset synchronizer's output and hresetn, must fail.
+VERDICT_CELLS = --liberty '$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*'
+VERDICT_CONE = timeout 600 $(PYTHON_EXE) scripts/verdict_cone.py $(VERDICT_CELLS)
+VERDICT_TOP_CONE = $(VERDICT_CONE) --liberty $(PART_DIR)/views/fdeq_part_slow.lib
+VERDICT_DIR := $(BUILD)/verdict_cone
+VERDICT_FAILS = grep -q '^path from flip-flop with asynchronous set or clear: u_dsp_reset_hclk_sync\.' $(1) && \
+	grep -q '^path from other input port: port hresetn$$' $(1)
+
+.PHONY: verdict-cone verdict-cone-bad verdict-cone-cases
+
+verdict-cone: $(ECO_DIR)/synth/fdeq_top.v $(ECO_DIR)/final/fdeq_top.v
+	for netlist in $^; do $(VERDICT_TOP_CONE) $$netlist || exit 1; done
+
+verdict-cone-bad: $(TOP_FINAL)/fdeq_top.v
+	mkdir -p $(VERDICT_DIR)
+	$(VERDICT_TOP_CONE) $< > $(VERDICT_DIR)/release_1_0.txt; test $$? -eq 1
+	$(call VERDICT_FAILS,$(VERDICT_DIR)/release_1_0.txt)
+
+verdict-cone-cases:
+	mkdir -p $(VERDICT_DIR)
+	$(VERDICT_CONE) tests/cases/verdict_cone_good.v
+	$(VERDICT_CONE) tests/cases/verdict_cone_bad.v > $(VERDICT_DIR)/bad.txt; test $$? -eq 1
+	grep -q '^path from flip-flop with asynchronous set or clear: u_dsp_reset_hclk_sync\.' $(VERDICT_DIR)/bad.txt
+
 # TOP IR DROP WITH SPREAD PARTITION CURRENT
 # Sign-off draws each partition's current at one node. This check draws it
 # along the partition's supply straps, where its cells and register files
 # take it, and fails above the top's share of the IR drop limit.
-IR_SPREAD_TOP ?= $(SIGNOFF_OUT)/fdeq_top
+IR_SPREAD_TOP ?= $(RELEASE_TOP_SIGNOFF)
 IR_SPREAD_PART ?= $(SIGNOFF_OUT)/fdeq_part
 IR_SPREAD_DIR := $(BUILD)/irspread
 IR_SPREAD_INPUTS := $(IR_SPREAD_TOP)/layout/final.odb $(IR_SPREAD_TOP)/power/instances.tsv \
