@@ -7,7 +7,8 @@ revised plan was reviewed once more. Each row gives a
 case that failed under the plan as it stood, the fix now in the specification,
 and the test or run that covers it. Rows R1 to R13 come from the first review
 and S1 to S4 from the second. Rows T1 to T4 come from a review of the
-registered register-port responses, made after run 21. Bench runs are named by their ``test`` plusarg,
+registered register-port responses, made after run 21, and T1 to T3 are fixed in
+release 1.1. Row U1 was found by the random depths of the release 1.1 bench. Bench runs are named by their ``test`` plusarg,
 model tests by their pytest name, and flow runs by stage.
 
 .. list-table::
@@ -65,7 +66,9 @@ model tests by their pytest name, and flow runs by stage.
        with OKAY and wrote nothing.
      - high
      - The slave uses ``hresetn`` directly as a synchronous reset. The release
-       count after ``rst_n`` (first block at r5) is stated.
+       count after ``rst_n`` (first block at r5) is stated. Release 1.1
+       synchronizes ``hresetn`` again (T3) and answers a write in the first two
+       cycles with ERROR, so it is refused, not lost.
      - ``test=dsp_reset`` and ``test=fabric_reset``, with an access in the
        first cycle after each reset
    * - R6
@@ -183,16 +186,16 @@ model tests by their pytest name, and flow runs by stage.
        two ahead of the ``hclk`` side, and ``PENDING`` never clears after the
        next arm.
      - high
-     - The interface specification requires ``hresetn`` to fall and rise on
-       ``hclk`` and to stay low for at least four ``hclk`` cycles, and the
-       integration notes repeat it. No RTL guard against a shorter pulse, so
-       the case is outside the contract. A guard at the DSP end, which would
-       ignore the request until its synchronizer has settled after the
-       fabric reset, and loading the held data only on a sent write, are
-       open.
-     - ``test=fabric_reset`` and the reset cases of ``test=register_port``
-       hold ``hresetn`` low for 10 to 30 cycles. A shorter pulse is not
-       tested.
+     - Release 1.1. The DSP end ignores the request for eight ``clk``
+       cycles after its fabric reset ends, until the request's reset value
+       has passed its synchronizer, and the held data loads only with a sent
+       write. The four-cycle contract is removed.
+     - ``test=fabric_pulse``: pulses of one, two and three ``hclk`` cycles
+       and shorter than one, at random phases, idle and in mid-traffic,
+       each followed by an arm and swap that must clear ``PENDING``. It
+       fails on the 1.0 RTL (runs, release 1.1 ECO), where the replay
+       follows the pulses that no ``hclk`` edge samples. A whole cycle low
+       clears the request first.
    * - T2
      - ``rst_n`` falls 50 ps before the ``hclk`` edge that ends the address
        phase of a ``STATUS`` read. The reset synchronizer into ``hclk``
@@ -200,19 +203,27 @@ model tests by their pytest name, and flow runs by stage.
        register that holds the read's verdict, and the response registers
        can take different verdicts, which shows as an ERROR of one cycle.
      - low
-     - The interface specification leaves the outcome free (OKAY with the held
-       snapshot, or ERROR). Judging the read from a copy of the
-       synchronizer's output two registers later is open.
-     - none, a timing hazard that simulation does not show
+     - Release 1.1. The verdict takes the DSP reset flag two ``hclk``
+       registers after its synchronizer, and the verdict register has no
+       reset, so none of its inputs changes between ``hclk`` edges. A read
+       within three cycles of the fall may end either way.
+     - the verdict cone check (make verdict-cone), which traces the
+       register's data input to its start points and fails on the 1.0
+       netlists, and ``test=dsp_reset``
    * - T3
      - AHB-Lite lets ``hresetn`` fall at any time. Falling 50 ps before an
        ``hclk`` edge, it breaks setup at the response registers, which take
        it as a synchronous reset.
      - low
-     - The interface specification and the integration notes require
-       ``hresetn`` to fall and rise on ``hclk``, which is stricter than
-       AHB-Lite.
-     - the 900 ps input budget on ``hresetn`` in the sign-off timing
+     - Release 1.1. ``hresetn`` reaches the port only through a reset
+       synchronizer in ``hclk``, which holds the port in reset for two more
+       edges after the first one, so a register that samples the fall badly
+       is reset on the next edge. An address phase while the port is in
+       reset, which includes the first two cycles after the release, ends in
+       ERROR, so R5's first transfer now waits to the third cycle.
+     - ``test=fabric_pulse``, the changed first-transfer case of
+       ``test=fabric_reset``, and the reset crossing of ``hresetn`` in
+       sign-off
    * - T4
      - The wait of a write behind a busy channel was given as a few ``hclk``
        cycles, so a testbench could not tell a slow or stuck channel from a
@@ -221,3 +232,18 @@ model tests by their pytest name, and flow runs by stage.
      - The interface specification bounds the extra wait at 12 ``hclk``
        cycles. The crossing bounds give 2 or 3, one more with metastability.
      - ``test=register_port``, which fails a write that waits longer
+   * - U1
+     - D = 65. Every macro of the buffer is read on every edge at the row of
+       the oldest entry, whichever bank holds it. Block k is written at row
+       k mod 64 of its bank while the other bank is read at row
+       (k + 1 - 65) mod 64, the same row, so the macro that is written is also
+       read at that row on that edge. Its read data is not used, but the
+       macro model stops the simulation, as the specification's rule on the
+       register files asks.
+     - medium
+     - Open. A read enable for the bank that holds the oldest entry would
+       remove it, which is a change of the partition, and release 1.1 does
+       not change the partition. No other depth from 16 to 128 meets it.
+     - a latency run at D = 65 (``+test=latency +depth=65``) stops with the
+       model's error at both releases. The bench's twelve runs do not
+       include it.

@@ -207,8 +207,10 @@ The register port's responses come from registers, with one wait state on
 every transfer (interface specification, section Register port behaviour).
 No path runs from an ``ahb_*`` input to an ``ahb_*`` output, so the
 interconnect sees only paths that start or end at a register behind the port.
-The path from ``hresetn`` into the ``clk`` domain's reset synchronizer is
-bounded at 1,900 ps.
+``hresetn`` only clears the block's two fabric reset synchronizers. The path
+into the ``clk`` domain's synchronizer is bounded at 1,900 ps, and the one
+into the ``hclk`` synchronizer is timed against ``hclk`` with the 900 ps input
+budget.
 
 The ring
 ========
@@ -269,17 +271,21 @@ Each block's ``rst_n`` and ``hresetn`` can be asserted alone, but a block in
 reset or refilling its buffer sends meaningless edge bins to its neighbours.
 We therefore reset the blocks of a ring together.
 
-``hresetn`` must fall and rise on ``hclk``, with ``hclk`` running, and stay
-low for at least four ``hclk`` cycles. This is stricter than AHB-Lite, which
-lets the reset fall at any time. The register port takes ``hresetn`` as a
-synchronous reset, and a pulse of one cycle can make the DSP end of the write
-channel apply the last write again (the design review, row T1).
+From release 1.1, ``hresetn`` may fall at any time and for any length, as
+AHB-Lite allows, with both clocks running. The block synchronizes its release
+into ``hclk`` and ``clk`` itself, and any pulse, even one that no ``hclk``
+edge samples, resets the whole fabric domain. The register port stays in
+reset for the first two ``hclk`` cycles after ``hresetn`` rises and answers an
+address phase in them with ERROR, so the master must start its first transfer
+to the block in the third cycle or later (interface specification, section
+Resets). Release 1.0 needed ``hresetn`` to fall and rise on ``hclk`` and to stay
+low for four cycles.
 
 At power-up:
 
 1. Assert ``rst_n`` and ``hresetn``.
-2. Release ``hresetn`` on ``hclk``. The first transfer after the release is
-   served.
+2. Release ``hresetn``. Transfers to the block are served from the third
+   ``hclk`` cycle after the release.
 3. Program the blocks. Writes complete while the DSP domain is still in reset.
 4. Release ``rst_n`` in all six blocks together.
 5. Start ``fft_valid`` at edge r6 or later after the release, counted as in
@@ -400,7 +406,8 @@ Test
 The block has 19 scan chains on ``scan_in`` and ``scan_out``. Chains 0 to 17
 are on ``clk`` and chain 18 on ``hclk``. In shift mode ``test_mode`` and
 ``scan_en`` are 1 and ``rst_n`` and ``hresetn`` are held high. Ten synchronizer
-flops of the top are on no chain.
+flops of the top are on no chain in release 1.0, and twelve in release 1.1,
+which adds the register port's reset synchronizer.
 
 Hand-off views
 ==============

@@ -49,9 +49,9 @@ at the slow corner in run 17.
    * - ``hresetn``
      - in
      - 1
-     - ``hclk``
-     - input 900 ps
-     - fabric reset, active low, released on ``hclk``
+     - none
+     - asynchronous
+     - fabric reset, active low, synchronized by the block
    * - ``fft_valid``
      - in
      - 1
@@ -409,6 +409,9 @@ from the next cycle on:
    * - ERROR, read or write
      - 3 cycles
      - (0, 0), (0, 1), then (1, 1)
+   * - ERROR, address phase while the port is in reset
+     - 2 cycles
+     - (0, 1), then (1, 1)
 
 - Every transfer that the slave takes has at least one wait state.
 - A write needs the write channel, except a write of 0 to ``SWAP``. If the
@@ -423,14 +426,16 @@ from the next cycle on:
   every write that completed before its address phase ended.
 - ``ahb_hrdata`` is defined only in the last cycle of a read that completes
   with OKAY. Bits that the register table does not name read as 0.
-- From the first ``hclk`` edge that samples ``hresetn`` low until its release,
-  and whenever the slave is not addressed, ``ahb_hreadyout`` is 1 and
-  ``ahb_hresp`` is OKAY. An address phase in the first cycle after ``hresetn``
-  rises is taken.
+- Whenever the slave is not addressed, and while the port is in reset with no
+  address phase, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY.
+- An address phase that ends on an ``hclk`` edge at which the port is in reset
+  (section Resets) is answered with ERROR at once, (0, 1) and then (1, 1), and
+  has no effect. The first two ``hclk`` cycles after ``hresetn`` rises are such
+  cycles.
 - Whether a register that needs the DSP domain can be read is judged with the
   address phase, so a read taken then returns the held snapshot even if
   ``rst_n`` falls during its first data-phase cycle. A read whose address
-  phase ends within one ``hclk`` cycle after ``rst_n`` falls may end either
+  phase ends within three ``hclk`` cycles after ``rst_n`` falls may end either
   way, OKAY with the held snapshot or ERROR.
 
 A transfer ends in ERROR in these cases:
@@ -445,6 +450,8 @@ A transfer ends in ERROR in these cases:
 - a read of a register that needs the DSP domain while ``rst_n`` (synchronized
   into ``hclk``) is low, or before a status snapshot has arrived since the
   release of either reset
+- an address phase that ends while the port is in reset, in two cycles
+  instead of three
 
 Reads of all other registers return the ``hclk`` copy and work during a DSP
 reset. A write updates the ``hclk`` copy when it completes and reaches the DSP
@@ -512,11 +519,49 @@ Resets
 
 Each domain can be reset alone. ``rst_n`` may rise at any time, and if it rises
 with setup before ``clk`` edge r1 the first block accepted is the one at edge
-r5. ``hresetn`` falls and rises on ``hclk``, with ``hclk`` running, and stays
-low for at least four ``hclk`` cycles. The first transfer after it rises is
-served. A shorter pulse can release the DSP end of the write channel before
-the channel's request has returned to idle there, and the DSP end can then
-apply the last held write again.
+r5.
+
+``hresetn`` may fall at any time and stay low for any length, with ``hclk`` and
+``clk`` running. Its assertion takes effect at once in both domains and its
+release is synchronized into each. The register port is in reset at every
+``hclk`` edge from the fall of ``hresetn`` up to and including the second edge
+after it rises. If ``hresetn`` rises between edges h0 and h1, the port is in
+reset at h1 and h2, and the first address phase it serves ends at h3. The DSP
+side leaves the fabric reset on the second ``clk`` edge after the rise, and
+its end of the write channel takes requests from eight ``clk`` cycles later.
+
+Every pulse is a whole fabric reset, whatever its length, including one
+shorter than an ``hclk`` cycle that no edge samples. The outcome is the same
+for pulses of one, two and three ``hclk`` cycles and for such a short one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Situation when ``hresetn`` falls
+     - Outcome
+   * - idle
+     - every ``hclk`` register, the DSP copies and both coefficient sets return
+       to their defaults, and the buffer refills at D = 16
+   * - a write held in the write channel
+     - the write is applied before the fall or never, and the defaults stand
+       either way. The channel is idle after the release.
+   * - a write just accepted (its data phase ended, its request not yet
+       toggled back)
+     - as for a held write
+   * - a transfer in its data phase
+     - it ends on the next ``hclk`` edge and has no effect. The response of that
+       cycle is not defined.
+   * - a swap armed
+     - the arm clears, ``ACTIVE`` and ``PENDING`` read 0 and set 0 is active. A
+       later arm and swap complete normally and clear ``PENDING``.
+   * - a read of a register that needs the DSP domain
+     - reads that need the DSP domain end in ERROR after the release until the
+       first status snapshot has arrived. A read whose address phase ends at
+       the eighth ``hclk`` edge after ``hresetn`` rises, or later, is served.
+   * - first transfer after the release
+     - ERROR if its address phase ends at h1 or h2, served from h3 on. Reads
+       return the reset values.
 
 .. list-table::
    :header-rows: 1
@@ -526,15 +571,19 @@ apply the last held write again.
      - Register port
      - Data ports
    * - ``hresetn`` low
-     - no transfer is taken, ``ahb_hreadyout`` is high and ``ahb_hresp`` low
+     - an address phase is answered with ERROR, otherwise ``ahb_hreadyout`` is
+       high and ``ahb_hresp`` low
      - blocks are accepted but none leaves, coefficient sets are 1.0, blocks
        already past the buffer still leave
-   * - first ``hclk`` cycle after ``hresetn`` rises
-     - served. Reads return reset values, reads that need the DSP domain end in
-       ERROR until a snapshot arrives, and a write is applied once the DSP end
-       of the channel leaves reset.
+   * - first two ``hclk`` cycles after ``hresetn`` rises
+     - the port is still in reset, and an address phase is answered with ERROR
      - the buffer refills at D = 16 from the first block after the fabric reset
        ends on the ``clk`` side
+   * - third ``hclk`` cycle after ``hresetn`` rises
+     - served. Reads return reset values, reads that need the DSP domain end in
+       ERROR until a snapshot arrives, and a write is applied once the DSP end
+       of the channel takes requests.
+     -
    * - ``rst_n`` low
      - reads of ``hclk`` copies work, reads that need the DSP domain end in
        ERROR, writes complete and reach the DSP copies

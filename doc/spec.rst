@@ -385,11 +385,14 @@ top's registers that count or sample blocks use a copy of the reset released on
 the same edge. A release close to an edge can cost one more edge, so a stream
 that must lose no block starts at r6 or later.
 
-``hresetn`` is synchronous to ``hclk`` and has a 900 ps input budget. The
-register port uses it directly as a synchronous reset, so a transfer in the
-first cycle after release is served. It is also synchronized into ``clk`` as
-the fabric reset of the DSP side. ``rst_n`` is synchronized into ``hclk`` to
-tell the register port that the DSP domain is in reset.
+``hresetn`` is asynchronous from release 1.1 on. The top synchronizes it in
+``hclk`` for the register port and in ``clk`` for the DSP side, both with
+asynchronous assertion and release through two flops, so any pulse resets the
+whole fabric domain. The port is in reset from the fall of ``hresetn`` up to
+and including the second ``hclk`` edge after it rises. ``rst_n`` is
+synchronized into ``hclk`` to tell the register port that the DSP domain is in
+reset, and that flag passes two more ``hclk`` registers before the port judges
+a read with it.
 
 .. list-table::
    :header-rows: 1
@@ -611,6 +614,16 @@ Changes since the freeze:
   ``ahb_hresp`` (+36.9 ps in the sign-off run and +4.6 ps in flat timing, run
   17), and a chip's interconnect cannot budget a slave whose response in a data
   phase depends on the write data of that phase.
+- Release 1.1, as the ECO patch eco/fabric_reset.patch on the routed 1.0 top
+  (design review rows T1 to T3). ``hresetn`` reaches the register port through
+  a reset synchronizer in ``hclk``, so it may fall at any time and for any
+  length. The DSP end of the write channel ignores the request for eight
+  ``clk`` cycles after its fabric reset ends, and the held data loads only with
+  a sent write, so no write is applied twice. The register that holds a read's
+  verdict takes the DSP reset flag two ``hclk`` registers after its
+  synchronizer and has no reset, so none of its inputs changes between
+  ``hclk`` edges. An address phase taken while the port is in reset ends in
+  ERROR.
 
 Layers and power
 ----------------
