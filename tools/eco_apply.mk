@@ -59,7 +59,7 @@ $(call functional_eco_results,$(1))/6_final.gds: $(2) $(addprefix $(FUNCTIONAL_E
 	$(call orfs_functional_eco,$(1)/orfs) do-6_report do-gds > $(1)/final.log 2>&1 \
 	  || (tail -30 $(1)/final.log; exit 1)
 
-$(addprefix $(call functional_eco_results,$(1))/6_final.,odb def v spef): | $(call functional_eco_results,$(1))/6_final.gds ;
+$(addprefix $(call functional_eco_results,$(1))/6_final.,odb def v spef sdc): | $(call functional_eco_results,$(1))/6_final.gds ;
 endef
 
 $(eval $(call functional_eco_stage,$(FUNCTIONAL_ECO_DIR),$(FUNCTIONAL_ECO_PATCH)))
