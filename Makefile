@@ -188,7 +188,8 @@ stamps-adopt: $(STAGE_STAMPS)
 	touch -d @0 $(PLATFORM_STAMP) $^
 
 # CONTINUOUS INTEGRATION
-# The reference model, the function checks of sign-off, the partition's flow
+# The reference model, the function checks of sign-off (the top's on the
+# release's patched RTL and bench), the partition's flow
 # through placement with its floorplan and equivalence checks, the early
 # constraint checks of both levels on their placed layouts (the top's on the
 # routed partition's views), and the bad inputs of the own checks that need
@@ -203,8 +204,8 @@ ci-model:
 	python3 -m pytest -q model
 	python3 model/make_cases.py --check
 
-ci-function: $(PLATFORM_DIR)/.inputs.sha256
-	signoff run signoff/fdeq_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
+ci-function: $(PLATFORM_DIR)/.inputs.sha256 $(ECO_SRC)/.applied
+	signoff run signoff/fdeq_top_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
 	signoff run signoff/fdeq_part.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_part_function
 
 ci-flow: check-floorplan check-floorplan-bad check-withdrawn check-withdrawn-bad ir-total-cases check-level-pass-cases verdict-cone-cases slvt-share-bad equiv-part early-part early-top

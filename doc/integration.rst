@@ -413,8 +413,11 @@ Hand-off views
 ==============
 
 ``make handoff`` collects the views of both levels in build/handoff/, one
-folder a level, and writes build/handoff/MANIFEST.rst. ``HANDOFF_RUN`` sets
-the run label that the manifest records.
+folder a level, and writes build/handoff/MANIFEST.rst. From release 1.1 the
+top's views are those of the ECO'd top, and the partition's are those of
+release 1.0, rebuilt from the same files. ``HANDOFF_RUN`` names the run that
+writes the set, and is required. The manifest's header gives it, and
+``make signoff`` passes a label of its own with its commit and start time.
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +469,8 @@ partition's LEF and Liberty views, reads the SDC without a single warning and
 the SPEF with at most 10 loaded drivers unannotated, compares the ports of
 LEF, netlist and Liberty at both levels, and reports the worst slacks.
 ``make handoff-check-bad`` shows it failing on a set without the partition's
-slow Liberty view. ``make signoff`` runs both.
+slow Liberty view, and ``make handoff-manifest-bad`` on a manifest whose
+header names no run. ``make signoff`` runs all three.
 
 The register file's Liberty view has one typical corner only. Timing figures
 and views that rest on it are estimates. The kit has no layout for

@@ -424,6 +424,11 @@ from the next cycle on:
   nothing.
 - A read samples its register at the end of the first cycle, so it returns
   every write that completed before its address phase ended.
+- A change of a field that needs the DSP domain, made on the DSP side at
+  ``clk`` edge t, is never returned by a read that samples its register at one
+  of the first three ``hclk`` edges after t. The snapshot is taken at the next
+  ``clk`` edge at the earliest, and its request passes a two-flop synchronizer
+  before the ``hclk`` copy loads.
 - ``ahb_hrdata`` is defined only in the last cycle of a read that completes
   with OKAY. Bits that the register table does not name read as 0.
 - Whenever the slave is not addressed, and while the port is in reset with no
