@@ -21,8 +21,11 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
  
    typedef struct {
      bit           valid;
-@@ -70,14 +75,20 @@
+@@ -68,16 +73,23 @@
+     int           max_waits;
+     int           other_waits;
      bit           late_view;     // prediction redone when the data phase starts
++    bit           early_check;   // tap read judged against the hclk edge that samples it
      int           id;
      longint       address_cycle; // hclk cycle that carries the address phase
 +    bit           port_reset;    // address phase ended at an edge where the port was in reset
@@ -42,7 +45,7 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
    } outcome_t;
  
    // RUN OPTIONS
-@@ -231,6 +242,7 @@
+@@ -231,6 +243,7 @@
    int          stream_index;
    stage_t      pipe [1:STAGES];
    longint      swap_edge;
@@ -50,7 +53,18 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
    longint      release_edge;        // first edge that samples rst_n high
    longint      first_accept_edge;   // first edge that may accept a block after it
    bit          was_running;
-@@ -298,6 +310,20 @@
+@@ -245,7 +258,10 @@
+   longint      armed_changed;
+   bit          parity_quiet;
+   logic [63:0] tap_history [256];
++  realtime     edge_time [256];
+   longint      taps_changed;
++  int          early_reads;
++  int          early_samples;
+ 
+   estimate_t   estimator_pipe [0:8];
+   bit          estimator_valid [0:8];
+@@ -298,6 +314,20 @@
    bit [575:0]  last_output;
    bit          last_output_known;
    int          latency_offsets [8][5];
@@ -71,7 +85,7 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
  
    // MODEL CASE FILES
    bit [624:0]  case_in [CASE_BLOCKS];
-@@ -430,6 +456,7 @@
+@@ -430,6 +460,7 @@
          model_active = !model_active;
          model_armed = 1'b0;
          swap_edge = edge_count;
@@ -79,7 +93,15 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
        end
        if (fabric_hold) begin
          fill = 0;
-@@ -776,12 +803,42 @@
+@@ -485,6 +516,7 @@
+ 
+   always @(posedge clk) begin
+     edge_count++;
++    edge_time[edge_count % 256] = $realtime;
+     reference_step();
+   end
+ 
+@@ -776,12 +808,42 @@
    longint      channel_sent;        // cycle at whose end the last write entered the channel
    longint      hresetn_release;     // cycle in which hresetn rose
    longint      rst_n_release;       // hclk cycle in which rst_n rose
@@ -122,7 +144,51 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
  
    function automatic bit is_coef(logic [11:0] addr, output int set, output int index);
      int offset;
-@@ -976,6 +1033,7 @@
+@@ -827,6 +889,43 @@
+     return 1'b0;
+   endfunction
+ 
++  // True if the broadcast held value after some clk edge of the last 256 that lies before the moment.
++  function automatic bit tap_held_before(logic [31:0] value, bit lower, realtime moment);
++    for (longint edge_index = edge_count; edge_index > edge_count - 256 && edge_index > 0; edge_index--) begin
++      if (edge_time[edge_index % 256] < moment
++          && (lower ? tap_history[edge_index % 256][31:0] : tap_history[edge_index % 256][63:32]) == value)
++        return 1'b1;
++    end
++    return 1'b0;
++  endfunction
++
++  // A DSP-side change at clk edge t must not reach a read that samples at one of the first three
++  // hclk edges after t. A read samples one hclk cycle after its address phase ends.
++  function automatic void check_early_tap(logic [11:0] addr, logic [31:0] value, realtime address_end);
++    realtime sample;
++    realtime window_start;
++    logic [31:0] latest;
++    bit lower;
++
++    lower = addr == ADDR_TAP_LO;
++    sample = address_end + HCLK_PERIOD_PS * 1ps;
++    window_start = sample - 3 * HCLK_PERIOD_PS * 1ps;
++    latest = value;
++    for (longint edge_index = edge_count; edge_index > edge_count - 256 && edge_index > 0; edge_index--) begin
++      if (edge_time[edge_index % 256] < sample) begin
++        latest = lower ? tap_history[edge_index % 256][31:0] : tap_history[edge_index % 256][63:32];
++        break;
++      end
++    end
++
++    early_reads++;
++    if (!tap_held_before(latest, lower, window_start))
++      early_samples++;
++    if (!tap_held_before(value, lower, window_start))
++      fail($sformatf("read of %03h sampled at %0.2f ns returned %08h, a tap that the DSP side set less than three hclk edges before",
++                     addr, sample / 1ns, value));
++  endfunction
++
+   function automatic void predict(ref transfer_t transfer);
+     int set;
+     int index;
+@@ -976,6 +1075,7 @@
      int waits;
      int least;
      longint most;
@@ -130,7 +196,7 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
      bit okay_shape;
      bit error_shape;
  
-@@ -986,10 +1044,13 @@
+@@ -986,10 +1086,13 @@
      error_shape = data_trace.size() == waits + 2 && data_trace[waits] == 2'b01 && data_trace[waits + 1] == 2'b11;
  
      outcome.done = 1'b1;
@@ -144,7 +210,7 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
      bus_outcome[data_phase.id % 4096] = outcome;
  
      if (!data_phase.ours || data_phase.trans == HTRANS_IDLE || data_phase.trans == HTRANS_BUSY)
-@@ -1002,11 +1063,12 @@
+@@ -1002,11 +1105,12 @@
      most = (most > 0) ? most + 1 : 1;
      if (most > data_phase.max_waits)
        most = data_phase.max_waits;
@@ -159,7 +225,7 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
      else if (okay_shape && !needs_channel(data_phase) && waits != 1)
        fail($sformatf("%s of %03h took %0d wait states, expected 1", kind, data_phase.addr, waits));
      else if (okay_shape && needs_channel(data_phase) && waits < least)
-@@ -1022,6 +1084,7 @@
+@@ -1022,6 +1126,7 @@
      if (needs_channel(data_phase) && !data_error) begin
        channel_sent = data_start + waits - 1;
        channel_writes++;
@@ -167,7 +233,7 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
        busy_writes += (waits > 1);
        if (waits > most_waits)
          most_waits = waits;
-@@ -1037,7 +1100,10 @@
+@@ -1037,7 +1142,10 @@
                           data_phase.addr, data_seen, data_phase.rdata, data_phase.rmask, early_hint()));
        end
        RESPONSE_ERROR: begin
@@ -179,7 +245,16 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
            fail($sformatf("%s of %03h (size %0d, data %08h) gave OKAY, expected ERROR",
                           kind, data_phase.addr, data_phase.size, data_phase.wdata));
        end
-@@ -1068,9 +1134,13 @@
+@@ -1056,6 +1164,8 @@
+     if (!data_phase.write && !data_error && (data_phase.addr == ADDR_TAP_UP || data_phase.addr == ADDR_TAP_LO)) begin
+       if (!tap_seen(data_seen, data_phase.addr == ADDR_TAP_LO))
+         fail($sformatf("read of %03h returned %08h, not a broadcast value of the last 256 clk edges", data_phase.addr, data_seen));
++      else if (data_phase.early_check)
++        check_early_tap(data_phase.addr, data_seen, data_phase.address_end);
+     end
+ 
+     if (data_phase.write && !data_error)
+@@ -1068,9 +1178,13 @@
      bit ours_active;
      ours_active = data_live && data_phase.ours && (data_phase.trans == HTRANS_NONSEQ || data_phase.trans == HTRANS_SEQ);
  
@@ -194,7 +269,7 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
        bus_ready = (data_live && !data_phase.ours) ? (data_cycles >= data_phase.other_waits) : 1'b1;
      end else if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
        fail($sformatf("transfer to %03h sees hreadyout %b hresp %b", data_phase.addr, ahb_hreadyout, ahb_hresp));
-@@ -1097,35 +1167,80 @@
+@@ -1097,35 +1211,80 @@
      data_cycles++;
    endfunction
  
@@ -291,7 +366,7 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
        if (bus_ready) begin
          if (data_live)
            complete_transfer();
-@@ -1140,6 +1255,13 @@
+@@ -1140,6 +1299,13 @@
          data_start = bus_cycle;
          if (data_live && data_phase.late_view)
            predict(data_phase);
@@ -305,7 +380,7 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
          if (bus_queue.size() > 0) begin
            address_phase = bus_queue.pop_front();
            address_phase.address_cycle = bus_cycle;
-@@ -1150,9 +1272,13 @@
+@@ -1150,9 +1316,13 @@
          drive_address(address_phase, address_live);
          ahb_hwdata = (data_live && data_phase.write) ? data_phase.wdata : random_word();
        end
@@ -321,7 +396,7 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
      end
    end
  
-@@ -1172,6 +1298,9 @@
+@@ -1172,8 +1342,12 @@
      transfer.other_waits = 0;
      transfer.id = 0;
      transfer.address_cycle = -1;
@@ -330,8 +405,36 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
 +    transfer.address_end = 0;
      predict(transfer);
      transfer.late_view = !write;
++    transfer.early_check = 1'b0;
      return transfer;
-@@ -1471,11 +1600,29 @@
+   endfunction
+ 
+@@ -1305,6 +1479,24 @@
+       fail($sformatf("STATUS read for %s gave ERROR", what));
+   endtask
+ 
++  // Bursts of back-to-back tap reads while a live tone moves the taps, with random gaps so that the
++  // reads sample at every phase of the snapshot handshake.
++  task automatic poll_taps(int bursts);
++    transfer_t transfer;
++    outcome_t outcome;
++    int last_id;
++
++    for (int burst = 0; burst < bursts; burst++) begin
++      for (int index = 0; index < 4; index++) begin
++        transfer = make_transfer(1'b0, (index % 2 == 1) ? ADDR_TAP_LO : ADDR_TAP_UP, 32'(random_word()));
++        transfer.early_check = 1'b1;
++        last_id = bus_push(transfer);
++      end
++      bus_wait(last_id, outcome);
++      hclk_wait(random_below(4));
++    end
++  endtask
++
+   // A tone applied just before reaches the broadcast register 10 edges later, so that wait comes first.
+   task automatic check_taps();
+     clk_wait(16);
+@@ -1471,11 +1663,29 @@
    endtask
  
    // RESETS
@@ -361,7 +464,7 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
    endtask
  
    task automatic dsp_reset_end();
-@@ -1896,6 +2043,25 @@
+@@ -1896,6 +2106,25 @@
      $display("swap: first executed on the block accepted at edge %0d, second at edge %0d", first_swap, swap_edge);
    endtask
  
@@ -387,7 +490,7 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
    task automatic test_dsp_reset();
      transfer_t transfer;
      int status_id;
-@@ -1915,7 +2081,7 @@
+@@ -1915,7 +2144,7 @@
  
      tone_mode = TONE_OFF;
      clk_wait(30);
@@ -396,7 +499,7 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
      clk_wait(6);
      hclk_wait(6);
      dsp_view = DSP_RESET;
-@@ -2043,6 +2209,10 @@
+@@ -2043,6 +2272,10 @@
  
    task automatic fabric_reset_begin();
      hresetn_request = 1'b0;
@@ -407,7 +510,7 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
      fabric_hold = 1'b1;
      unknown_until = edge_count + 40;
      dsp_view = DSP_UNKNOWN;
-@@ -2053,7 +2223,7 @@
+@@ -2053,7 +2286,7 @@
      parity_quiet = 1'b0;
      for (int part = 0; part < PARTS; part++)
        parity_expected[part] = 0;
@@ -416,7 +519,7 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
  
    task automatic read_defaults();
      bus_read_check(ADDR_CTRL, 32'h3, '1);
-@@ -2105,14 +2275,18 @@
+@@ -2105,14 +2338,18 @@
      swap_sets();
      clk_wait(60);
  
@@ -436,7 +539,7 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
      bus_read_check(ADDR_DEPTH, 32'd40, '1);
      bus_write(ADDR_INV_FT, 32'h0000_0C00);
      bus_write(ADDR_BIN_BASE, 32'd140);
-@@ -2153,7 +2327,416 @@
+@@ -2153,7 +2390,416 @@
      clk_wait(60);
      traffic_mode = TRAFFIC_OFF;
      clk_wait(30);
@@ -854,7 +957,26 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
    endtask
  
    task automatic parity_write(logic [11:0] addr, logic [7:0] mask);
-@@ -2602,7 +3185,7 @@
+@@ -2414,6 +3060,7 @@
+     traffic_mode = TRAFFIC_STREAM;
+     tone_mode = TONE_LIVE;
+     clk_wait(80);
++    poll_taps(16);
+     bus_write(ADDR_DEPTH, 32'd16);
+     clk_wait(80);
+ 
+@@ -2480,6 +3127,10 @@
+       fail($sformatf("saturation not reached at both rails (%0d high, %0d low)", rail_high, rail_low));
+     $display("depth: refill at D=100 and D=17 checked, taps held below THRESH, %0d bins at +2047 and %0d at -2048, %0d of 24 sums clipped in all four directions",
+              rail_high, rail_low, clipped_bins);
++    $display("depth: %0d tap reads judged at their sampling edge, %0d of them within three hclk edges of a tap change",
++             early_reads, early_samples);
++    if (early_samples < 16)
++      fail($sformatf("only %0d tap reads sampled within three hclk edges of a tap change, at least 16 needed", early_samples));
+ 
+     rail_sums("depth");
+   endtask
+@@ -2602,7 +3253,7 @@
  
      errors = 0;
      edge_count = 0;
@@ -863,7 +985,16 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
  
      clk = 1'b0;
      hclk = 1'b0;
-@@ -2756,6 +3339,34 @@
+@@ -2668,6 +3319,8 @@
+     armed_changed = 0;
+     parity_quiet = 1'b1;
+     taps_changed = 0;
++    early_reads = 0;
++    early_samples = 0;
+     for (int index = 0; index < 256; index++)
+       tap_history[index] = '0;
+     for (int stage = 1; stage <= STAGES; stage++) begin
+@@ -2756,6 +3409,34 @@
      most_waits = 0;
      reset_cycles = 0;
      bus_checking = 1'b0;
@@ -898,7 +1029,7 @@ diff -ru a/tb/fdeq_tb.sv b/tb/fdeq_tb.sv
      for (int index = 0; index < 4096; index++)
        bus_outcome[index].done = 1'b0;
  
-@@ -2781,6 +3392,7 @@
+@@ -2781,6 +3462,7 @@
        "swap": test_swap();
        "dsp_reset": test_dsp_reset();
        "fabric_reset": test_fabric_reset();
