@@ -18,3 +18,13 @@ $(ECO_VIEW_DIR)/fdeq_top.lef: $(ECO_VIEW_INPUTS)
 	mkdir -p $(@D)
 	VIEW_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) TOP_ODB=$(FUNCTIONAL_ECO_RESULTS)/6_final.odb \
 	laypnr -exit -no_init flow/scripts/top_views.tcl > $(@D)/lef.log 2>&1
+
+# PICTURE
+# openroad cannot read the router's database, so it draws from the DEF.
+.PHONY: image-eco
+
+image-eco: $(ECO_DIR)/fdeq_top_eco_routed.png
+
+$(ECO_DIR)/fdeq_top_eco_routed.png: $(RELEASE_TOP_FINAL)/fdeq_top.def flow/scripts/top_image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PART_LEF=$(abspath $(PART_VIEWS)/fdeq_part.lef) DEF=$< IMAGE=$@ IMAGE_RESOLUTION=0.5 \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/top_image.tcl > $@.log 2>&1

@@ -143,7 +143,7 @@ HANDOFF_BAD_SET := $(HANDOFF_WORK)/missing_view
 handoff-check-bad: $(HANDOFF_FILES) scripts/handoff_check.tcl
 	rm -rf $(HANDOFF_BAD_SET)
 	mkdir -p $(HANDOFF_BAD_SET)
-	cp -al $(HANDOFF_DIR)/fdeq_part $(HANDOFF_DIR)/fdeq_top $(HANDOFF_BAD_SET)/
+	cp -al $(HANDOFF_DIR)/fdeq_part $(HANDOFF_DIR)/fdeq_top $(HANDOFF_DIR)/MANIFEST.rst $(HANDOFF_BAD_SET)/
 	rm $(HANDOFF_BAD_SET)/fdeq_part/fdeq_part_slow.lib
 	if $(call handoff_check_session,$(HANDOFF_BAD_SET),func,slow,$(HANDOFF_BAD_SET).log); then \
 	  echo "error: the read-back passed a set without fdeq_part/fdeq_part_slow.lib"; exit 1; \
