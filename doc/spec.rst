@@ -880,3 +880,8 @@ the tap broadcast and the configuration fan-out, hold repair adds about 3,200
 (1,800 of them on the FFT inputs at the fast corner), and every switching port
 has its buffer (1,429). The breakdown by class and region is in runs/. LVT is
 the first threshold, and SLVT is limited to 28% of cells.
+
+Release 1.1's ECO adds 410 cells to the routed top, removes 545 and adds 235
+buffers in its repair, so the top's own logic has 29,796 placed cells and the
+block 262,468. Its synthesized netlist, which only the equivalence check and
+the patch computation use, has 17,331 cells.

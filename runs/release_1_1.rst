@@ -168,3 +168,91 @@ Its ir check passed only because, without the partition's run, the
 partitions counted as 0 mW, so it is no result. Flat timing gave setup
 +30.2 ps, hold +10.1 ps at FF, insertion 463.3 and 288.8 ps and skew 21.2 and
 17.9 ps. Scan shift passed 19 of 19 chains, and the four-state check passed.
+
+Run 26: release run
+-------------------
+
+``make signoff SIGNOFF_FLAGS=--record RUN_LABEL="run 26"``, then
+``make handoff`` and ``make handoff-check``, on a clean checkout of commit
+f2237ec with an empty home folder. ``make signoff`` took 2,729 s.
+
+The partition and the 1.0 top were rebuilt from the committed files. The
+top's routed DEF passed the check against run 22's checksum
+(``0b2d7e7d...``), the partition's DEF and its LEF and three Liberty views are
+byte for byte run 22's, and its GDS differs from run 22's only in its dates
+(KLayout's layout comparison finds the same content, and finds a difference
+in a copy with one shape added). The ECO's patch and routed DEF were the same
+as run 25's.
+
+::
+
+    SIGNOFF PASS fdeq_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  frozen       7 of 7 items passed
+            note: placement: frozen.except allows 545 changes
+            note: clock_tree: frozen.except allows 7 changes
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        48 of 48 items passed
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 3.1526 % (at most 2), 22.1 mV at u_part0 (26.688, 116.64)
+            fail drop/VSS: 2.793 % (at most 2), 19.6 mV at u_part5 (302.112, 116.64)
+    PASS  levels       1 of 1 items passed
+    SIGNOFF OPEN fdeq_top_eco (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, sign-off
+     - run 22 (1.0)
+     - run 26 (1.1)
+   * - setup, func, SS
+     - +67.6 ps
+     - +67.9 ps
+   * - hold, func, FF
+     - +8.2 ps
+     - +8.2 ps
+   * - setup, shift, SS
+     - +437.8 ps
+     - +332.4 ps
+   * - clock latency, own registers, SS
+     - 411.9 ps
+     - 414.0 ps
+   * - placed cells
+     - 29,696
+     - 29,796
+   * - power
+     - 197.1 mW
+     - 197.1 mW
+   * - coverage, lines and branches
+     - 99.6%, 99.5%
+     - 99.6%, 99.5%
+   * - mutants, all and control
+     - 100%, 100%
+     - 100%, 95% (109 survives, proved equal at the top)
+
+The frozen check counted 645 cells added (the patch's 410 and its repair's
+235), 545 removed, none resized or moved, and 1,794 nets rerouted. Shift
+mode's worst setup path is, as in run 22, the write channel's crossing from
+``u_reg_slave.write_addr[0]`` to ``u_cfg_dsp.coef_bin[1]``, bounded at
+1,000 ps. The patch rebuilt that register's cone, and its margin fell from
+437.8 to 332.4 ps. Flat timing gave setup
++30.2 ps, hold +10.1 ps at FF (12.9 ps in run 22, now on the scan input of the
+new ``dsp_up_hclk``), insertion 463.3 and 288.8 ps and skew 21.2 and 17.9 ps,
+and no port-to-port path in either mode.
+
+The own checks passed but two. ``ir-total`` fails as listed in
+signoff/pending (3.80% and 3.45% with the lumped figure, 1.53% and 1.66% with
+ir-spread's 0.88% and 1.01%). ``handoff-check-bad`` failed on its own recipe.
+The read-back now reads the manifest before any view, and the bad set was
+copied without it, so the session stopped on ``FAIL missing MANIFEST.rst``
+and not on the missing Liberty view that the recipe looks for. The copy now
+takes the manifest too, and the target then passed on run 26's set. Scan
+shift passed 19 of 19 chains at the top and 2 of 2 in the partition, the
+four-state check, SLVT share (9.2% and 12.2%), the withdrawn macro, the
+floorplan, the level check, the verdict cone on both 1.1 netlists and its bad
+inputs, the frozen table and its bad input, and the mutant proofs, with the
+pacing proved on the 1.1 top, all passed.
+
+The hand-off set's manifest header names run 26 and commit f2237ecbf901+ (the
+``+`` is the recorded runs/signoff.csv). Its read-back passed in both modes
+at SS and FF, with worst setup and hold of +62.63 and +22.55 ps (func, SS)
+and +298.07 and +9.77 ps (func, FF).

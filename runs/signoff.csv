@@ -30,3 +30,21 @@ fdeq_top,setup_slack_ns,0.067608
 fdeq_top,synth_cells,17278
 fdeq_top,timed_endpoints,20838
 fdeq_top,wire_length_um,248757
+fdeq_top_eco,bench_bins_per_cycle,24
+fdeq_top_eco,bench_fabric_status_ready_ns,15.1
+fdeq_top_eco,bench_tap_latency_cycles,13
+fdeq_top_eco,bench_workload_end_ns,5825
+fdeq_top_eco,cell_area_um2,4082.27
+fdeq_top_eco,core_area_um2,93823.3
+fdeq_top_eco,die_area_um2,96654
+fdeq_top_eco,die_aspect,2.00098
+fdeq_top_eco,excepted_endpoints,1284
+fdeq_top_eco,exceptions,12
+fdeq_top_eco,hold_slack_ns,0.008221
+fdeq_top_eco,max_delays_ns,2.9
+fdeq_top_eco,period_ns,1
+fdeq_top_eco,power_mw,197.133
+fdeq_top_eco,setup_slack_ns,0.067899
+fdeq_top_eco,synth_cells,17331
+fdeq_top_eco,timed_endpoints,20864
+fdeq_top_eco,wire_length_um,260161
