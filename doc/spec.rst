@@ -676,11 +676,11 @@ chains, because a scanned first stage would feed the chain as well as the
 second stage. The second stages are scanned. Flops are swapped for scan flops
 after the floorplan and stitched by location after global placement. The
 partition's chains hold 1,065 and 1,064 flops, and the top's own chains 1,365,
-1,365 (``clk``) and 1,104 (``hclk``). The scan flop has only an inverting
+1,365 (``clk``) and 1,138 (``hclk``) in release 1.0 (the scan shift check). The scan flop has only an inverting
 output, so every stage of a chain inverts. Release 1.1's ECO swaps its five
 new plain flops for scan flops and puts each in front of the nearest chain
-flop of its clock, and the two flops of the new reset synchronizer stay off
-the chains.
+flop of its clock (1,365, 1,368 and 1,140 flops), and the two flops of the
+new reset synchronizer stay off the chains.
 ``rst_n`` and ``hresetn`` are held high in test, so the synchronous resets stay
 inactive during shift and capture. Clock gates take ``scan_en`` on their test
 enable through the wrapper ``fdeq_clock_gate``.
