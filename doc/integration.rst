@@ -551,6 +551,6 @@ The open items below concern chip integration.
   SDC derates its arcs by 10%. Paths through it, the partition's timing views,
   power and drop are estimates. The bank mux read path is given in the note
   on the rebanking of the alignment buffer.
-- Cell count. The block of release 1.1 has 262,468 placed cells in run 26
+- Cell count. The block of release 1.1 has 262,468 placed cells in runs 26 and 27
   (eight partitions of 29,084 and 29,796 in the top), against the plan's
   238,000.

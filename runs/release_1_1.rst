@@ -1,4 +1,4 @@
-Release 1.1: functional ECO of the fabric reset (runs 23 to 25)
+Release 1.1: functional ECO of the fabric reset (runs 23 to 27)
 ===============================================================
 
 Release 1.0 needed ``hresetn`` to fall and rise on ``hclk`` and to stay low
@@ -256,3 +256,16 @@ The hand-off set's manifest header names run 26 and commit f2237ecbf901+ (the
 ``+`` is the recorded runs/signoff.csv). Its read-back passed in both modes
 at SS and FF, with worst setup and hold of +62.63 and +22.55 ps (func, SS)
 and +298.07 and +9.77 ps (func, FF).
+
+Run 27: release run on the fixed commit
+---------------------------------------
+
+The same calls with ``RUN_LABEL="run 27"``, on a clean checkout of commit
+93ecff5, which fixes the recipe of ``handoff-check-bad``. ``make signoff``
+took 2,702 s. Both levels' DEFs, the patch and every figure of both sign-off
+reports equal run 26's (the reports differ only in the simulation time), and
+so do the flat timing table and the hand-off read-back. The partition gave
+``SIGNOFF PASS`` and the ECO'd top ``SIGNOFF OPEN`` with ``ir`` open. The own
+checks all passed but ``ir-total``. The manifest's header names run 27 and
+commit 93ecff52d1da.
+

@@ -13,10 +13,12 @@ clock-domain crossings. It is built on ASAP7.
 
 ![Routed top level, eight partitions west to east over the strip](runs/fdeq_top_routed.png)
 
-This is release 1.1. Its figures come from run 26, a `make signoff` and
-`make handoff` from a clean checkout of commit `f2237ec` with an empty home
-folder, recorded in `runs/`. In that run the own check `handoff-check-bad`
-failed on its own recipe, which the release fixes (`runs/release_1_1.rst`).
+This is release 1.1, commit `93ecff5`. Its figures come from run 27, a
+`make signoff` and `make handoff` from a clean checkout of that commit with
+an empty home folder, recorded in `runs/`. Run 26, the same on commit
+`f2237ec`, gave the same layouts and figures, but its own check
+`handoff-check-bad` failed on its own recipe, which `93ecff5` fixes
+(`runs/release_1_1.rst`).
 
 The design is **not signed off**. The partition gives `SIGNOFF PASS`. The
 ECO'd top gives `SIGNOFF OPEN`: every check passed but the static IR drop,
@@ -67,7 +69,7 @@ and the RTL and bench changes are patches in `eco/`, applied to a copy under
    pins, pin order, outline, placement and the clock tree, with only the
    removed cells and the new registers excepted.
 
-| ECO figure (run 26) | Value |
+| ECO figure (run 27) | Value |
 |---|---|
 | registers changed / new / removed | 1,057 / 7 / 0 |
 | cells added by the patch / by its repair | 410 / 235 |
@@ -77,17 +79,17 @@ and the RTL and bench changes are patches in `eco/`, applied to a copy under
 | routed nets reused by the patch | 623 |
 | new flops on the scan chains | 5 (the new reset synchronizer's two flops stay off) |
 
-| Slack, sign-off | run 22 (1.0 top) | run 26 (1.1 top) |
+| Slack, sign-off | run 22 (1.0 top) | run 27 (1.1 top) |
 |---|---|---|
 | setup, SS | +67.6 ps | +67.9 ps |
 | hold, FF | +8.2 ps | +8.2 ps |
 | flat timing, setup / hold | +30.2 / +12.9 ps | +30.2 / +10.1 ps |
 
-`runs/release_1_1.rst` records the runs that led there (runs 23 to 26).
+`runs/release_1_1.rst` records the runs that led there (runs 23 to 27).
 
 ## Targets and results
 
-Figures from run 26 unless the row names another source. Figures that rest
+Figures from run 27 unless the row names another source. Figures that rest
 on the register file's timing, power or drop are estimates, because its
 Liberty view is typical only and its power is the specification's 2.5 mW.
 
@@ -216,7 +218,7 @@ shift, four-state, flat timing with the port-to-port check, the added IR drop
 and the spread-load IR check, the SLVT share, the withdrawn macro in netlists
 and GDS, the floorplan check, the level check, the read verdict check, the
 frozen table, the hand-off SDC and read-back, and the mutant proofs, each
-with its bad input. It took 46 minutes in run 26. A `build/` kept
+with its bad input. It took 45 minutes in runs 26 and 27. A `build/` kept
 from an earlier run is reused stage by stage when its inputs' content has not
 changed.
 
