@@ -120,8 +120,7 @@ Liberty view is typical only and its power is the specification's 2.5 mW.
 | coverage of lines and branches | at least 90% | top 99.6% and 99.5%, partition 100% and 100% | sign-off, CI |
 | mutants caught, all and control | 85% of 30, 70% of 20 | top 100% and 95%, partition 100% and 85%; the survivors are proved equal after reset, mutant 109 at the top's outputs | sign-off, own check |
 | power, TT, sustained workload | none stated | partition 22.5 mW, block 197.1 mW (register files at 2.5 mW each) | sign-off |
-| `hresetn` at any time and for any length | every pulse a whole fabric reset, no write applied twice | `test=fabric_pulse` passes on the RTL and both netlists (20 pulses of 1, 2, 3 and under 1 `hclk` cycle); first served STATUS read 15.1 ns after the release | bench, gatesim |
-
+| `hresetn` at any time and for any length | every pulse a whole fabric reset, no write applied twice | `test=fabric_pulse` passes on the RTL and both netlists (20 pulses of 1, 2, 3 and under 1 `hclk` cycle), with STATUS served again at most 15.1 ns after the release (`FIGURE fabric_status_ready_ns`) | bench, gatesim |
 
 ## Closed and open
 
@@ -159,7 +158,8 @@ Open:
   but the project's macro model stops the simulation. A read enable for the
   bank that holds the oldest entry would remove it, in the partition, which
   release 1.1 does not change.
-- The block is 262,468 (eight partitions of 29,084 and the top's 29,796) placed cells, against the plan's 238,000.
+- The block has 262,468 placed cells (eight partitions of 29,084 and the
+  top's 29,796), against the plan's 238,000.
 
 Known weaknesses, listed so that they are not lost:
 
