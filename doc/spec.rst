@@ -255,10 +255,15 @@ Write and read addressing
 -------------------------
 
 The write pointer counts accepted blocks modulo 128, and block j lives in entry
-j mod 128. On each edge the macros sample the address of the oldest block,
-(next block index - D) mod 128, as a synchronous read, and the register
-``read_bank`` samples its bank bit beside them. ``read_bank`` drives the bank
-mux, so the read latency stays one cycle, as with the withdrawn macro.
+j mod 128. On each edge the bank that holds the oldest block samples its
+address, (next block index - D) mod 128, as a synchronous read, and the
+register ``read_bank`` samples its bank bit beside it. Each macro's read
+enable is that bank bit (``b0_lo`` and ``b0_hi`` read while it is 0, ``b1_lo``
+and ``b1_hi`` while it is 1), so a macro is read only on the edges at which its
+bank holds the entry addressed. ``read_bank`` drives the bank mux, so the read
+latency stays one cycle, as with the withdrawn macro. The output latency stays
+11 edges after the acceptance of block k+D, which is D + 11 edges with a steady
+stream.
 
 At D = 128 the leaving block k and the arriving block k+128 share one entry. The
 rule has two edges, and both hold for all D from 16 to 128:
@@ -266,9 +271,15 @@ rule has two edges, and both hold for all D from 16 to 128:
 - The entry of block k is read at edge a, one edge before it is overwritten. A
   read at the write edge a+1 would return undefined data, and a read after it
   would return block k+128 with a delay of zero.
-- On any edge the row read is (n - D) mod 128 and the row written is
-  (n - 1) mod 128, n being the number of blocks accepted before that edge. They
-  are equal only for D = 1 or D = 129, so no edge reads and writes one row.
+- On any edge the entry read is (n - D) mod 128 and the entry written is
+  (n - 1) mod 128, n being the number of blocks accepted before that edge.
+  Only the bank of the entry read is enabled, so a macro reads and writes one
+  row on one edge only where the two entries are equal, for D = 1 or D = 129.
+  At no D from 16 to 128 is a macro read and written at one row on one edge.
+
+Both banks share the row address. Were both read on every edge, the row read
+in the other bank, (n - D) mod 64, would meet the row written, (n - 1) mod 64,
+at D = 65 (design review, row U1).
 
 The project's simulation model of the macro stops the simulation when one edge
 reads and writes the same row.
@@ -624,6 +635,11 @@ Changes since the freeze:
   synchronizer and has no reset, so none of its inputs changes between
   ``hclk`` edges. An address phase taken while the port is in reset ends in
   ERROR.
+- Release 1.2, as the ECO patch eco/read_enable.patch on the routed 1.0
+  partition (design review row U1). Each register file's read enable is the
+  bank bit of the read address, where it was tied high, so at D = 65 the bank
+  that is written is not read at the row being written. The read address,
+  the bank mux and both latencies are unchanged.
 
 Layers and power
 ----------------
