@@ -1,8 +1,7 @@
-# FUNCTIONAL ECO PATCH OF THE TOP
-# The changed RTL is synthesized with the top's own script and settings, and
-# its registers' cones are compared with the base netlist's by name. The
-# patch is computed against the routed database of the base, which the
-# apply step then edits.
+# FUNCTIONAL ECO PATCH
+# The changed RTL is synthesized with the level's own script and settings,
+# and the cones of its registers, macro pins and ports are compared with the
+# base netlist's by name.
 BUILD ?= build
 NUM_CORES ?= 4
 PLATFORM_DIR ?= $(abspath build/platform/asap7)
@@ -24,18 +23,10 @@ ECO_PART_LIB ?= $(PART_VIEWS)/fdeq_part_slow.lib
 # because the patched copy need not exist yet when make reads this file.
 eco_top_rtl = $(patsubst rtl/%,$(1)/%,rtl/fdeq_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/est/*.sv)) \
 	$(sort $(wildcard rtl/top/*.sv)) rtl/part/fdeq_part.sv)
-ECO_TOP_RTL = $(call eco_top_rtl,$(ECO_RTL_DIR))
 
-ECO_SYNTH_DIR := $(ECO_PATCH_DIR)/synth
-ECO_SAME_DIR := $(ECO_PATCH_DIR)/synth_base
-ECO_PATCH_RUN = python3 scripts/eco_patch.py $(addprefix --liberty ,$(ECO_LIBERTY)) --macro-lib $(ECO_PART_LIB)
-
-.PHONY: eco-synth eco-synth-same eco-patch eco-patch-no-reuse eco-patch-cases
-
-eco-synth: $(ECO_SYNTH_DIR)/fdeq_top.v
-
+# SYNTHESIS
 # $(1) RTL folder, $(2) output folder
-define eco_synth
+define eco_synth_top
 	mkdir -p $(2)
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(abspath $(2)) NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(abspath $(call eco_top_rtl,$(1)))" SDC_FILE=$(abspath $(TOP_SDC)) TOP_DONT_USE="$(TOP_DONT_USE)" \
@@ -45,29 +36,58 @@ define eco_synth
 	@cat $(2)/counts.txt
 endef
 
-$(ECO_SYNTH_DIR)/fdeq_top.v: $(ECO_TOP_RTL) $(TOP_SDC) tools/synth_top.tcl $(PART_VIEWS)/fdeq_part_slow.lib $(PART_VIEWS)/fdeq_part.lef
-	$(call eco_synth,$(ECO_RTL_DIR),$(@D))
+# The partition's recipe is the one of its flow netlist, with SPAN from the
+# package.
+eco_part_rtl = $(patsubst rtl/%,$(1)/%,rtl/fdeq_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/mem/*.sv)) \
+	$(sort $(wildcard rtl/part/*.sv)))
+
+define eco_synth_part
+	mkdir -p $(2)
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(abspath $(2)) NUM_CORES=$(NUM_CORES) \
+	DESIGN_NAME=fdeq_part SPAN= SDC_FILE=$(abspath $(PART_SDC)) VERILOG_FILES="$(abspath $(call eco_part_rtl,$(1)))" \
+	gatesyn tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; exit 1)
+	@grep -h 'FLOW-040' $(2)/synth.log
+endef
+
+ECO_PATCH_RUN = python3 scripts/eco_patch.py $(addprefix --liberty ,$(ECO_LIBERTY))
+
+# PATCH OF ONE LEVEL
+# $(1) level (top or part), $(2) design, $(3) RTL folder of the change,
+# $(4) patch folder, $(5) base netlist, $(6) routed base DEF, $(7) Liberty of
+# the level's macros, $(8) target suffix. The patch is computed against the
+# routed database of the base, which the apply step then edits.
+define eco_patch_level
+.PHONY: eco-synth$(8) eco-synth-same$(8) eco-patch$(8) eco-patch-no-reuse$(8)
+
+eco-synth$(8): $(4)/synth/$(2).v
+
+$(4)/synth/$(2).v: $$(call eco_$(1)_rtl,$(3)) $(ECO_SYNTH_INPUTS_$(1))
+	$$(call eco_synth_$(1),$(3),$$(@D))
 
 # Cones are compared by structure, which holds only while synthesis gives
 # the same netlist from the same RTL. The base RTL is synthesized again and
 # must match the base netlist line for line.
-eco-synth-same: $(ECO_BASE_NETLIST)
-	$(call eco_synth,rtl,$(ECO_SAME_DIR))
-	diff -q $(ECO_BASE_NETLIST) $(ECO_SAME_DIR)/fdeq_top.v
+eco-synth-same$(8): $(5)
+	$$(call eco_synth_$(1),rtl,$(4)/synth_base)
+	diff -q $(5) $(4)/synth_base/$(2).v
 
-# PATCH
-eco-patch: $(ECO_PATCH_DIR)/patch.json
+eco-patch$(8): $(4)/patch.json
 
-$(ECO_PATCH_DIR)/patch.json: $(ECO_SYNTH_DIR)/fdeq_top.v $(ECO_BASE_NETLIST) $(ECO_BASE_DEF) scripts/eco_patch.py
-	$(ECO_PATCH_RUN) --base $(ECO_BASE_NETLIST) --new $(ECO_SYNTH_DIR)/fdeq_top.v --routed $(ECO_BASE_DEF) \
-	  --patch $(ECO_PATCH_DIR)/patch.json --report $(ECO_PATCH_DIR)/patch.txt --work $(ECO_PATCH_DIR)/miter
-	@sed -n '/^SUMMARY/,/^$$/p' $(ECO_PATCH_DIR)/patch.txt
+$(4)/patch.json: $(4)/synth/$(2).v $(5) $(6) scripts/eco_patch.py
+	$$(ECO_PATCH_RUN) --macro-lib $(7) --base $(5) --new $(4)/synth/$(2).v --routed $(6) \
+	  --patch $(4)/patch.json --report $(4)/patch.txt --work $(4)/miter
+	@sed -n '/^SUMMARY/,/^$$$$/p' $(4)/patch.txt
 
-eco-patch-no-reuse: $(ECO_SYNTH_DIR)/fdeq_top.v $(ECO_BASE_NETLIST) $(ECO_BASE_DEF)
-	$(ECO_PATCH_RUN) --no-reuse --base $(ECO_BASE_NETLIST) --new $(ECO_SYNTH_DIR)/fdeq_top.v --routed $(ECO_BASE_DEF) \
-	  --patch $(ECO_PATCH_DIR)/patch_no_reuse.json --report $(ECO_PATCH_DIR)/patch_no_reuse.txt \
-	  --work $(ECO_PATCH_DIR)/miter_no_reuse
-	@sed -n '/^SUMMARY/,/^$$/p' $(ECO_PATCH_DIR)/patch_no_reuse.txt
+eco-patch-no-reuse$(8): $(4)/synth/$(2).v $(5) $(6)
+	$$(ECO_PATCH_RUN) --macro-lib $(7) --no-reuse --base $(5) --new $(4)/synth/$(2).v --routed $(6) \
+	  --patch $(4)/patch_no_reuse.json --report $(4)/patch_no_reuse.txt --work $(4)/miter_no_reuse
+	@sed -n '/^SUMMARY/,/^$$$$/p' $(4)/patch_no_reuse.txt
+endef
+
+ECO_SYNTH_INPUTS_top = $(TOP_SDC) tools/synth_top.tcl $(PART_VIEWS)/fdeq_part_slow.lib $(PART_VIEWS)/fdeq_part.lef
+ECO_SYNTH_INPUTS_part = $(PART_SDC) tools/synth.tcl
+
+$(eval $(call eco_patch_level,top,fdeq_top,$(ECO_RTL_DIR),$(ECO_PATCH_DIR),$(ECO_BASE_NETLIST),$(ECO_BASE_DEF),$(ECO_PART_LIB),))
 
 # CASES
 # The base netlist against itself must give an empty patch. A copy with one
@@ -79,7 +99,7 @@ ECO_CASE_OLD := part_inv_ft[0]$$_DFF_P_
 ECO_CASE_NEW := part_inv_ft_renamed[0]$$_DFF_P_
 ECO_CASE_SUFFIX := part_inv_ft[0]$$_SDFF_PP0_
 eco_case_escape = $(subst [,\[,$(subst ],\],$(1)))
-ECO_CASE_RUN = $(ECO_PATCH_RUN) --base $(ECO_BASE_NETLIST) --routed $(ECO_BASE_DEF)
+ECO_CASE_RUN = $(ECO_PATCH_RUN) --macro-lib $(ECO_PART_LIB) --base $(ECO_BASE_NETLIST) --routed $(ECO_BASE_DEF)
 ECO_CASE_CHECK = python3 tests/cases/eco_patch_expect.py
 
 eco-patch-cases: $(ECO_BASE_NETLIST) $(ECO_BASE_DEF)
@@ -100,3 +120,6 @@ eco-patch-cases: $(ECO_BASE_NETLIST) $(ECO_BASE_DEF)
 	$(ECO_CASE_RUN) --new $(ECO_CASE_DIR)/suffix.v --patch $(ECO_CASE_DIR)/suffix.json --report $(ECO_CASE_DIR)/suffix.txt
 	$(ECO_CASE_CHECK) $(ECO_CASE_DIR)/suffix.json
 	grep -qF '$(call eco_case_escape,$(ECO_CASE_OLD))  new $(call eco_case_escape,$(ECO_CASE_SUFFIX))' $(ECO_CASE_DIR)/suffix.txt
+
+# PATCH OF THE PARTITION
+$(eval $(call eco_patch_level,part,fdeq_part,$(ECO12_RTL_DIR),$(ECO12_DIR),$(PART_DIR)/synth/fdeq_part.v,$(ECO12_BASE_DEF),$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib,-part))
