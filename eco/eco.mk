@@ -5,7 +5,7 @@
 # scripted patch of that database.
 ECO_DIR := $(BUILD)/fdeq_top_eco
 ECO_SRC := $(BUILD)/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/fabric_reset.patch eco/fabric_reset_bench.patch
 ECO_COPIED := rtl tb sim
 
 # Settings of the patch and apply steps
@@ -18,9 +18,9 @@ FUNCTIONAL_ECO_DIR := $(ECO_DIR)/layout
 # margin. Setup is repaired to 0, where the base already has 55 ps.
 FUNCTIONAL_ECO_HOLD_MARGIN := 6
 
-# The release's top, which the project's own checks and the hand-off take.
-RELEASE_TOP_FINAL := $(ECO_DIR)/final
-RELEASE_TOP_SIGNOFF := $(BUILD)/signoff/fdeq_top_eco
+# The ECO'd top of release 1.1.
+ECO_TOP_FINAL := $(ECO_DIR)/final
+ECO_TOP_SIGNOFF := $(BUILD)/signoff/fdeq_top_eco
 RELEASE_TOP_RTL := $(patsubst rtl/top/%,$(ECO_SRC)/rtl/top/%,$(sort $(wildcard rtl/top/*.sv)))
 ECO_SOURCES := $(addprefix $(ECO_SRC)/,$(shell git ls-files $(ECO_COPIED) 2>/dev/null))
 
@@ -61,16 +61,16 @@ FROZEN_WORK := $(ECO_DIR)/frozen
 
 .PHONY: frozen-except frozen-except-check frozen-except-bad
 
-frozen-except: $(RELEASE_TOP_FINAL)/fdeq_top.def
+frozen-except: $(ECO_TOP_FINAL)/fdeq_top.def
 	python3 scripts/frozen_except.py $(FUNCTIONAL_ECO_CHANGES) --start $(ECO_BASE_DEF) --out $(FROZEN_TABLE)
 
-frozen-except-check: $(RELEASE_TOP_FINAL)/fdeq_top.def
+frozen-except-check: $(ECO_TOP_FINAL)/fdeq_top.def
 	mkdir -p $(FROZEN_WORK)
 	python3 scripts/frozen_except.py $(FUNCTIONAL_ECO_CHANGES) --start $(ECO_BASE_DEF) --out $(FROZEN_WORK)/frozen.toml
 	diff $(FROZEN_TABLE) $(FROZEN_WORK)/frozen.toml
 
 # A report with one removed cell less must give another table.
-frozen-except-bad: $(RELEASE_TOP_FINAL)/fdeq_top.def
+frozen-except-bad: $(ECO_TOP_FINAL)/fdeq_top.def
 	mkdir -p $(FROZEN_WORK)
 	awk '$$1 == "removed" && !dropped {dropped = 1; next} {print}' $(FUNCTIONAL_ECO_CHANGES) > $(FROZEN_WORK)/one_less.tsv
 	python3 scripts/frozen_except.py $(FROZEN_WORK)/one_less.tsv --start $(ECO_BASE_DEF) --out $(FROZEN_WORK)/one_less.toml
@@ -82,8 +82,8 @@ frozen-except-bad: $(RELEASE_TOP_FINAL)/fdeq_top.def
 	fi
 
 # FINAL COPIES
-eco-final: $(addprefix $(RELEASE_TOP_FINAL)/fdeq_top.,gds def v spef sdc)
+eco-final: $(addprefix $(ECO_TOP_FINAL)/fdeq_top.,gds def v spef sdc)
 
-$(RELEASE_TOP_FINAL)/fdeq_top.%: $(FUNCTIONAL_ECO_DIR)/orfs/results/asap7/fdeq_top/fabric_reset/6_final.%
+$(ECO_TOP_FINAL)/fdeq_top.%: $(FUNCTIONAL_ECO_DIR)/orfs/results/asap7/fdeq_top/fabric_reset/6_final.%
 	mkdir -p $(@D)
 	cp $< $@

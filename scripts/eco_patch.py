@@ -130,11 +130,16 @@ def read_liberty(paths):
     header = re.compile(r'^\s*(\w+)\s*\(\s*"?([^",)]*)[^)]*\)\s*\{')
     attribute = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*?)"?\s*;')
     cells = {}
+    types = {}
     for path in paths:
         stack = []
         cell = None
         pin = None
+        bus = None
         bus_direction = None
+        bus_type = None
+        bus_pins = False
+        type_name = None
         with open_text(path) as handle:
             for line in handle:
                 match = header.match(line)
@@ -143,12 +148,20 @@ def read_liberty(paths):
                     stack.append(kind)
                     if kind == "cell":
                         cell = Cell(name)
+                    elif cell is None and kind == "type":
+                        type_name = name
+                        types[name] = {}
                     elif cell is not None and kind == "pin" and stack[-2] in ("cell", "bus"):
                         pin = name
-                        if stack[-2] == "bus" and bus_direction:
-                            cell.directions[pin] = bus_direction
+                        if stack[-2] == "bus":
+                            bus_pins = True
+                            if bus_direction:
+                                cell.directions[pin] = bus_direction
                     elif cell is not None and kind == "bus" and stack[-2] == "cell":
+                        bus = name
                         bus_direction = None
+                        bus_type = None
+                        bus_pins = False
                     elif cell is not None and kind in ("ff", "latch", "statetable"):
                         cell.sequential = cell.sequential or {"kind": kind}
                     if line.count("}") >= line.count("{"):
@@ -165,8 +178,24 @@ def read_liberty(paths):
                             cell = None
                         elif kind == "pin":
                             pin = None
+                        elif kind == "type":
+                            type_name = None
+                        elif kind == "bus" and cell is not None:
+                            # A bus given by its type alone has no pin groups.
+                            if not bus_pins and bus_type in types and bus_direction:
+                                width = types[bus_type]
+                                low = min(width["bit_from"], width["bit_to"])
+                                high = max(width["bit_from"], width["bit_to"])
+                                for bit in range(low, high + 1):
+                                    cell.directions[f"{bus}[{bit}]"] = bus_direction
+                            elif not bus_pins:
+                                fail(f"{path}: bus {bus} of {cell.name} has neither pins nor a known type")
+                            bus = None
                     continue
                 if cell is None:
+                    match = attribute.match(line)
+                    if type_name is not None and match and match.group(1) in ("bit_from", "bit_to"):
+                        types[type_name][match.group(1)] = int(match.group(2))
                     continue
                 match = attribute.match(line)
                 if not match:
@@ -182,6 +211,8 @@ def read_liberty(paths):
                         cell.clock_pins.add(pin)
                 elif top == "bus" and key == "direction":
                     bus_direction = value
+                elif top == "bus" and key == "bus_type":
+                    bus_type = value
                 elif top in ("ff", "latch", "statetable") and cell.sequential is not None:
                     cell.sequential[key] = value
                 elif top == "cell" and key == "clock_gating_integrated_cell":
@@ -1280,6 +1311,20 @@ def compute_patch(base, new, routed, cells, macros, reuse, proof):
             old_nets.append((instance, pin, old))
             reconnected.append((instance, pin, old, net))
         patch.connect.append({"inst": instance, "pin": pin, "net": net})
+
+    # A cell placed at a macro's origin would be legalized far from the pin
+    # it drives, so it goes next to the routed cell that drives one of its
+    # inputs instead.
+    for entry in patch.add_insts:
+        if routed.masters.get(entry["near"]) not in macros:
+            continue
+        for connection in patch.connect:
+            if connection["inst"] != entry["name"] or connection["pin"] not in cells[entry["master"]].inputs:
+                continue
+            driver = routed.drivers.get(connection["net"], ("<port>", None))[0]
+            if driver != "<port>" and routed.masters.get(driver) in cells:
+                entry["near"] = driver
+                break
 
     removal = remove_unloaded(routed, cells, macros, patch, reconnected, result["removed"])
     return result, patch, removal

@@ -75,12 +75,6 @@ name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
 lib = { typical = "build/platform/asap7/lib/NLDM/fakeregfile_64x64.no_power.lib" }
 
-[[macro]]
-name = "fdeq_part"
-lef = "build/fdeq_part/views/fdeq_part.lef"
-gds = "build/fdeq_part/final/fdeq_part.gds"
-lib = { slow = "build/fdeq_part/views/fdeq_part_slow.lib", fast = "build/fdeq_part/views/fdeq_part_fast.lib", typical = "build/fdeq_part/views/fdeq_part_typical.lib" }
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
