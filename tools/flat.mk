@@ -7,10 +7,10 @@ FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_THREADS ?= $(NUM_CORES)
 FLAT_SDC ?= constraints/fdeq_top.sdc
-FLAT_PART_NETLIST ?= $(BUILD)/signoff/fdeq_part/layout/final.v
+FLAT_PART_NETLIST ?= $(RELEASE_PART_SIGNOFF)/layout/final.v
 FLAT_TOP_NETLIST ?= $(RELEASE_TOP_SIGNOFF)/layout/final.v
-FLAT_PART_SPEF_slow ?= $(BUILD)/signoff/fdeq_part/parasitics/SS.spef
-FLAT_PART_SPEF_fast ?= $(BUILD)/signoff/fdeq_part/parasitics/FF.spef
+FLAT_PART_SPEF_slow ?= $(RELEASE_PART_SIGNOFF)/parasitics/SS.spef
+FLAT_PART_SPEF_fast ?= $(RELEASE_PART_SIGNOFF)/parasitics/FF.spef
 FLAT_TOP_SPEF_slow ?= $(RELEASE_TOP_SIGNOFF)/parasitics/SS.spef
 FLAT_TOP_SPEF_fast ?= $(RELEASE_TOP_SIGNOFF)/parasitics/FF.spef
 

@@ -6,7 +6,7 @@ TOP_NETLIST ?= $(RELEASE_TOP_FINAL)/fdeq_top.v
 
 FOURSTATE_BENCH := rtl/fdeq_pkg.sv tb/fourstate_tb.sv
 FOURSTATE_MODELS := sim/fakeregfile_64x64.sv sim/ICGx1_ASAP7_75t_L.sv
-FOURSTATE_RTL := $(sort $(wildcard rtl/lib/*.sv rtl/mem/*.sv rtl/part/*.sv rtl/est/*.sv)) $(RELEASE_TOP_RTL)
+FOURSTATE_RTL := $(RELEASE_PART_RTL) $(sort $(wildcard rtl/est/*.sv)) $(RELEASE_TOP_RTL)
 FOURSTATE_CELLS := $(foreach vt,R L SL,$(FOURSTATE_DIR)/cells/cells_$(vt).v)
 
 .PHONY: fourstate fourstate-rtl fourstate-netlist fourstate-placed fourstate-bad

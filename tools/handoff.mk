@@ -4,9 +4,17 @@
 # not part of the set.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work
-# The top of the release, which is the ECO'd layout from release 1.1 on.
-HANDOFF_TOP_FINAL ?= $(ECO_DIR)/final
-HANDOFF_TOP_VIEWS ?= $(ECO_DIR)/views
+# The levels of the release. An earlier set is written by naming its
+# folders, release numbers and source tree on the command line. Release 1.1
+# has the partition of $(PART_DIR), the top of $(ECO_DIR) and the tree
+# $(ECO_SRC) with $(ECO_PATCHES).
+HANDOFF_PART_FINAL ?= $(RELEASE_PART_FINAL)
+HANDOFF_PART_VIEWS ?= $(RELEASE_PART_VIEWS)
+HANDOFF_TOP_FINAL ?= $(RELEASE_TOP_FINAL)
+HANDOFF_TOP_VIEWS ?= $(RELEASE_TOP_VIEWS)
+HANDOFF_RELEASE ?= 1.2
+HANDOFF_PART_RELEASE ?= 1.2
+HANDOFF_TOP_RELEASE ?= 1.1
 # Every call that writes a file of the set must name its run, for example
 # HANDOFF_RUN="run 23". make signoff gives its own label.
 HANDOFF_RUN ?=
@@ -23,7 +31,16 @@ handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v) \
 
 HANDOFF_FILES := $(call handoff_files,fdeq_part) $(call handoff_files,fdeq_top)
 
-.PHONY: handoff handoff-check handoff-check-bad handoff-manifest-bad
+# The release's source tree, which the set carries in src/ because the
+# checkout's rtl/ and tb/ stay at release 1.0. Its files are the checkout's
+# and those that the patches add.
+HANDOFF_SRC ?= $(ECO12_SRC)
+HANDOFF_SRC_PATCHES ?= $(ECO12_PATCHES)
+HANDOFF_SOURCE_NAMES := $(sort $(shell git ls-files $(ECO_COPIED) 2>/dev/null) \
+	$(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(HANDOFF_SRC_PATCHES) /dev/null))
+HANDOFF_SOURCES := $(addprefix $(HANDOFF_DIR)/src/,$(HANDOFF_SOURCE_NAMES))
+
+.PHONY: handoff handoff-check handoff-check-bad handoff-manifest-bad handoff-sources-bad
 
 handoff: $(HANDOFF_DIR)/MANIFEST.rst
 
@@ -34,27 +51,27 @@ handoff: $(HANDOFF_DIR)/MANIFEST.rst
 # rule before anything is copied.
 HANDOFF_COMMIT = $(shell git rev-parse --short=12 HEAD 2>/dev/null || echo unknown)$(if $(shell git status --porcelain 2>/dev/null),+)
 handoff_run_given = $(if $(filter-out unrecorded,$(strip $(HANDOFF_RUN))),,$(error HANDOFF_RUN names no run. Give the run that writes the hand-off set))
-handoff_stamp = $(handoff_run_given)mkdir -p $(HANDOFF_WORK)/runs/$(notdir $(@D)) && \
-	printf '%s\t%s\n' "$(HANDOFF_COMMIT)" "$(HANDOFF_RUN)" > $(HANDOFF_WORK)/runs/$(notdir $(@D))/$(@F)
+handoff_stamp = $(handoff_run_given)mkdir -p $(dir $(HANDOFF_WORK)/runs/$(patsubst $(HANDOFF_DIR)/%,%,$@)) && \
+	printf '%s\t%s\n' "$(HANDOFF_COMMIT)" "$(HANDOFF_RUN)" > $(HANDOFF_WORK)/runs/$(patsubst $(HANDOFF_DIR)/%,%,$@)
 
 handoff_copy = mkdir -p $(@D) && cp $< $@ && $(handoff_stamp)
 
 # PARTITION
-$(HANDOFF_DIR)/fdeq_part/fdeq_part.gds: $(PART_FINAL)/fdeq_part.gds
+$(HANDOFF_DIR)/fdeq_part/fdeq_part.gds: $(HANDOFF_PART_FINAL)/fdeq_part.gds
 	$(handoff_copy)
 
-$(HANDOFF_DIR)/fdeq_part/fdeq_part.v: $(PART_FINAL)/fdeq_part.v
+$(HANDOFF_DIR)/fdeq_part/fdeq_part.v: $(HANDOFF_PART_FINAL)/fdeq_part.v
 	$(handoff_copy)
 
-$(HANDOFF_DIR)/fdeq_part/fdeq_part.lef: $(PART_DIR)/views/fdeq_part.lef
+$(HANDOFF_DIR)/fdeq_part/fdeq_part.lef: $(HANDOFF_PART_VIEWS)/fdeq_part.lef
 	$(handoff_copy)
 
-$(HANDOFF_DIR)/fdeq_part/fdeq_part_%.lib: $(PART_DIR)/views/fdeq_part_%.lib
+$(HANDOFF_DIR)/fdeq_part/fdeq_part_%.lib: $(HANDOFF_PART_VIEWS)/fdeq_part_%.lib
 	$(handoff_copy)
 
 # The kit has one set of extraction rules, so every corner gets the same
 # extraction. The manifest says so and checks it.
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fdeq_part/fdeq_part_$(corner).spef): $(PART_FINAL)/fdeq_part.spef
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fdeq_part/fdeq_part_$(corner).spef): $(HANDOFF_PART_FINAL)/fdeq_part.spef
 	$(handoff_copy)
 
 # TOP
@@ -71,6 +88,15 @@ $(HANDOFF_DIR)/fdeq_top/fdeq_top_%.lib: $(HANDOFF_TOP_VIEWS)/fdeq_top_%.lib
 	$(handoff_copy)
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fdeq_top/fdeq_top_$(corner).spef): $(HANDOFF_TOP_FINAL)/fdeq_top.spef
+	$(handoff_copy)
+
+# SOURCES
+# A file that a patch adds exists only once the tree is patched.
+HANDOFF_SRC_APPLIED := $(if $(strip $(HANDOFF_SRC_PATCHES)),$(HANDOFF_SRC)/.applied)
+
+$(addprefix $(HANDOFF_SRC)/,$(HANDOFF_SOURCE_NAMES)): $(HANDOFF_SRC_APPLIED)
+
+$(HANDOFF_SOURCES): $(HANDOFF_DIR)/src/%: $(HANDOFF_SRC)/%
 	$(handoff_copy)
 
 # SDC OF EACH MODE AND CORNER
@@ -112,16 +138,19 @@ $(HANDOFF_TOP_SDCS): $(HANDOFF_DIR)/fdeq_top/fdeq_top_%.sdc: $(TOP_SDC) scripts/
 # MANIFEST
 # Written on every call, because the commit and the run label change
 # without the files.
-$(HANDOFF_DIR)/MANIFEST.rst: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
+HANDOFF_MANIFEST_RELEASE = --release $(HANDOFF_RELEASE) --part-release $(HANDOFF_PART_RELEASE) --top-release $(HANDOFF_TOP_RELEASE)
+HANDOFF_MANIFEST_SOURCES = --sources "$(HANDOFF_SOURCE_NAMES)" --patches "$(HANDOFF_SRC_PATCHES)"
+
+$(HANDOFF_DIR)/MANIFEST.rst: $(HANDOFF_FILES) $(HANDOFF_SOURCES) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --views $(HANDOFF_DIR) --runs $(HANDOFF_WORK)/runs --run "$(HANDOFF_RUN)" \
-	  --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" \
+	  $(HANDOFF_MANIFEST_RELEASE) $(HANDOFF_MANIFEST_SOURCES) --tree $(HANDOFF_SRC) --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" \
 	  --extraction-rules "$(wildcard $(PLATFORM_DIR)/*.rules)" --out $@
 
 # READ-BACK
-# The top's set, read by openroad as chip integration reads it, in every
-# mode at the slow and fast corners. Every session runs, and the target
-# fails at the end if one of them failed. $(1) set, $(2) mode, $(3) corner,
-# $(4) log.
+# Every file of the set must agree with its row of the manifest. The top's
+# set is then read by openroad as chip integration reads it, in every mode
+# at the slow and fast corners. Every session runs, and the target fails at
+# the end if one of them failed. $(1) set, $(2) mode, $(3) corner, $(4) log.
 handoff_check_session = HANDOFF_SET=$(1) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
 	HANDOFF_UNANNOTATED_LIMIT=$(HANDOFF_UNANNOTATED_LIMIT) \
 	openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff_check.tcl > $(4) 2>&1
@@ -129,6 +158,7 @@ handoff_check_session = HANDOFF_SET=$(1) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_MO
 handoff-check: $(HANDOFF_DIR)/MANIFEST.rst scripts/handoff_check.tcl
 	mkdir -p $(HANDOFF_WORK)/check
 	@status=0; \
+	python3 scripts/handoff_manifest.py --check $(HANDOFF_DIR) || status=1; \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
 	  log=$(HANDOFF_WORK)/check/$(mode)_$(corner).log; \
 	  $(call handoff_check_session,$(HANDOFF_DIR),$(mode),$(corner),$$log) || status=1; \
@@ -167,3 +197,54 @@ handoff-manifest-bad: $(HANDOFF_DIR)/MANIFEST.rst scripts/handoff_check.tcl
 	  fi; \
 	  grep '^FAIL MANIFEST.rst has no run label' $$log || exit 1; \
 	done
+
+# The manifest must refuse a set whose src/ lacks a source of the tree,
+# holds one more or holds a changed one, and a tree with a file that the
+# source list lacks. The read-back must refuse the same sets and one with a
+# changed view. Each set or tree is a hard-linked copy, in which a file is
+# copied before it is changed, so that the original stays as it was.
+# $(1) set, $(2) expected line, $(3) tree.
+HANDOFF_SOURCES_BAD := $(HANDOFF_WORK)/bad_sources
+HANDOFF_BAD_SOURCE := rtl/part/fdeq_part_buffer.sv
+
+handoff_bad_copy = rm -rf $(HANDOFF_SOURCES_BAD)/$(1) && mkdir -p $(HANDOFF_SOURCES_BAD)/$(1) && \
+	cp -al $(HANDOFF_DIR)/fdeq_part $(HANDOFF_DIR)/fdeq_top $(HANDOFF_DIR)/src $(HANDOFF_DIR)/MANIFEST.rst $(HANDOFF_SOURCES_BAD)/$(1)/
+
+handoff_bad_manifest = if python3 scripts/handoff_manifest.py --views $(HANDOFF_SOURCES_BAD)/$(1) --runs $(HANDOFF_WORK)/runs \
+	  --run "$(HANDOFF_RUN)" $(HANDOFF_MANIFEST_RELEASE) $(HANDOFF_MANIFEST_SOURCES) --tree $(3) \
+	  --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" \
+	  --extraction-rules "$(wildcard $(PLATFORM_DIR)/*.rules)" --out $(HANDOFF_SOURCES_BAD)/$(1)_MANIFEST.rst \
+	  > $(HANDOFF_SOURCES_BAD)/$(1)_manifest.log 2>&1; then \
+	  echo "error: the manifest was written for the set $(1)"; exit 1; \
+	fi; \
+	grep -xF '$(2)' $(HANDOFF_SOURCES_BAD)/$(1)_manifest.log
+
+handoff_bad_check = if python3 scripts/handoff_manifest.py --check $(HANDOFF_SOURCES_BAD)/$(1) > $(HANDOFF_SOURCES_BAD)/$(1)_check.log 2>&1; then \
+	  echo "error: the read-back passed the set $(1)"; exit 1; \
+	fi; \
+	grep -xF '$(2)' $(HANDOFF_SOURCES_BAD)/$(1)_check.log
+
+handoff-sources-bad: $(HANDOFF_DIR)/MANIFEST.rst scripts/handoff_manifest.py
+	$(call handoff_bad_copy,missing)
+	rm $(HANDOFF_SOURCES_BAD)/missing/src/$(HANDOFF_BAD_SOURCE)
+	$(call handoff_bad_manifest,missing,error: src/$(HANDOFF_BAD_SOURCE) is missing,$(HANDOFF_SRC))
+	$(call handoff_bad_check,missing,FAIL src/$(HANDOFF_BAD_SOURCE) is missing)
+	$(call handoff_bad_copy,extra)
+	cp $(HANDOFF_DIR)/src/$(HANDOFF_BAD_SOURCE) $(HANDOFF_SOURCES_BAD)/extra/src/rtl/part/extra.sv
+	$(call handoff_bad_manifest,extra,error: src/rtl/part/extra.sv is not a source of the release,$(HANDOFF_SRC))
+	$(call handoff_bad_check,extra,FAIL src/rtl/part/extra.sv has no row in MANIFEST.rst)
+	$(call handoff_bad_copy,changed)
+	cp --remove-destination $(HANDOFF_DIR)/src/$(HANDOFF_BAD_SOURCE) $(HANDOFF_SOURCES_BAD)/changed/src/$(HANDOFF_BAD_SOURCE)
+	echo >> $(HANDOFF_SOURCES_BAD)/changed/src/$(HANDOFF_BAD_SOURCE)
+	$(call handoff_bad_manifest,changed,error: src/$(HANDOFF_BAD_SOURCE) differs from its file in the tree,$(HANDOFF_SRC))
+	$(call handoff_bad_check,changed,FAIL src/$(HANDOFF_BAD_SOURCE) differs from its row in MANIFEST.rst)
+	$(call handoff_bad_copy,tree)
+	rm -rf $(HANDOFF_SOURCES_BAD)/tree_src
+	mkdir -p $(HANDOFF_SOURCES_BAD)/tree_src
+	cp -al $(addprefix $(HANDOFF_SRC)/,$(ECO_COPIED)) $(HANDOFF_SOURCES_BAD)/tree_src/
+	cp $(HANDOFF_SRC)/$(HANDOFF_BAD_SOURCE) $(HANDOFF_SOURCES_BAD)/tree_src/rtl/part/extra.sv
+	$(call handoff_bad_manifest,tree,error: rtl/part/extra.sv is in the source tree but not in the source list,$(HANDOFF_SOURCES_BAD)/tree_src)
+	$(call handoff_bad_copy,changed_view)
+	cp --remove-destination $(HANDOFF_DIR)/fdeq_part/fdeq_part.lef $(HANDOFF_SOURCES_BAD)/changed_view/fdeq_part/fdeq_part.lef
+	echo >> $(HANDOFF_SOURCES_BAD)/changed_view/fdeq_part/fdeq_part.lef
+	$(call handoff_bad_check,changed_view,FAIL fdeq_part/fdeq_part.lef differs from its row in MANIFEST.rst)
