@@ -5,15 +5,23 @@ import pathlib
 import re
 import subprocess
 import sys
+import textwrap
 
 parser = argparse.ArgumentParser(description="Manifest of the hand-off views of both levels.")
-parser.add_argument("--views", required=True, type=pathlib.Path)
-parser.add_argument("--runs", required=True, type=pathlib.Path)
-parser.add_argument("--run", required=True, help="label of the run that writes the set")
+parser.add_argument("--check", type=pathlib.Path, help="set whose files are compared with its manifest")
+parser.add_argument("--views", type=pathlib.Path)
+parser.add_argument("--runs", type=pathlib.Path)
+parser.add_argument("--run", help="label of the run that writes the set")
+parser.add_argument("--release", default="")
+parser.add_argument("--part-release", default="")
+parser.add_argument("--top-release", default="")
+parser.add_argument("--sources", default="", help="files of the release's source tree")
+parser.add_argument("--tree", type=pathlib.Path, help="the release's source tree")
+parser.add_argument("--patches", default="")
 parser.add_argument("--corners", default="slow typical fast")
 parser.add_argument("--modes", default="func shift")
 parser.add_argument("--extraction-rules", default="")
-parser.add_argument("--out", required=True, type=pathlib.Path)
+parser.add_argument("--out", type=pathlib.Path)
 args = parser.parse_args()
 
 LEVELS = {"fdeq_part": "partition", "fdeq_top": "top"}
@@ -29,6 +37,64 @@ NO_RUN = {"", "unrecorded", "not recorded"}
 def fail(message):
     problems.append(message)
 
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def set_files(root):
+    """Every file of a set but its manifest, by path inside the set."""
+    return sorted(str(path.relative_to(root)) for path in root.rglob("*")
+                  if path.is_file() and path.relative_to(root) != pathlib.Path("MANIFEST.rst"))
+
+
+# READ-BACK
+# Every row of both tables must match its file in size and checksum, and
+# every file of the set must have a row.
+if args.check:
+    manifest = args.check / "MANIFEST.rst"
+    if not manifest.is_file():
+        print(f"FAIL missing {manifest}")
+        sys.exit(1)
+    rows = {}
+    section = ""
+    for text in manifest.read_text(errors="replace").splitlines():
+        if text in ("Files", "Sources"):
+            section = text
+        found = re.match(r"``([^`]+)``.*?\s(\d+)\s+``([0-9a-f]{64})``", text)
+        if found:
+            rows[found.group(1)] = (section, int(found.group(2)), found.group(3))
+    sources = [name for name, row in rows.items() if row[0] == "Sources"]
+    if not sources:
+        fail("MANIFEST.rst lists no sources")
+    for name, (section, size, digest) in rows.items():
+        path = args.check / name
+        if (section == "Sources") != name.startswith("src/"):
+            fail(f"{name} stands in the wrong table of MANIFEST.rst")
+        if not path.is_file():
+            fail(f"{name} is missing")
+        elif path.stat().st_size != size or sha256(path) != digest:
+            fail(f"{name} differs from its row in MANIFEST.rst")
+    for name in set_files(args.check):
+        if name not in rows:
+            fail(f"{name} has no row in MANIFEST.rst")
+    for problem in problems:
+        print(f"FAIL {problem}")
+    if problems:
+        sys.exit(1)
+    print(f"PASS MANIFEST.rst: {len(rows) - len(sources)} views and {len(sources)} sources agree with their rows")
+    sys.exit(0)
+
+for option in ("views", "runs", "run", "out", "tree"):
+    if getattr(args, option) is None:
+        parser.error(f"--{option} is needed to write the manifest")
+for option in ("release", "part_release", "top_release", "sources"):
+    if not getattr(args, option).strip():
+        parser.error(f"--{option.replace('_', '-')} is needed to write the manifest")
 
 # RUN LABEL
 run = args.run.strip()
@@ -51,12 +117,17 @@ def commit():
     return head + ("+" if changes else "")
 
 
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
+def stamp_of(name):
+    """Commit and run label of the call that copied a file, or None."""
+    stamp = args.runs / name
+    if not stamp.is_file():
+        fail(f"{name} has no run record in {args.runs}")
+        return None
+    made_commit, _, made_run = stamp.read_text().rstrip("\n").partition("\t")
+    if made_run.strip().lower() in NO_RUN:
+        fail(f"{name} was copied without a run label. Remove it and build the set again with HANDOFF_RUN.")
+        return None
+    return made_commit, made_run
 
 
 # EXPECTED FILES
@@ -74,11 +145,16 @@ for design in LEVELS:
         for corner in corners:
             expected[f"{design}/{design}_{mode}_{corner}.sdc"] = ("SDC", corner, mode)
 
-found = sorted(str(path.relative_to(args.views)) for path in args.views.glob("*/*") if path.is_file())
+sources = [f"src/{name}" for name in sorted(set(args.sources.split()))]
+
+found = set_files(args.views)
 for name in found:
-    if name not in expected:
+    if name.startswith("src/"):
+        if name not in sources:
+            fail(f"{name} is not a source of the release")
+    elif name not in expected:
         fail(f"{name} is not a view of the set")
-for name in expected:
+for name in [*expected, *sources]:
     if name not in found:
         fail(f"{name} is missing")
 
@@ -91,18 +167,46 @@ for name in expected:
         continue
     view, corner, mode = expected[name]
     digests[name] = sha256(path)
-    stamp = args.runs / name
-    if not stamp.is_file():
-        fail(f"{name} has no run record in {args.runs}")
+    stamp = stamp_of(name)
+    if stamp is None:
         continue
-    made_commit, _, made_run = stamp.read_text().rstrip("\n").partition("\t")
-    if made_run.strip().lower() in NO_RUN:
-        fail(f"{name} was copied without a run label. Remove it and build the set again with HANDOFF_RUN.")
-        continue
+    made_commit, made_run = stamp
     level = LEVELS[name.split("/")[0]]
     corner_text = f"{corner} ({PROCESS[corner]})" if corner else ""
     rows.append([f"``{name}``", level, view, corner_text, mode, str(path.stat().st_size),
                  f"``{digests[name]}``", made_commit, made_run])
+
+# SOURCES
+# The list from make must hold every file of the tree's folders but the
+# backups and rejects that patch leaves, and every copy must equal its file
+# in the tree.
+listed = {name.removeprefix("src/") for name in sources}
+tree = set()
+if args.tree.is_dir():
+    for folder in sorted({name.split("/")[0] for name in listed}):
+        tree |= {str(path.relative_to(args.tree)) for path in (args.tree / folder).rglob("*")
+                 if path.is_file() and path.suffix not in (".orig", ".rej")}
+else:
+    fail(f"the source tree {args.tree} is missing")
+for name in sorted(tree - listed):
+    fail(f"{name} is in the source tree but not in the source list")
+for name in sorted(listed - tree):
+    if args.tree.is_dir():
+        fail(f"{name} is in the source list but not in the source tree")
+
+source_rows = []
+for name in sources:
+    path = args.views / name
+    if not path.is_file():
+        continue
+    digest = sha256(path)
+    original = args.tree / name.removeprefix("src/")
+    if original.is_file() and sha256(original) != digest:
+        fail(f"{name} differs from its file in the tree")
+    stamp = stamp_of(name)
+    if stamp is None:
+        continue
+    source_rows.append([f"``{name}``", str(path.stat().st_size), f"``{digest}``", *stamp])
 
 # EXTRACTION RULES
 # One rule set is one file with one density model. Every corner's SPEF is
@@ -128,26 +232,40 @@ if problems:
     sys.exit(1)
 
 # MANIFEST
-headers = ["File", "Level", "View", "Corner", "Mode", "Bytes", "SHA-256", "Commit", "Run"]
-widths = [max(len(headers[column]), *(len(row[column]) for row in rows)) for column in range(len(headers))]
-rule = "  ".join("=" * width for width in widths)
+def table(headers, rows):
+    widths = [max(len(headers[column]), *(len(row[column]) for row in rows)) for column in range(len(headers))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(cells):
+        return "  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip()
+
+    return "\n".join([rule, line(headers), rule, *(line(row) for row in rows), rule])
 
 
-def line(cells):
-    return "  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip()
+introduction = (f"These are the views of release {args.release} of the Leonids-FDEQ block on ASAP7 for chip "
+                f"integration: the hardened partition ``fdeq_part`` of release {args.part_release}, of which the "
+                f"top holds eight instances, and the top ``fdeq_top`` of release {args.top_release}.")
+if args.part_release != args.top_release:
+    introduction += (f" The top's netlist, layout and parasitics are those of release {args.top_release}, "
+                     f"and its GDS and Liberty views were made with the partition of release {args.part_release}.")
+introduction += " This file is written by ``scripts/handoff_manifest.py`` in ``make handoff``, and is not edited by hand."
 
+origin = (f"These are the RTL, testbench and simulation models that the netlists of release {args.release} "
+          "were proved against. They are the checkout's files")
+patches = args.patches.split()
+if patches:
+    origin += " with the patches " + ", ".join(f"``{patch}``" for patch in patches) + " applied in that order"
+origin += ". The checkout's ``rtl`` and ``tb`` hold release 1.0, from which the ECO bases are rebuilt."
 
 rules_name = rule_files[0].name
 text = f"""Leonids-FDEQ hand-off views
 ===========================
 
+:Release: {args.release}
 :Run: {run}
 :Commit: {commit()}
 
-These are the views of the Leonids-FDEQ block on ASAP7 for chip integration:
-the hardened partition ``fdeq_part``, of which the top holds eight instances,
-and the top ``fdeq_top``. This file is written by
-``scripts/handoff_manifest.py`` in ``make handoff``, and is not edited by hand.
+{textwrap.fill(introduction, 78)}
 
 Contents
 --------
@@ -162,6 +280,8 @@ Contents
 - Every SDC stands alone. It sources no file and names no path, and a second
   timing session gave the same worst setup and hold slack from it as from
   the project constraints, within 0.5 ps.
+- The folder ``src`` holds the release's source tree (``rtl``, ``tb`` and
+  ``sim``).
 
 The kit has one set of extraction rules (``{rules_name}``, one model), so
 each level was extracted once. The SPEF file of every corner is a copy of
@@ -176,10 +296,15 @@ the manifest. Each file's own row gives the run label (``HANDOFF_RUN``) and
 the commit of the call that copied it, which can be an earlier one when the
 file had not changed. A commit marked + had uncommitted changes.
 
-{rule}
-{line(headers)}
-{rule}
-""" + "\n".join(line(row) for row in rows) + f"\n{rule}\n"
+{table(["File", "Level", "View", "Corner", "Mode", "Bytes", "SHA-256", "Commit", "Run"], rows)}
+
+Sources
+-------
+
+{textwrap.fill(origin, 78)}
+
+{table(["File", "Bytes", "SHA-256", "Commit", "Run"], source_rows)}
+"""
 
 args.out.write_text(text)
-print(f"{args.out}: {len(rows)} files")
+print(f"{args.out}: {len(rows)} files, {len(source_rows)} sources")
