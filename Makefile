@@ -141,6 +141,9 @@ include tools/tools.mk
 include tools/top.mk
 include tools/eco.mk
 include eco/eco.mk
+include eco/release_1_2.mk
+include tools/depth_sweep.mk
+include formal/formal.mk
 include tools/eco_patch.mk
 include tools/eco_apply.mk
 include tools/eco_views.mk
@@ -188,12 +191,13 @@ stamps-adopt: $(STAGE_STAMPS)
 	touch -d @0 $(PLATFORM_STAMP) $^
 
 # CONTINUOUS INTEGRATION
-# The reference model, the function checks of sign-off (the top's on the
+# The reference model, the function checks of sign-off (both levels' on the
 # release's patched RTL and bench), the partition's flow
 # through placement with its floorplan and equivalence checks, the early
 # constraint checks of both levels on their placed layouts (the top's on the
-# routed partition's views), and the bad inputs of the own checks that need
-# no layout.
+# routed partition's views), the buffer's depth sweeps and proofs on the
+# RTL of both releases, and the bad inputs of the own checks that need no
+# layout.
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: ci ci-model ci-function ci-flow early-part early-top check-withdrawn
@@ -204,11 +208,12 @@ ci-model:
 	python3 -m pytest -q model
 	python3 model/make_cases.py --check
 
-ci-function: $(PLATFORM_DIR)/.inputs.sha256 $(ECO_SRC)/.applied
-	signoff run signoff/fdeq_top_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
-	signoff run signoff/fdeq_part.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_part_function
+ci-function: $(PLATFORM_DIR)/.inputs.sha256 $(ECO12_SRC)/.applied
+	signoff run signoff/fdeq_top_1_2.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
+	signoff run signoff/fdeq_part_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_part_function
 
-ci-flow: check-floorplan check-floorplan-bad check-withdrawn check-withdrawn-bad ir-total-cases check-level-pass-cases verdict-cone-cases slvt-share-bad equiv-part early-part early-top
+ci-flow: check-floorplan check-floorplan-bad check-withdrawn check-withdrawn-bad ir-total-cases check-level-pass-cases verdict-cone-cases slvt-share-bad equiv-part early-part early-top \
+	depth-sweep-rtl depth-sweep-rtl-1-1 formal-buffer formal-buffer-1-1 formal-buffer-1-1-other
 
 # The withdrawn macro in no netlist; the check must also refuse a netlist
 # that names it.
@@ -227,13 +232,14 @@ FORCE:
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS and their hand-off views, the
-# functional ECO of release 1.1 on the routed top, the sign-off command on
-# the partition and on the ECO'd top, the partition first because the top
-# needs its verdict, and then the project's own checks. Every step runs
-# even after another has failed, and the target fails at the end, but for
-# the level check. The target stops there when the partition's report does
-# not pass on the GDS that the top reads, because the top's power and IR
-# drop would then count the partitions at 0 mW without failing.
+# functional ECOs of release 1.1 on the routed top and of release 1.2 on the
+# routed partition, the sign-off command on the 1.2 partition and on the
+# release's top, the partition first because the top needs its verdict, and
+# then the project's own checks. Every step runs even after another has
+# failed, and the target fails at the end, but for the level check. The
+# target stops there when the partition's report does not pass on the GDS
+# that the top reads, because the top's power and IR drop would then count
+# the partitions at 0 mW without failing.
 # SIGNOFF_FLAGS = --record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -242,33 +248,42 @@ ifndef RUN_LABEL
 RUN_LABEL := make signoff of $(HANDOFF_COMMIT), $(shell date -u '+%Y-%m-%d %H:%M:%S UTC')
 endif
 
-.PHONY: signoff signoff-part signoff-top signoff-top-eco check-level-pass check-level-pass-cases own-checks slvt-share slvt-share-bad ir-total ir-total-cases ir-spread ir-spread-bad \
-	check-withdrawn-final check-withdrawn-bad
+.PHONY: signoff signoff-part signoff-part-eco signoff-top signoff-top-eco signoff-top-1-2 check-level-pass check-level-pass-cases own-checks \
+	slvt-share slvt-share-bad ir-total ir-total-cases ir-spread ir-spread-bad check-withdrawn-final check-withdrawn-bad
 
-signoff: final-part views-part final-top eco-final eco-views
+signoff: final-part views-part final-top eco-final eco-views eco-part-final eco-part-views top-1-2-final top-1-2-views
 	@failed=""; \
-	$(MAKE) --no-print-directory signoff-part || failed="$$failed fdeq_part"; \
+	$(MAKE) --no-print-directory signoff-part-eco || failed="$$failed fdeq_part_eco"; \
 	$(MAKE) --no-print-directory check-level-pass || { echo "make signoff stopped before the top's sign-off:$$failed"; exit 1; }; \
-	$(MAKE) --no-print-directory signoff-top-eco || failed="$$failed fdeq_top_eco"; \
+	$(MAKE) --no-print-directory signoff-top-1-2 || failed="$$failed fdeq_top_1_2"; \
 	$(MAKE) --no-print-directory own-checks HANDOFF_RUN="$(RUN_LABEL)" || failed="$$failed own-checks"; \
 	if [[ -n $$failed ]]; then echo "make signoff failed:$$failed"; exit 1; fi
 
+# The 1.0 partition alone, which is the base of release 1.2's ECO.
 signoff-part: final-part views-part
 	signoff run signoff/fdeq_part.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fdeq_part
 
-# The 1.0 top alone, which release 1.1 no longer signs off.
+signoff-part-eco: eco-part-final eco-part-views frozen-except-part-check
+	signoff run signoff/fdeq_part_eco.toml $(SIGNOFF_FLAGS) --out $(PART12_SIGNOFF)
+
+# The 1.0 top alone, and the ECO'd top of release 1.1, on the 1.0 partition.
 signoff-top: final-top views-top
-	$(MAKE) --no-print-directory check-level-pass LEVEL_TOP_CONFIG=signoff/fdeq_top.toml
+	$(MAKE) --no-print-directory check-level-pass LEVEL_TOP_CONFIG=signoff/fdeq_top.toml LEVEL_PART_REPORT=$(SIGNOFF_OUT)/fdeq_part/report.json
 	signoff run signoff/fdeq_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fdeq_top
 
-signoff-top-eco: eco-final eco-views frozen-except-check check-level-pass
-	signoff run signoff/fdeq_top_eco.toml $(SIGNOFF_FLAGS) --out $(RELEASE_TOP_SIGNOFF)
+signoff-top-eco: eco-final eco-views frozen-except-check
+	$(MAKE) --no-print-directory check-level-pass LEVEL_TOP_CONFIG=signoff/fdeq_top_eco.toml LEVEL_PART_REPORT=$(SIGNOFF_OUT)/fdeq_part/report.json
+	signoff run signoff/fdeq_top_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_TOP_SIGNOFF)
+
+signoff-top-1-2: top-1-2-final top-1-2-views check-level-pass
+	signoff run signoff/fdeq_top_1_2.toml $(SIGNOFF_FLAGS) --out $(TOP12_SIGNOFF)
 
 # The partition's own report must say PASS on the GDS that the top reads.
-LEVEL_TOP_CONFIG ?= signoff/fdeq_top_eco.toml
+LEVEL_TOP_CONFIG ?= signoff/fdeq_top_1_2.toml
+LEVEL_PART_REPORT ?= $(RELEASE_PART_SIGNOFF)/report.json
 
 check-level-pass:
-	python3 scripts/check_level_pass.py $(SIGNOFF_OUT)/fdeq_part/report.json $(LEVEL_TOP_CONFIG)
+	python3 scripts/check_level_pass.py $(LEVEL_PART_REPORT) $(LEVEL_TOP_CONFIG)
 
 # The level check must pass a report on the GDS that the top names, and
 # refuse a failed report and a report on another GDS.
@@ -289,7 +304,9 @@ check-level-pass-cases:
 # Every check runs, and the target fails if any of them failed.
 OWN_CHECKS := scan-shift fourstate flat-timing flat-timing-bad flat-timing-port-bad ir-total ir-total-cases ir-spread ir-spread-bad slvt-share slvt-share-bad \
 	check-withdrawn-final check-withdrawn-bad check-floorplan check-floorplan-bad handoff-check handoff-check-bad handoff-manifest-bad \
-	check-level-pass-cases verdict-cone verdict-cone-bad verdict-cone-cases frozen-except-bad mutant-proofs
+	check-level-pass-cases verdict-cone verdict-cone-bad verdict-cone-cases frozen-except-bad mutant-proofs \
+	handoff-sources-bad depth-sweep part-lef-check part-lef-check-bad eco-synth-same-part \
+	formal-buffer formal-buffer-1-1 formal-buffer-1-1-other formal-buffer-netlist formal-buffer-netlist-1-1 formal-buffer-netlist-1-1-other
 
 own-checks:
 	@failed=""; \
@@ -302,14 +319,14 @@ own-checks:
 
 # SLVT share of the cells of each level, at most 28%. The check must refuse
 # a layout with half its cells in SLVT.
-slvt-share: $(PART_ECO_RESULTS)/6_final.def $(RELEASE_TOP_FINAL)/fdeq_top.def
+slvt-share: $(RELEASE_PART_FINAL)/fdeq_part.def $(RELEASE_TOP_FINAL)/fdeq_top.def
 	python3 scripts/slvt_share.py $^
 
 slvt-share-bad:
 	! python3 scripts/slvt_share.py tests/cases/slvt_over.def
 
 # The withdrawn macro in no netlist and no GDS of either level.
-check-withdrawn-final: $(PART_FINAL)/fdeq_part.v $(PART_FINAL)/fdeq_part.gds $(RELEASE_TOP_FINAL)/fdeq_top.v $(RELEASE_TOP_FINAL)/fdeq_top.gds
+check-withdrawn-final: $(RELEASE_PART_FINAL)/fdeq_part.v $(RELEASE_PART_FINAL)/fdeq_part.gds $(RELEASE_TOP_FINAL)/fdeq_top.v $(RELEASE_TOP_FINAL)/fdeq_top.gds
 	scripts/check_withdrawn_macro.sh $^
 
 # A GDS cannot be committed, so the bad layout is written here.
@@ -323,7 +340,7 @@ check-withdrawn-bad:
 IR_CASE_LOGS := $(BUILD)/ir_total
 
 ir-total:
-	python3 scripts/ir_total.py $(SIGNOFF_OUT)/fdeq_part/report.json $(RELEASE_TOP_SIGNOFF)/report.json
+	python3 scripts/ir_total.py $(RELEASE_PART_SIGNOFF)/report.json $(RELEASE_TOP_SIGNOFF)/report.json
 
 # The sum must pass a good pair, and refuse a pair over 3%, a report
 # without its ir check and a rail that was not measured.
@@ -372,7 +389,7 @@ verdict-cone-cases:
 # along the partition's supply straps, where its cells and register files
 # take it, and fails above the top's share of the IR drop limit.
 IR_SPREAD_TOP ?= $(RELEASE_TOP_SIGNOFF)
-IR_SPREAD_PART ?= $(SIGNOFF_OUT)/fdeq_part
+IR_SPREAD_PART ?= $(RELEASE_PART_SIGNOFF)
 IR_SPREAD_DIR := $(BUILD)/irspread
 IR_SPREAD_INPUTS := $(IR_SPREAD_TOP)/layout/final.odb $(IR_SPREAD_TOP)/power/instances.tsv \
 	$(IR_SPREAD_PART)/layout/final.odb $(IR_SPREAD_PART)/power/instances.tsv $(IR_SPREAD_PART)/report.json
