@@ -8,7 +8,8 @@ case that failed under the plan as it stood, the fix now in the specification,
 and the test or run that covers it. Rows R1 to R13 come from the first review
 and S1 to S4 from the second. Rows T1 to T4 come from a review of the
 registered register-port responses, made after run 21, and T1 to T3 are fixed in
-release 1.1. Row U1 was found by the random depths of the release 1.1 bench. Bench runs are named by their ``test`` plusarg,
+release 1.1. Row U1 was found by the random depths of the release 1.1 bench
+and is fixed in release 1.2. Bench runs are named by their ``test`` plusarg,
 model tests by their pytest name, and flow runs by stage.
 
 .. list-table::
@@ -241,9 +242,13 @@ model tests by their pytest name, and flow runs by stage.
        macro model stops the simulation, as the specification's rule on the
        register files asks.
      - medium
-     - Open. A read enable for the bank that holds the oldest entry would
-       remove it, which is a change of the partition, and release 1.1 does
-       not change the partition. No other depth from 16 to 128 meets it.
-     - a latency run at D = 65 (``+test=latency +depth=65``) stops with the
-       model's error at both releases. The bench's twelve runs do not
-       include it.
+     - Release 1.2. Each macro's read enable is the bank bit of the read
+       address, so only the bank that holds the entry addressed is read. The
+       read address, the bank mux and both latencies are unchanged.
+     - the depth sweep (``make depth-sweep``), a latency run at every depth
+       from 16 to 128 on the RTL and on the routed partition netlist, which
+       fails at D = 65 alone on release 1.1 and passes on 1.2, and
+       ``test=latency`` at D = 65 in both sign-off benches. The proof
+       ``make formal-buffer`` and its netlist twin hold the rule at every
+       depth by induction, fail at D = 65 on release 1.1 and prove every
+       other depth there.

@@ -73,8 +73,10 @@ Bank split
      - [79:40]
 
 Bit 6 of the entry address selects the bank and bits 5 to 0 address the row.
-A write enables only the addressed bank. Macro bits 63 to 40 are written as
-zero and never read. Both ports of each macro run on ``clk``.
+A write enables only the addressed bank, and from release 1.2 so does a read:
+each macro's read enable is bit 6 of the read address, inverted for bank 0.
+Macro bits 63 to 40 are written as zero and never read. Both ports of each
+macro run on ``clk``.
 
 Read latency
 ============
@@ -166,19 +168,29 @@ drives 80 mux selects, and for hold at FF, because it has no macro in it. All
 these figures rest on the register file's typical-only Liberty view and are
 estimates.
 
-Read and write at D = 128
-=========================
+Read and write on one edge
+==========================
 
-At D = 128 the leaving block and the arriving block share one entry. The
-macros read the entry of the oldest block on every edge, so the rule holds on
-both edges:
+At D = 128 the leaving block and the arriving block share one entry. The bank
+that holds the oldest block reads its entry on every edge, so the rule holds
+on both edges:
 
 - The leaving block's entry is read on the edge that accepts the arriving
   block, one edge before the arriving block is written there. A read on the
   write edge would return undefined data, and a later read would return the
   arriving block.
-- No edge reads and writes one row, at any D from 16 to 128.
+- No macro reads and writes one row on one edge, at any D from 16 to 128.
+
+Releases 1.0 and 1.1 tied every read enable high. Both banks then read the
+oldest entry's row, and at D = 65 that row in the bank not addressed is the
+row being written there (design review, row U1). The data of that read was
+never used, but the rule on the register files forbids the access. Release
+1.2 gates each bank's read with the bank bit, which needs one gate for the
+complement of that bit. The read address, the bank mux and ``read_bank`` are
+as before, so the read latency is still one cycle.
 
 The specification, section Buffer, gives the proof. The project's simulation
 model of the macro stops the simulation if one edge reads and writes the same
-row, so all bench runs check the rule.
+row, so all bench runs check the rule. A latency run at every depth from 16
+to 128 and a formal property over the buffer cover it as well (design review,
+row U1).
