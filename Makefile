@@ -306,7 +306,8 @@ OWN_CHECKS := scan-shift fourstate flat-timing flat-timing-bad flat-timing-port-
 	check-withdrawn-final check-withdrawn-bad check-floorplan check-floorplan-bad handoff-check handoff-check-bad handoff-manifest-bad \
 	check-level-pass-cases verdict-cone verdict-cone-bad verdict-cone-cases frozen-except-bad mutant-proofs \
 	handoff-sources-bad depth-sweep part-lef-check part-lef-check-bad eco-synth-same-part \
-	formal-buffer formal-buffer-1-1 formal-buffer-1-1-other formal-buffer-netlist formal-buffer-netlist-1-1 formal-buffer-netlist-1-1-other
+	formal-buffer formal-buffer-1-1 formal-buffer-1-1-other formal-buffer-netlist formal-buffer-netlist-1-1 formal-buffer-netlist-1-1-other \
+	top-1-2-def-check top-1-2-def-check-bad
 
 own-checks:
 	@failed=""; \

@@ -124,3 +124,24 @@ part-lef-check-bad: $(ECO12_VIEWS)/fdeq_part.lef $(PART_DIR)/views/fdeq_part.lef
 	if cmp -s $(PART_DIR)/views/fdeq_part.lef $(PART_LEF_WORK)/moved_pin.lef; then \
 	  echo "error: the abstract check passed a LEF with a moved pin shape"; exit 1; \
 	fi
+
+# THE TOP'S LAYOUT
+# The sign-off command does not take the final layout itself as the start of
+# its frozen check, so the 1.2 top's DEF and netlist are held to release
+# 1.1's here, byte for byte. A copy with one cell moved must fail.
+TOP12_CHECK_WORK := $(TOP12_DIR)/check
+
+.PHONY: top-1-2-def-check top-1-2-def-check-bad
+
+top-1-2-def-check: $(TOP12_FINAL)/fdeq_top.def $(TOP12_FINAL)/fdeq_top.v runs/release_1.1_top.sha256
+	cd $(TOP12_FINAL) && sha256sum -c $(abspath runs/release_1.1_top.sha256)
+
+top-1-2-def-check-bad: $(TOP12_FINAL)/fdeq_top.def $(TOP12_FINAL)/fdeq_top.v runs/release_1.1_top.sha256
+	rm -rf $(TOP12_CHECK_WORK)
+	mkdir -p $(TOP12_CHECK_WORK)
+	awk '/^ *- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ && !moved { sub(/\( [0-9]+ /, "( 270 "); moved = 1 } { print }' \
+	  $(TOP12_FINAL)/fdeq_top.def > $(TOP12_CHECK_WORK)/fdeq_top.def
+	cp $(TOP12_FINAL)/fdeq_top.v $(TOP12_CHECK_WORK)/
+	if (cd $(TOP12_CHECK_WORK) && sha256sum -c $(abspath runs/release_1.1_top.sha256)); then \
+	  echo "error: the top's layout check passed a DEF with a moved cell"; exit 1; \
+	fi

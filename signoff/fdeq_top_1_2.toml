@@ -17,12 +17,14 @@ lib = { slow = "build/fdeq_part_eco/views/fdeq_part_slow.lib", fast = "build/fde
 report = "build/signoff/fdeq_part_eco/report.json"
 
 # FROZEN BASE
-# The routed top of release 1.1. Nothing of it may change.
+# The routed top of release 1.1, by its routed netlist. Its DEF is the final
+# layout itself, which the command does not take as a start, so the layout's
+# own kinds rest on make top-1-2-def-check, which holds the DEF to release
+# 1.1's byte for byte.
 [frozen]
-start = "build/fdeq_top_eco/final/fdeq_top.def"
-keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.2 changes only the partition; the top's cells, wires, pins and outline stay those of release 1.1"
+start = "build/fdeq_top_eco/final/fdeq_top.v"
+keep = ["ports", "netlist", "logic", "clock_tree"]
+reason = "release 1.2 changes only the partition; the top's cells and connections stay those of release 1.1"
 
 # CROSSINGS OF RELEASE 1.1
 [[crossing]]
@@ -33,10 +35,8 @@ modes = ["func"]
 reason = "the fabric reset enters the register port through its own reset synchronizer in hclk"
 
 # TARGETS OF THE RELEASE
-[[goal]]
-figure = "cells_moved"
-max = 0
-
+# Moved cells and rerouted nets need a layout as the start, so they rest on
+# the DEF check with the rest of the layout.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -46,5 +46,5 @@ figure = "cells_removed"
 max = 0
 
 [[goal]]
-figure = "nets_rerouted"
+figure = "cells_resized"
 max = 0
