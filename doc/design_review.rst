@@ -248,7 +248,7 @@ model tests by their pytest name, and flow runs by stage.
      - the depth sweep (``make depth-sweep``), a latency run at every depth
        from 16 to 128 on the RTL and on the routed partition netlist, which
        fails at D = 65 alone on release 1.1 and passes on 1.2, and
-       ``test=latency`` at D = 65 in both sign-off benches. The proof
+       ``test=latency`` at D = 65 in the partition's sign-off bench. The proof
        ``make formal-buffer`` and its netlist twin hold the rule at every
        depth by induction, fail at D = 65 on release 1.1 and prove every
        other depth there.

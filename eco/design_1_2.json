@@ -77,8 +77,7 @@
       "+test=register_port +seed=9",
       "+test=depth +seed=10",
       "+test=model",
-      "+test=fabric_pulse +seed=12",
-      "+test=latency +depth=65 +seed=13"
+      "+test=fabric_pulse +seed=12"
     ]
   },
   "spec": "doc/spec.rst",
