@@ -1563,7 +1563,7 @@ def write_outputs(args, result, patch, removal, routed):
              f"new registers {len(result['new'])}",
              f"removed registers {len(result['removed'])}",
              f"changed output ports {len(result['ports'])}",
-             f"changed partition pins {len(result['macro_pins'])}",
+             f"changed macro pins {len(result['macro_pins'])}",
              f"cells added {len(patch.add_insts)}",
              f"cells removed {len(removal['insts'])}",
              f"nets added {len(patch.add_nets)}",
@@ -1598,7 +1598,7 @@ def write_outputs(args, result, patch, removal, routed):
         lines.append(f"{name}  {added[name]}  clock like {clocks.get(name, 'added net')}")
     lines += ["", "REMOVED REGISTERS"] + result["removed"]
     lines += ["", "CHANGED OUTPUT PORTS"] + result["ports"]
-    lines += ["", "CHANGED PARTITION PINS"] + [f"{instance}/{pin}" for instance, pin in result["macro_pins"]]
+    lines += ["", "CHANGED MACRO PINS"] + [f"{instance}/{pin}" for instance, pin in result["macro_pins"]]
     lines += ["", "CELLS ADDED BY MASTER"]
     lines += [f"{master} {count}" for master, count in count_masters(added, added).items()]
     lines += ["", "CELLS REMOVED BY MASTER"]
