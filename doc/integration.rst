@@ -413,11 +413,19 @@ Hand-off views
 ==============
 
 ``make handoff`` collects the views of both levels in build/handoff/, one
-folder a level, and writes build/handoff/MANIFEST.rst. From release 1.1 the
-top's views are those of the ECO'd top, and the partition's are those of
-release 1.0, rebuilt from the same files. ``HANDOFF_RUN`` names the run that
-writes the set, and is required. The manifest's header gives it, and
-``make signoff`` passes a label of its own with its commit and start time.
+folder a level, and writes build/handoff/MANIFEST.rst. In release 1.2 the
+partition's views are those of the ECO'd partition, and the top's are those
+of the release 1.1 top, with its GDS merged again around the 1.2 partition
+and its Liberty views written again from the partition's new ones.
+``HANDOFF_RUN`` names the run that writes the set, and is required. The
+manifest's header gives it, and ``make signoff`` passes a label of its own
+with its commit and start time.
+
+The set also holds the release's source tree under src/: the RTL, the
+testbench and the simulation models that the release's netlists were proved
+against, which is the checkout's rtl/, tb/ and sim/ with the patches of
+eco/ applied. The checkout's own rtl/ and tb/ hold release 1.0, because the
+ECO bases are rebuilt from them.
 
 .. list-table::
    :header-rows: 1
@@ -459,18 +467,21 @@ same worst setup and hold slack from it as from the project constraints,
 within 0.5 ps.
 
 The manifest lists each file with its level, view, corner or mode, size,
-SHA-256 checksum, the commit that made it and the run label. ``make handoff``
-fails on a missing or extra file, and on SPEF files of one level that differ
-between corners.
+SHA-256 checksum, the commit that made it and the run label, and each source
+in a second table. ``make handoff`` fails on a missing or extra file, on a
+source that differs from the release's tree, and on SPEF files of one level
+that differ between corners.
 
 ``make handoff-check`` reads the top's set back as chip integration would, in
 both modes at the slow and fast corners. It links the top's netlist with the
 partition's LEF and Liberty views, reads the SDC without a single warning and
 the SPEF with at most 10 loaded drivers unannotated, compares the ports of
-LEF, netlist and Liberty at both levels, and reports the worst slacks.
-``make handoff-check-bad`` shows it failing on a set without the partition's
-slow Liberty view, and ``make handoff-manifest-bad`` on a manifest whose
-header names no run. ``make signoff`` runs all three.
+LEF, netlist and Liberty at both levels, and reports the worst slacks. It
+first holds every file of the set, views and sources, to its row of the
+manifest. ``make handoff-check-bad`` shows it failing on a set without the
+partition's slow Liberty view, ``make handoff-manifest-bad`` on a manifest
+whose header names no run, and ``make handoff-sources-bad`` on a set with a
+source removed, added or changed. ``make signoff`` runs all four.
 
 The register file's Liberty view has one typical corner only. Timing figures
 and views that rest on it are estimates. The kit has no layout for
