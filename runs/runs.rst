@@ -7,7 +7,9 @@ overflow and DRC are not measured there. Run 8 is a trial of the partition
 through routing with the flow's stock stages, judged by the sign-off command.
 Runs 9 to 21 are the project's flow to GDS, from run 19 on through the ECO
 stage. Runs 23 to 27 are release 1.1's: its bench on the 1.0 RTL, two
-functional ECOs of the routed 1.0 top and the release runs. Runs 11 to 13 were judged by a
+functional ECOs of the routed 1.0 top and the release runs. Runs 28 to 31
+are release 1.2's: its new tests on release 1.1, the functional ECO of the
+routed partition, the top's sign-off around it and the release run. Runs 11 to 13 were judged by a
 timing session on the routed database with its extracted parasitics, the
 others by whole sign-off runs. The register file has only a typical view, so
 paths through it are estimates.
@@ -270,6 +272,33 @@ paths through it are estimates.
      - 0
      - 0 / 0 (sampled windows)
      - 8,896 / 96,654 die
+   * - 28
+     - release 1.1 under the depth sweep and the buffer proof
+     - simulation and proof, RTL and routed partition netlist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - D = 65 fails, 112 depths pass
+   * - 29
+     - functional ECO of the routed partition (read enables), whole sign-off run
+     - ECO routed, GDS, views, sign-off PASS
+     - 0 (worst +30.5, SS)
+     - 0
+     - +13.0 ps (FF)
+     - 0
+     - 0 (sampled windows)
+     - +1 / -4 cells
+   * - 30
+     - the 1.1 top around the 1.2 partition, whole sign-off run and own checks
+     - GDS merged again, views, sign-off OPEN (ir)
+     - 0 (worst +67.9, SS)
+     - 0
+     - +8.2 ps (FF)
+     - 0
+     - 0 (sampled windows)
+     - 96,654 die, layout of run 27
 
 Records: ``first_synthesis.rst`` (run 1), ``partition_placement.rst``
 (runs 2 and 6), ``top_placement.rst`` (runs 3 to 7),
@@ -277,5 +306,5 @@ Records: ``first_synthesis.rst`` (run 1), ``partition_placement.rst``
 and 10), ``top_route.rst`` (runs 11 to 13), ``top_signoff.rst`` (runs 14
 to 17), ``closure.rst`` (runs 18 to 22), ``top_added_cells.rst`` (runs 17,
 19 and 20), ``flat_vs_signoff.rst`` (runs 17 and 21), ``mutant_proofs.rst``
-(the survivors of run 17), ``release_1_1.rst`` (runs 23 to 27). ``signoff.csv`` holds the figures of the recorded sign-off runs, which
+(the survivors of run 17), ``release_1_1.rst`` (runs 23 to 27), ``release_1_2.rst`` (runs 28 to 31). ``signoff.csv`` holds the figures of the recorded sign-off runs, which
 later runs are compared with.

@@ -13,6 +13,20 @@ fdeq_part,setup_slack_ns,0.030454
 fdeq_part,synth_cells,24855
 fdeq_part,timed_endpoints,9204
 fdeq_part,wire_length_um,161399
+fdeq_part_eco,bench_bins_per_cycle,24
+fdeq_part_eco,bench_workload_end_ns,5825
+fdeq_part_eco,cell_area_um2,3984.73
+fdeq_part_eco,core_area_um2,8634.1
+fdeq_part_eco,die_area_um2,8895.9
+fdeq_part_eco,excepted_endpoints,0
+fdeq_part_eco,exceptions,4
+fdeq_part_eco,hold_slack_ns,0.012999
+fdeq_part_eco,period_ns,1
+fdeq_part_eco,power_mw,22.4841
+fdeq_part_eco,setup_slack_ns,0.03046
+fdeq_part_eco,synth_cells,25300
+fdeq_part_eco,timed_endpoints,9212
+fdeq_part_eco,wire_length_um,161516
 fdeq_top,bench_bins_per_cycle,24
 fdeq_top,bench_tap_latency_cycles,13
 fdeq_top,bench_workload_end_ns,5825
@@ -30,6 +44,24 @@ fdeq_top,setup_slack_ns,0.067608
 fdeq_top,synth_cells,17278
 fdeq_top,timed_endpoints,20838
 fdeq_top,wire_length_um,248757
+fdeq_top_1_2,bench_bins_per_cycle,24
+fdeq_top_1_2,bench_fabric_status_ready_ns,15.7
+fdeq_top_1_2,bench_tap_latency_cycles,13
+fdeq_top_1_2,bench_workload_end_ns,5825
+fdeq_top_1_2,cell_area_um2,4082.27
+fdeq_top_1_2,core_area_um2,93823.3
+fdeq_top_1_2,die_area_um2,96654
+fdeq_top_1_2,die_aspect,2.00098
+fdeq_top_1_2,excepted_endpoints,1284
+fdeq_top_1_2,exceptions,12
+fdeq_top_1_2,hold_slack_ns,0.008221
+fdeq_top_1_2,max_delays_ns,2.9
+fdeq_top_1_2,period_ns,1
+fdeq_top_1_2,power_mw,196.659
+fdeq_top_1_2,setup_slack_ns,0.067899
+fdeq_top_1_2,synth_cells,17331
+fdeq_top_1_2,timed_endpoints,20864
+fdeq_top_1_2,wire_length_um,260161
 fdeq_top_eco,bench_bins_per_cycle,24
 fdeq_top_eco,bench_fabric_status_ready_ns,15.1
 fdeq_top_eco,bench_tap_latency_cycles,13
