@@ -400,6 +400,10 @@ out of the view that sign-off reads. The block draws 197.1 mW at TT on the
 sustained workload, each partition 22.5 mW (run 21). Power and drop rest on
 the 2.5 mW and are estimates.
 
+With release 1.2 (run 30) the top's lumped drop is 3.14% and 2.79%, so the
+sums with it are 3.79% and 3.44%, and the spread-load figures and their sums
+are as in the table. The block draws 196.7 mW.
+
 Test
 ====
 
@@ -549,7 +553,7 @@ Open items
 
 The open items below concern chip integration.
 
-- Top IR drop (``fdeq_top:ir`` and ``ir_total`` in signoff/pending). The top
+- Top IR drop (``fdeq_top_1_2:ir`` and ``ir_total`` in signoff/pending). The top
   fails its 2.0% share on sign-off's lumped figure and passes on the
   spread-load check (table under Power, run 21). The check stands in until
   sign-off can take a block's current along its supply pins.
@@ -562,6 +566,6 @@ The open items below concern chip integration.
   SDC derates its arcs by 10%. Paths through it, the partition's timing views,
   power and drop are estimates. The bank mux read path is given in the note
   on the rebanking of the alignment buffer.
-- Cell count. The block of release 1.1 has 262,468 placed cells in runs 26 and 27
-  (eight partitions of 29,084 and 29,796 in the top), against the plan's
+- Cell count. The block of release 1.2 has 262,444 placed cells in run 30
+  (eight partitions of 29,081 and 29,796 in the top), against the plan's
   238,000.

@@ -904,3 +904,8 @@ Release 1.1's ECO adds 410 cells to the routed top, removes 545 and adds 235
 buffers in its repair, so the top's own logic has 29,796 placed cells and the
 block 262,468. Its synthesized netlist, which only the equivalence check and
 the patch computation use, has 17,331 cells.
+
+Release 1.2's ECO adds one cell to the routed partition and removes four,
+so a partition has 29,081 placed cells and the block 262,444. Its
+resynthesized netlist has 25,300 cells, because synthesis maps cones that
+did not change in other ways, and the patch takes none of them.
