@@ -178,3 +178,64 @@ all 113 depths and proved at k = 3, and the hand-off read-back gave func SS
 Run 31: release run
 -------------------
 
+
+``make signoff SIGNOFF_FLAGS=--record RUN_LABEL="run 31"``, then ``make
+handoff`` and ``make handoff-check``, on a clean checkout of commit e92118a
+with an empty home folder. ``make signoff`` took 4,487 s and exited 2 with
+``own checks failed: ir-total``, the pending sum, and ``make handoff`` and
+``make handoff-check`` passed.
+
+Both bases were rebuilt from the committed files and passed their checksum
+checks, the 1.0 top's against run 22 and the partition's against run 27. The
+1.1 top's ECO gave run 27's DEF and netlist again (``make
+top-1-2-def-check``). The partition ECO gave run 29's patch, DEF, LEF and
+three Liberty views byte for byte. Its GDS differs in its dates only.
+
+::
+
+    SIGNOFF PASS fdeq_part_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN fdeq_top_1_2 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run 27 (1.1)
+     - run 31 (1.2)
+   * - partition setup SS / hold FF
+     - +30.45 / +13.0 ps
+     - +30.46 / +13.0 ps
+   * - top setup SS / hold FF
+     - +67.9 / +8.2 ps
+     - +67.9 / +8.2 ps
+   * - flat setup / hold, insertion SS / FF, skew SS / FF
+     - +30.2 / +10.1, 463.3 / 288.8, 21.2 / 17.9 ps
+     - the same
+   * - partition frozen: added, removed, resized, moved, rerouted
+     - -
+     - 1, 4, 0, 0, 8
+   * - top frozen (netlist start): added, removed, resized
+     - 645, 545, 0
+     - 0, 0, 0
+   * - top IR, lumped (pending) and spread
+     - 3.15 / 2.79%, 0.88 / 1.01%
+     - 3.14 / 2.79%, 0.88 / 1.01%
+   * - partition power, block power
+     - 22.5, 197.1 mW
+     - 22.5, 196.7 mW
+   * - placed cells, partition / top
+     - 29,084 / 29,796
+     - 29,081 / 29,796
+   * - coverage top, partition; mutants top, partition
+     - 99.6 / 99.5%, 100 / 100%; 100 / 95%, 100 / 85%
+     - the same
+   * - hand-off read-back, func SS and FF
+     - +62.63 / +22.55, +298.07 / +9.77 ps
+     - the same
+
+The own checks passed but ``ir_total``: scan shift 19 of 19 and 2 of 2
+chains, the four-state check, SLVT 9.2% and 12.2%, the four depth sweeps
+(113 of 113 on the 1.2 RTL and netlist, D = 65 alone failing on 1.1), the six
+proofs (the 1.2 netlist proved at k = 3), the partition's LEF, the ECO base's
+resynthesis and the top's DEF. The hand-off manifest lists 30 views and 32
+sources, and the read-back held every file to its row.

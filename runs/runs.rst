@@ -299,6 +299,15 @@ paths through it are estimates.
      - 0
      - 0 (sampled windows)
      - 96,654 die, layout of run 27
+   * - 31
+     - release run of 1.2, ``make signoff`` and ``make handoff`` from a clean checkout of commit e92118a
+     - GDS, whole sign-off runs, own checks, hand-off set
+     - 0 / 0 (worst +30.5 / +67.9, SS)
+     - 0 / 0
+     - +13.0 / +8.2 ps (FF)
+     - 0
+     - 0 / 0 (sampled windows)
+     - 8,896 / 96,654 die
 
 Records: ``first_synthesis.rst`` (run 1), ``partition_placement.rst``
 (runs 2 and 6), ``top_placement.rst`` (runs 3 to 7),

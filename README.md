@@ -13,9 +13,11 @@ clock-domain crossings. It is built on ASAP7.
 
 ![Routed top level, eight partitions west to east over the strip](runs/fdeq_top_routed.png)
 
-This is release 1.2. Its figures come from the sign-off runs 29 (partition)
-and 30 (top) and the own checks on the same build, recorded in `runs/`. The
-release run from a clean checkout is run 31.
+This is release 1.2, commit `e92118a`. Its figures come from run 31, a
+`make signoff`, `make handoff` and `make handoff-check` from a clean checkout
+of that commit with an empty home folder, recorded in `runs/`. Runs 29 and
+30, the development sign-off runs of both levels, gave the same layouts and
+figures.
 
 The release's RTL and testbench are not the files in `rtl/` and `tb/`, which
 hold release 1.0 so that the ECO bases are rebuilt from them. They are the
@@ -74,7 +76,7 @@ the bit, and removes the four tie cells that held the enables high. They are
 not kept, because the patch changes the base layers anyway and a cell
 without a load serves no function.
 
-| ECO figure (runs 29 and 30) | Partition | Top |
+| ECO figure (run 31) | Partition | Top |
 |---|---|---|
 | registers changed / new / removed | 0 / 0 / 0 | none, layout of release 1.1 |
 | macro pins changed | 4 (`ren_in` of the four register files) | |
@@ -84,7 +86,7 @@ without a load serves no function.
 | routed nets reused by the patch | 4 | |
 | LEF abstract | equal to run 27's | |
 
-| Slack | run 27 (1.1) | runs 29 and 30 (1.2) |
+| Slack | run 27 (1.1) | run 31 (1.2) |
 |---|---|---|
 | partition setup, SS | +30.45 ps | +30.46 ps |
 | partition hold, FF | +13.0 ps | +13.0 ps |
@@ -122,7 +124,7 @@ and removed 545, and rerouted 1,794 nets (`runs/release_1_1.rst`).
 
 ## Targets and results
 
-Figures from runs 29 and 30 unless the row names another source. Figures that rest
+Figures from run 31 unless the row names another source. Figures that rest
 on the register file's timing, power or drop are estimates, because its
 Liberty view is typical only and its power is the specification's 2.5 mW.
 
