@@ -144,6 +144,7 @@ include eco/eco.mk
 include eco/release_1_2.mk
 include tools/depth_sweep.mk
 include formal/formal.mk
+include scripts/drc_windows.mk
 include tools/eco_patch.mk
 include tools/eco_apply.mk
 include tools/eco_views.mk
