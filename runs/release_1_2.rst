@@ -239,3 +239,50 @@ chains, the four-state check, SLVT 9.2% and 12.2%, the four depth sweeps
 proofs (the 1.2 netlist proved at k = 3), the partition's LEF, the ECO base's
 resynthesis and the top's DEF. The hand-off manifest lists 30 views and 32
 sources, and the read-back held every file to its row.
+
+DRC over the ECOs
+-----------------
+
+The sign-off deck checks a sample of each layout's windows, the die split
+evenly into as many windows a side as 10 um windows need: 44 by 22 windows
+of 9.99 um at the top, of which a draw checks 194, and 5 by 20 windows of
+8.95 by 9.94 um in the partition, of which a draw checks 36. Further draws
+were made with ``signoff run ... --only drc --seed N``, each in a folder of
+its own, and ``make drc-windows-top`` and ``make drc-windows-part`` table
+the windows that hold an added, inserted, resized or moved cell, a removed
+cell's site or a wire of a rerouted net, against the draws that checked
+them. Seed 0 gives the same windows as a whole run's own draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Draws
+     - Windows changed
+     - Checked
+     - Never drawn
+     - Judged markers
+   * - 1.1 top (run 27's draw and seeds 1, 3, 5, 10, 12, 15, 18, 19)
+     - 9
+     - 76
+     - 75
+     - x20.0 y20.0
+     - 0 in every draw
+   * - 1.2 partition (run 31's draw and seeds 1 to 12)
+     - 13
+     - 14
+     - 11
+     - x35.8 y29.8, x0.0 y59.6, x35.8 y59.6
+     - 0 in every draw
+
+The draw is not uniform. At the top the two bottom rows and the channels
+are drawn in nearly every draw and the windows over the partitions rarely,
+and seeds 12, 15 and 19 were chosen because their windows, cut by runs that
+were stopped before the deck ran, covered the four windows then left. The
+window x20.0 y20.0 of the top holds a real change (``net40`` took a track
+that ``net47`` used in the base) and was in none of the 23 seeds whose
+windows were cut. The three partition windows hold only wires of the read
+enable nets ``_29039_`` and ``eco__02572_``, near the register files' pins. A
+window counts as changed when any wire of a rerouted net lies in it, also
+where that wire is the base's, so 20 of the top's 76 windows change in
+wires equal to the base's.

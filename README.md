@@ -194,7 +194,10 @@ Known weaknesses, listed so that they are not lost:
 
 - The sign-off DRC deck runs on a sample of windows. Two draws covered
   53 of the partition's 100 windows and 280 of the 1.0 top's 968
-  (`runs/closure.rst`). Other windows have not been checked.
+  (`runs/closure.rst`). Of the windows that the ECOs changed, 9 draws
+  checked 75 of the 1.1 top's 76 and 13 draws 11 of the 1.2 partition's 14,
+  with no judged marker (`make drc-windows-top`, `make drc-windows-part`,
+  `runs/release_1_2.rst`). The other windows have not been checked.
 - A rebuilt GDS differs from run 22's in its library and structure dates, so
   the partition's GDS is compared with 1.0's by content (`runs/release_1_1.rst`).
 - The hold buffers on the FFT inputs (1,817, about three a bit) remain: the
