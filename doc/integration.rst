@@ -558,8 +558,10 @@ The open items below concern chip integration.
   spread-load check (table under Power, run 21). The check stands in until
   sign-off can take a block's current along its supply pins.
 - DRC coverage. Two draws of the sign-off deck covered 53 of the partition's
-  100 windows and 280 of the top's 968 (run 21), and the other windows have
-  not been checked. The deck also leaves markers in rules that stock blocks
+  100 windows and 280 of the top's 968 (run 21). Of the windows that the ECOs
+  changed, 75 of the 1.1 top's 76 and 11 of the 1.2 partition's 14 were
+  checked (run records of release 1.2). The other windows have not been
+  checked. The deck also leaves markers in rules that stock blocks
   break too (10 rules in the partition, 16 at the top), which the chip's DRC
   will report.
 - Register file view. Its Liberty view is typical only, and the partition's
