@@ -17,7 +17,9 @@ This is release 1.2, commit `e92118a`. Its figures come from run 31, a
 `make signoff`, `make handoff` and `make handoff-check` from a clean checkout
 of that commit with an empty home folder, recorded in `runs/`. Runs 29 and
 30, the development sign-off runs of both levels, gave the same layouts and
-figures.
+figures. The commits after it record run 31, update the documents' figures
+and add the DRC window coverage of the ECOs (`scripts/drc_windows.py`), which
+`make signoff` does not run.
 
 The release's RTL and testbench are not the files in `rtl/` and `tb/`, which
 hold release 1.0 so that the ECO bases are rebuilt from them. They are the
