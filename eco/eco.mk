@@ -5,7 +5,7 @@
 # scripted patch of that database.
 ECO_DIR := $(BUILD)/fdeq_top_eco
 ECO_SRC := $(BUILD)/eco/src
-ECO_PATCHES := eco/fabric_reset.patch eco/fabric_reset_bench.patch
+ECO_PATCHES := eco/fabric_reset.patch
 ECO_COPIED := rtl tb sim
 
 # Settings of the patch and apply steps

@@ -3,7 +3,7 @@
 # 1.1. Its RTL and bench are the 1.1 copy with the patches of both releases
 # applied, in a folder of their own, so that the 1.1 copy stays as it was.
 ECO12_SRC := $(BUILD)/eco/src_1_2
-ECO12_PATCHES := $(ECO_PATCHES) eco/read_enable.patch $(wildcard eco/read_enable_bench.patch)
+ECO12_PATCHES := $(ECO_PATCHES) eco/read_enable.patch
 ECO12_SOURCES := $(addprefix $(ECO12_SRC)/,$(shell git ls-files $(ECO_COPIED) 2>/dev/null))
 
 .PHONY: eco-src-1-2

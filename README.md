@@ -286,10 +286,10 @@ image-top-final`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0, the ECO bases: `part/` partition, `est/` estimator, `top/` top level, `mem/` macro wrapper, `lib/` synchronizers and clock gate |
-| `eco/` | releases 1.1 and 1.2: the RTL and bench patches, the ECOs' design files and their make rules |
+| `eco/` | releases 1.1 and 1.2: the RTL patches, the ECOs' design files and their make rules |
 | `formal/` | the proof that no register file is read and written at one row on one edge |
 | `sim/` | simulation models of the register-file macro and the clock-gate cell |
-| `tb/` | the self-checking top-level testbench of release 1.0 (the release's is in the hand-off's `src/`), and the benches of the scan and four-state checks |
+| `tb/` | the self-checking top-level testbench as release 1.2 ships it (both releases' bench changes applied), and the benches of the scan and four-state checks |
 | `model/` | the bit-exact reference model and its tests |
 | `tests/cases/` | vector files from the model and the checks' bad inputs |
 | `constraints/` | SDC for both levels and both modes |
