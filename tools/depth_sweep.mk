@@ -5,11 +5,12 @@ DEPTH_SWEEP_LAST := 128
 DEPTH_SWEEP_SEED ?= 3
 DEPTH_SWEEP_JOBS ?= 2
 DEPTH_SWEEP_TIMEOUT ?= 600
-DEPTH_SWEEP_NETLIST ?= $(BUILD)/fdeq_part_eco/final/fdeq_part.v
+DEPTH_SWEEP_NETLIST ?= $(ECO12_FINAL)/fdeq_part.v
 DEPTH_SWEEP_1_1_NETLIST := $(PART_FINAL)/fdeq_part.v
 
-# Release 1.1 leaves both banks read on every edge, and at D = 65 the model of
-# the register file stops the run there (design review, row U1).
+# The partition of releases 1.0 and 1.1 leaves both banks read on every
+# edge, and at D = 65 the model of the register file stops the run there
+# (design review, row U1). Its RTL is the checkout's own.
 DEPTH_SWEEP_1_1_FAILS := 65
 DEPTH_SWEEP_1_1_MESSAGE := read and written at the same clock edge
 
@@ -72,8 +73,8 @@ depth-sweep-rtl: $(ECO12_SRC)/.applied scripts/depth_sweep_summary.py
 
 # The sweep of release 1.1 passes only when exactly the depths of row U1
 # fail, each with the model's message.
-depth-sweep-rtl-1-1: $(ECO_SRC)/.applied scripts/depth_sweep_summary.py
-	$(call depth_sweep_run,$(DEPTH_SWEEP_DIR)/rtl_1_1,$(call depth_sweep_rtl,$(ECO_SRC)) $(call depth_sweep_bench,$(ECO_SRC)),,$(DEPTH_SWEEP_EXPECT_1_1))
+depth-sweep-rtl-1-1: scripts/depth_sweep_summary.py
+	$(call depth_sweep_run,$(DEPTH_SWEEP_DIR)/rtl_1_1,$(call depth_sweep_rtl,$(BASE_SRC)) $(call depth_sweep_bench,$(BASE_SRC)),,$(DEPTH_SWEEP_EXPECT_1_1))
 
 # NETLISTS
 # The top's RTL of the release with the partition netlist for all eight
@@ -82,6 +83,6 @@ depth-sweep-netlist: $(ECO12_SRC)/.applied $(DEPTH_SWEEP_NETLIST) $(DEPTH_SWEEP_
 	$(call depth_sweep_run,$(DEPTH_SWEEP_DIR)/netlist,$(call depth_sweep_top_rtl,$(ECO12_SRC)) \
 	  $(call depth_sweep_bench,$(ECO12_SRC)) $(DEPTH_SWEEP_CELLS) $(DEPTH_SWEEP_NETLIST),-nospecify,)
 
-depth-sweep-netlist-1-1: $(ECO_SRC)/.applied $(DEPTH_SWEEP_1_1_NETLIST) $(DEPTH_SWEEP_CELLS) scripts/depth_sweep_summary.py
-	$(call depth_sweep_run,$(DEPTH_SWEEP_DIR)/netlist_1_1,$(call depth_sweep_top_rtl,$(ECO_SRC)) \
-	  $(call depth_sweep_bench,$(ECO_SRC)) $(DEPTH_SWEEP_CELLS) $(DEPTH_SWEEP_1_1_NETLIST),-nospecify,$(DEPTH_SWEEP_EXPECT_1_1))
+depth-sweep-netlist-1-1: $(DEPTH_SWEEP_1_1_NETLIST) $(DEPTH_SWEEP_CELLS) scripts/depth_sweep_summary.py
+	$(call depth_sweep_run,$(DEPTH_SWEEP_DIR)/netlist_1_1,$(call depth_sweep_top_rtl,$(BASE_SRC)) \
+	  $(call depth_sweep_bench,$(BASE_SRC)) $(DEPTH_SWEEP_CELLS) $(DEPTH_SWEEP_1_1_NETLIST),-nospecify,$(DEPTH_SWEEP_EXPECT_1_1))

@@ -10,7 +10,6 @@ PART_VIEWS ?= $(BUILD)/fdeq_part/views
 TOP_SDC ?= constraints/fdeq_top.sdc
 TOP_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
-ECO_RTL_DIR ?= $(BUILD)/eco/src/rtl
 ECO_PATCH_DIR ?= $(BUILD)/eco_patch
 ECO_BASE_NETLIST ?= $(TOP_DIR)/synth/fdeq_top.v
 ECO_BASE_DEF ?= $(TOP_DIR)/final/fdeq_top.def
@@ -87,10 +86,10 @@ endef
 ECO_SYNTH_INPUTS_top = $(TOP_SDC) tools/synth_top.tcl $(PART_VIEWS)/fdeq_part_slow.lib $(PART_VIEWS)/fdeq_part.lef
 ECO_SYNTH_INPUTS_part = $(PART_SDC) tools/synth.tcl
 
-$(eval $(call eco_patch_level,top,fdeq_top,$(ECO_RTL_DIR),$(ECO_PATCH_DIR),$(ECO_BASE_NETLIST),$(ECO_BASE_DEF),$(ECO_PART_LIB),))
-
 # CASES
-# The base netlist against itself must give an empty patch. A copy with one
+# The patch is computed on the top's synthesized netlist and routed DEF,
+# whose registers have the names below. The base netlist against itself
+# must give an empty patch. A copy with one
 # register renamed must give that register as removed and the new name as
 # new. A copy in which only the kind suffix of a register changes must give
 # an empty patch again.

@@ -33,7 +33,7 @@ flat_session = rm -f $(1)/$(2)_$(3).tsv $(1)/$(2)_$(3)_setup.rpt $(1)/$(2)_$(3)_
 	FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_RESULT=$(1)/$(2)_$(3).tsv FLAT_REPORT=$(1)/$(2)_$(3) \
 	laypnr -exit -no_init -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(1)/$(2)_$(3).log 2>&1
 
-.PHONY: flat-timing flat-timing-bad flat-timing-port-bad
+.PHONY: flat-timing flat-timing-bad flat-timing-port-bad flat-timing-balance-bad
 
 # Every session runs, even after one has failed, so that the table is whole.
 flat-timing:
@@ -68,3 +68,21 @@ flat-timing-port-bad:
 	  echo "error: flat timing passed a netlist with a path from port to port"; exit 1; \
 	fi
 	grep -P '^func\tslow\tport_to_port\tall\t1\.0\t0\tFAIL\tahb_hwdata\[0\] -> ahb_hresp' $(FLAT_PORT_DIR)/func_slow.tsv
+
+# The check must also fail at the fast corner when the top's own registers
+# take the clock 30 ps later than the layout gives, on the balance row alone.
+FLAT_BALANCE_DIR := $(FLAT_DIR)/top_clock_late
+
+flat-timing-balance-bad:
+	mkdir -p $(FLAT_BALANCE_DIR)
+	if $(call flat_session,$(FLAT_BALANCE_DIR),func,fast,tests/cases/flat_top_clock_late.tcl); then \
+	  echo "error: flat timing passed with the top's registers 30 ps late"; exit 1; \
+	fi
+	grep -q 'clock of [0-9]* top registers moved by 30 ps' $(FLAT_BALANCE_DIR)/func_fast.log
+	if python3 scripts/flat_summary.py --modes func --corners fast $(FLAT_BALANCE_DIR); then \
+	  echo "error: the flat timing summary passed with the top's registers 30 ps late"; exit 1; \
+	fi
+	grep -P '^func\tfast\tclock_balance\tclk\t[^\t]+\t[^\t]*\tFAIL\t' $(FLAT_BALANCE_DIR)/func_fast.tsv
+	if grep -P '\tFAIL\t' $(FLAT_BALANCE_DIR)/func_fast.tsv | grep -vP '^func\tfast\t(clock_balance\tclk|complete)\t'; then \
+	  echo "error: rows other than the balance failed with the top's registers 30 ps late"; exit 1; \
+	fi

@@ -4,17 +4,15 @@
 # not part of the set.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)_work
-# The levels of the release. An earlier set is written by naming its
-# folders, release numbers and source tree on the command line. Release 1.1
-# has the partition of $(PART_DIR), the top of $(ECO_DIR) and the tree
-# $(ECO_SRC) with $(ECO_PATCHES).
+# The levels of the release. Earlier releases' sets are written from their
+# own release commits.
 HANDOFF_PART_FINAL ?= $(RELEASE_PART_FINAL)
 HANDOFF_PART_VIEWS ?= $(RELEASE_PART_VIEWS)
 HANDOFF_TOP_FINAL ?= $(RELEASE_TOP_FINAL)
 HANDOFF_TOP_VIEWS ?= $(RELEASE_TOP_VIEWS)
-HANDOFF_RELEASE ?= 1.2
+HANDOFF_RELEASE ?= 1.3
 HANDOFF_PART_RELEASE ?= 1.2
-HANDOFF_TOP_RELEASE ?= 1.1
+HANDOFF_TOP_RELEASE ?= 1.3
 # Every call that writes a file of the set must name its run, for example
 # HANDOFF_RUN="run 23". make signoff gives its own label.
 HANDOFF_RUN ?=
@@ -32,8 +30,9 @@ handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v) \
 HANDOFF_FILES := $(call handoff_files,fdeq_part) $(call handoff_files,fdeq_top)
 
 # The release's source tree, which the set carries in src/ because the
-# checkout's rtl/ and tb/ stay at release 1.0. Its files are the checkout's
-# and those that the patches add.
+# partition's alignment buffer in the checkout's rtl/ stays as frozen, with
+# its change as a patch. Its files are the checkout's and those that the
+# patches add.
 HANDOFF_SRC ?= $(ECO12_SRC)
 HANDOFF_SRC_PATCHES ?= $(ECO12_PATCHES)
 HANDOFF_SOURCE_NAMES := $(sort $(shell git ls-files $(ECO_COPIED) 2>/dev/null) \
@@ -155,7 +154,13 @@ handoff_check_session = HANDOFF_SET=$(1) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_MO
 	HANDOFF_UNANNOTATED_LIMIT=$(HANDOFF_UNANNOTATED_LIMIT) \
 	openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff_check.tcl > $(4) 2>&1
 
-handoff-check: $(HANDOFF_DIR)/MANIFEST.rst scripts/handoff_check.tcl
+# The checks read the set that make handoff wrote, and never write it
+# again, so they need no run label. A missing set fails.
+handoff_set_written = test -f $(HANDOFF_DIR)/MANIFEST.rst || \
+	{ echo "FAIL $(HANDOFF_DIR)/MANIFEST.rst is missing: write the set with make handoff HANDOFF_RUN=..."; exit 1; }
+
+handoff-check: scripts/handoff_check.tcl
+	@$(handoff_set_written)
 	mkdir -p $(HANDOFF_WORK)/check
 	@status=0; \
 	python3 scripts/handoff_manifest.py --check $(HANDOFF_DIR) || status=1; \
@@ -170,7 +175,8 @@ handoff-check: $(HANDOFF_DIR)/MANIFEST.rst scripts/handoff_check.tcl
 # takes no space.
 HANDOFF_BAD_SET := $(HANDOFF_WORK)/missing_view
 
-handoff-check-bad: $(HANDOFF_FILES) scripts/handoff_check.tcl
+handoff-check-bad: scripts/handoff_check.tcl
+	@$(handoff_set_written)
 	rm -rf $(HANDOFF_BAD_SET)
 	mkdir -p $(HANDOFF_BAD_SET)
 	cp -al $(HANDOFF_DIR)/fdeq_part $(HANDOFF_DIR)/fdeq_top $(HANDOFF_DIR)/MANIFEST.rst $(HANDOFF_BAD_SET)/
@@ -185,12 +191,13 @@ handoff-check-bad: $(HANDOFF_FILES) scripts/handoff_check.tcl
 # takes the manifest before any view, so the copy holds the manifest alone.
 HANDOFF_NO_RUN_SET := $(HANDOFF_WORK)/no_run
 
-handoff-manifest-bad: $(HANDOFF_DIR)/MANIFEST.rst scripts/handoff_check.tcl
+handoff-manifest-bad: scripts/handoff_check.tcl
+	@$(handoff_set_written)
 	rm -rf $(HANDOFF_NO_RUN_SET)
 	mkdir -p $(HANDOFF_NO_RUN_SET)
-	grep -q '^:Run: ..*' $<
+	grep -q '^:Run: ..*' $(HANDOFF_DIR)/MANIFEST.rst
 	for label in "" unrecorded; do \
-	  sed "s/^:Run: .*/:Run: $$label/" $< > $(HANDOFF_NO_RUN_SET)/MANIFEST.rst; \
+	  sed "s/^:Run: .*/:Run: $$label/" $(HANDOFF_DIR)/MANIFEST.rst > $(HANDOFF_NO_RUN_SET)/MANIFEST.rst; \
 	  log=$(HANDOFF_NO_RUN_SET)/label_$${label:-removed}.log; \
 	  if $(call handoff_check_session,$(HANDOFF_NO_RUN_SET),func,slow,$$log); then \
 	    echo "error: the read-back passed a manifest with the run label '$$label'"; exit 1; \
@@ -211,7 +218,7 @@ handoff_bad_copy = rm -rf $(HANDOFF_SOURCES_BAD)/$(1) && mkdir -p $(HANDOFF_SOUR
 	cp -al $(HANDOFF_DIR)/fdeq_part $(HANDOFF_DIR)/fdeq_top $(HANDOFF_DIR)/src $(HANDOFF_DIR)/MANIFEST.rst $(HANDOFF_SOURCES_BAD)/$(1)/
 
 handoff_bad_manifest = if python3 scripts/handoff_manifest.py --views $(HANDOFF_SOURCES_BAD)/$(1) --runs $(HANDOFF_WORK)/runs \
-	  --run "$(HANDOFF_RUN)" $(HANDOFF_MANIFEST_RELEASE) $(HANDOFF_MANIFEST_SOURCES) --tree $(3) \
+	  --run "$$(sed -n 's/^:Run: //p' $(HANDOFF_DIR)/MANIFEST.rst)" $(HANDOFF_MANIFEST_RELEASE) $(HANDOFF_MANIFEST_SOURCES) --tree $(3) \
 	  --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" \
 	  --extraction-rules "$(wildcard $(PLATFORM_DIR)/*.rules)" --out $(HANDOFF_SOURCES_BAD)/$(1)_MANIFEST.rst \
 	  > $(HANDOFF_SOURCES_BAD)/$(1)_manifest.log 2>&1; then \
@@ -224,7 +231,8 @@ handoff_bad_check = if python3 scripts/handoff_manifest.py --check $(HANDOFF_SOU
 	fi; \
 	grep -xF '$(2)' $(HANDOFF_SOURCES_BAD)/$(1)_check.log
 
-handoff-sources-bad: $(HANDOFF_DIR)/MANIFEST.rst scripts/handoff_manifest.py
+handoff-sources-bad: scripts/handoff_manifest.py
+	@$(handoff_set_written)
 	$(call handoff_bad_copy,missing)
 	rm $(HANDOFF_SOURCES_BAD)/missing/src/$(HANDOFF_BAD_SOURCE)
 	$(call handoff_bad_manifest,missing,error: src/$(HANDOFF_BAD_SOURCE) is missing,$(HANDOFF_SRC))

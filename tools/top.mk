@@ -55,6 +55,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PART_SLOW_LIB=$(abspath $(PART_VIEWS)/fdeq_part_slow.lib) \
 	PART_FAST_LIB=$(abspath $(PART_VIEWS)/fdeq_part_fast.lib) \
 	PART_CLOCK_FILE=$(abspath $(PART_VIEWS)/fdeq_part_clock_slow.txt) \
+	PART_FAST_CLOCK_FILE=$(abspath $(PART_VIEWS)/fdeq_part_clock_fast.txt) \
 	PART_GDS=$(abspath $(PART_GDS)) \
 	ROUTE_REPAIR_TCL=$(abspath tools/route_repair.tcl) \
 	-o $(abspath $(TOP_RESULTS)/1_2_yosys.v) -o $(abspath $(TOP_RESULTS)/1_2_yosys.sdc) \
@@ -76,7 +77,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.s
 
 # Clock trunk and trees, routing, fill and the merged GDS with the
 # partitions' own.
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/final.sha256 $(PART_VIEWS)/fdeq_part_clock_slow.txt $(PART_GDS)
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/final.sha256 $(PART_VIEWS)/fdeq_part_clock_slow.txt $(PART_VIEWS)/fdeq_part_clock_fast.txt $(PART_GDS)
 	rm -f $(@D)/[456]_*
 	$(ORFS_TOP) $(abspath $@) $(abspath $(@D)/6_final.sdc) > $(TOP_DIR)/final.log 2>&1 || (tail -30 $(TOP_DIR)/final.log; exit 1)
 
