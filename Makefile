@@ -138,10 +138,27 @@ views-part: $(PART_DIR)/views/fdeq_part.lef $(PART_DIR)/views/fdeq_part_slow.lib
 	$(PART_DIR)/views/fdeq_part_typical.lib $(PART_DIR)/views/fdeq_part_fast.lib
 
 include tools/tools.mk
+include eco/partition_eco.mk
+
+# The top is built around the partition of release 1.2.
+PART_VIEWS := $(ECO12_VIEWS)
+PART_GDS := $(ECO12_FINAL)/fdeq_part.gds
 include tools/top.mk
 include tools/eco.mk
-include eco/eco.mk
-include eco/release_1_2.mk
+
+# RELEASE
+# The levels of release 1.3, which the project's own checks and the
+# hand-off take: the partition of release 1.2 and the new top around it.
+RELEASE_PART_FINAL := $(ECO12_FINAL)
+RELEASE_PART_VIEWS := $(ECO12_VIEWS)
+RELEASE_PART_SIGNOFF := $(PART12_SIGNOFF)
+RELEASE_PART_RTL := $(patsubst rtl/%,$(ECO12_SRC)/rtl/%,$(sort $(wildcard rtl/lib/*.sv rtl/mem/*.sv rtl/part/*.sv)))
+RELEASE_TOP_RTL := $(sort $(wildcard rtl/top/*.sv))
+RELEASE_TOP_FINAL := $(TOP_FINAL)
+RELEASE_TOP_VIEWS := $(TOP_VIEW_DIR)
+RELEASE_TOP_SIGNOFF := $(BUILD)/signoff/fdeq_top_1_3
+PART_NETLIST := $(RELEASE_PART_FINAL)/fdeq_part.v
+
 include tools/depth_sweep.mk
 include formal/formal.mk
 include scripts/drc_windows.mk
@@ -159,18 +176,23 @@ include tools/mutant_proofs.mk
 # TOP STAGES
 # The floorplan's scripts source each other, and so do the others, so every
 # script that a stage reads is listed, not only the hook that the flow names.
-TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl $(PLATFORM_STAMP) $(addprefix $(PART_STAMPS)/views_,lef.sha256 slow.sha256 fast.sha256)
+TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl $(PLATFORM_STAMP) $(TOP_VIEWS)
 TOP_INPUTS_floorplan := $(TOP_STAMPS)/synth.sha256 flow/fdeq_top/config.mk \
 	$(addprefix flow/scripts/,top_floorplan.tcl top_pins.tcl top_regions.tcl top_pdn.tcl scan_swap.tcl clock_root.tcl)
 TOP_INPUTS_place := $(TOP_STAMPS)/floorplan.sha256 \
-	$(addprefix flow/scripts/,scan_stitch.tcl clock_root.tcl top_repair.tcl port_buffers.tcl top_valid_tree.tcl buffer_tree.tcl)
+	$(addprefix flow/scripts/,top_broadcast.tcl top_post_global_place.tcl scan_stitch.tcl clock_root.tcl top_repair.tcl port_buffers.tcl \
+	top_valid_tree.tcl buffer_tree.tcl)
 TOP_INPUTS_final := $(TOP_STAMPS)/place.sha256 \
-	$(addprefix flow/scripts/,top_pre_cts.tcl pre_cts.tcl top_clock_trunk.tcl top_post_cts.tcl top_clock_balance.tcl \
+	$(addprefix flow/scripts/,top_pre_cts.tcl pre_cts.tcl top_clock_trunk.tcl top_post_cts.tcl top_clock_balance.tcl top_scan_order.tcl \
 	post_cts_repair.tcl top_route_layers.tcl buffer_tree.tcl top_layer_rc.tcl) tools/route_repair.tcl
 TOP_ECO_INPUTS := $(TOP_STAMPS)/final.sha256 flow/scripts/eco.tcl tools/eco.mk $(TOP_SDC) $(ECO_EXTRA_SDC)
 TOP_VIEW_INPUTS := $(TOP_STAMPS)/eco.sha256 flow/scripts/top_views.tcl $(TOP_SDC) $(PLATFORM_STAMP)
 
 $(eval $(call stage_stamp,$(TOP_STAMPS)/synth.sha256,$(TOP_SYNTH_INPUTS),NUM_CORES=$(NUM_CORES) 'TOP_DONT_USE=$(TOP_DONT_USE)'))
+
+# The partition's views are made by this build, so they come before the
+# stamp that reads them.
+$(TOP_STAMPS)/synth.sha256: $(TOP_VIEWS)
 $(foreach stage,floorplan place final,$(eval $(call stage_stamp,$(TOP_STAMPS)/$(stage).sha256,$(TOP_INPUTS_$(stage)),$(FLOW_SETTINGS))))
 $(eval $(call stage_stamp,$(TOP_STAMPS)/eco.sha256,$(TOP_ECO_INPUTS),$(ECO_SETTINGS)))
 $(eval $(call stage_stamp,$(TOP_STAMPS)/views_lef.sha256,$(TOP_VIEW_INPUTS),VIEW=lef))
@@ -192,13 +214,13 @@ stamps-adopt: $(STAGE_STAMPS)
 	touch -d @0 $(PLATFORM_STAMP) $^
 
 # CONTINUOUS INTEGRATION
-# The reference model, the function checks of sign-off (both levels' on the
-# release's patched RTL and bench), the partition's flow
-# through placement with its floorplan and equivalence checks, the early
-# constraint checks of both levels on their placed layouts (the top's on the
-# routed partition's views), the buffer's depth sweeps and proofs on the
-# RTL of both releases, and the bad inputs of the own checks that need no
-# layout.
+# The reference model, the function checks of sign-off on both levels of the
+# release, the partition's flow through placement with its floorplan and
+# equivalence checks, the early constraint checks of both levels on their
+# placed layouts (the top's around the routed partition of release 1.2, whose
+# views it needs), the buffer's depth
+# sweeps and proofs on the RTL of the release and of the base partition,
+# and the bad inputs of the own checks that need no layout.
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: ci ci-model ci-function ci-flow early-part early-top check-withdrawn
@@ -210,7 +232,7 @@ ci-model:
 	python3 model/make_cases.py --check
 
 ci-function: $(PLATFORM_DIR)/.inputs.sha256 $(ECO12_SRC)/.applied
-	signoff run signoff/fdeq_top_1_2.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
+	signoff run signoff/fdeq_top_1_3.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
 	signoff run signoff/fdeq_part_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_part_function
 
 ci-flow: check-floorplan check-floorplan-bad check-withdrawn check-withdrawn-bad ir-total-cases check-level-pass-cases verdict-cone-cases slvt-share-bad equiv-part early-part early-top \
@@ -225,22 +247,22 @@ check-withdrawn: $(PART_DIR)/synth/fdeq_part.v $(PART_DIR)/3_place.def $(TOP_DIR
 early-part: $(PART_DIR)/3_place.def
 	signoff run signoff/fdeq_part.toml --early $< --out $(SIGNOFF_OUT)/ci_part_early
 
-early-top: $(TOP_DIR)/3_place.def $(PART_DIR)/views/fdeq_part_typical.lib
-	signoff run signoff/fdeq_top.toml --early $< --out $(SIGNOFF_OUT)/ci_top_early
+early-top: $(TOP_DIR)/3_place.def $(ECO12_VIEWS)/fdeq_part_typical.lib
+	signoff run signoff/fdeq_top_1_3.toml --early $< --out $(SIGNOFF_OUT)/ci_top_early
 
 .PHONY: FORCE
 FORCE:
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS and their hand-off views, the
-# functional ECOs of release 1.1 on the routed top and of release 1.2 on the
-# routed partition, the sign-off command on the 1.2 partition and on the
-# release's top, the partition first because the top needs its verdict, and
-# then the project's own checks. Every step runs even after another has
-# failed, and the target fails at the end, but for the level check. The
-# target stops there when the partition's report does not pass on the GDS
-# that the top reads, because the top's power and IR drop would then count
-# the partitions at 0 mW without failing.
+# The partition from a clean checkout to GDS, the functional ECO of release
+# 1.2 on it, the top of release 1.3 around it, their hand-off views, the
+# sign-off command on both levels, the partition first because the top needs
+# its verdict, the hand-off set, and then the project's own checks. Every
+# step runs even after another has failed, and the target fails at the end,
+# but for the level check. The target stops there when the partition's
+# report does not pass on the GDS that the top reads, because the top's
+# power and IR drop would then count the partitions at 0 mW without failing.
+# Releases 1.0, 1.1 and 1.2 are rebuilt from their own release commits.
 # SIGNOFF_FLAGS = --record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -249,14 +271,15 @@ ifndef RUN_LABEL
 RUN_LABEL := make signoff of $(HANDOFF_COMMIT), $(shell date -u '+%Y-%m-%d %H:%M:%S UTC')
 endif
 
-.PHONY: signoff signoff-part signoff-part-eco signoff-top signoff-top-eco signoff-top-1-2 check-level-pass check-level-pass-cases own-checks \
+.PHONY: signoff signoff-part signoff-part-eco signoff-top check-level-pass check-level-pass-cases own-checks \
 	slvt-share slvt-share-bad ir-total ir-total-cases ir-spread ir-spread-bad check-withdrawn-final check-withdrawn-bad
 
-signoff: final-part views-part final-top eco-final eco-views eco-part-final eco-part-views top-1-2-final top-1-2-views
+signoff: final-part views-part eco-part-final eco-part-views final-top views-top
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-part-eco || failed="$$failed fdeq_part_eco"; \
 	$(MAKE) --no-print-directory check-level-pass || { echo "make signoff stopped before the top's sign-off:$$failed"; exit 1; }; \
-	$(MAKE) --no-print-directory signoff-top-1-2 || failed="$$failed fdeq_top_1_2"; \
+	$(MAKE) --no-print-directory signoff-top || failed="$$failed fdeq_top_1_3"; \
+	$(MAKE) --no-print-directory handoff HANDOFF_RUN="$(RUN_LABEL)" || failed="$$failed handoff"; \
 	$(MAKE) --no-print-directory own-checks HANDOFF_RUN="$(RUN_LABEL)" || failed="$$failed own-checks"; \
 	if [[ -n $$failed ]]; then echo "make signoff failed:$$failed"; exit 1; fi
 
@@ -267,20 +290,11 @@ signoff-part: final-part views-part
 signoff-part-eco: eco-part-final eco-part-views frozen-except-part-check
 	signoff run signoff/fdeq_part_eco.toml $(SIGNOFF_FLAGS) --out $(PART12_SIGNOFF)
 
-# The 1.0 top alone, and the ECO'd top of release 1.1, on the 1.0 partition.
-signoff-top: final-top views-top
-	$(MAKE) --no-print-directory check-level-pass LEVEL_TOP_CONFIG=signoff/fdeq_top.toml LEVEL_PART_REPORT=$(SIGNOFF_OUT)/fdeq_part/report.json
-	signoff run signoff/fdeq_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fdeq_top
-
-signoff-top-eco: eco-final eco-views frozen-except-check
-	$(MAKE) --no-print-directory check-level-pass LEVEL_TOP_CONFIG=signoff/fdeq_top_eco.toml LEVEL_PART_REPORT=$(SIGNOFF_OUT)/fdeq_part/report.json
-	signoff run signoff/fdeq_top_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_TOP_SIGNOFF)
-
-signoff-top-1-2: top-1-2-final top-1-2-views check-level-pass
-	signoff run signoff/fdeq_top_1_2.toml $(SIGNOFF_FLAGS) --out $(TOP12_SIGNOFF)
+signoff-top: final-top views-top check-level-pass
+	signoff run signoff/fdeq_top_1_3.toml $(SIGNOFF_FLAGS) --out $(RELEASE_TOP_SIGNOFF)
 
 # The partition's own report must say PASS on the GDS that the top reads.
-LEVEL_TOP_CONFIG ?= signoff/fdeq_top_1_2.toml
+LEVEL_TOP_CONFIG ?= signoff/fdeq_top_1_3.toml
 LEVEL_PART_REPORT ?= $(RELEASE_PART_SIGNOFF)/report.json
 
 check-level-pass:
@@ -303,12 +317,12 @@ check-level-pass-cases:
 	grep '^error: tests/cases/level_pass_gds.txt differs from the one that tests/cases/level_pass_other_gds.json passed ' $(LEVEL_CASE_LOGS)/other_gds.log
 
 # Every check runs, and the target fails if any of them failed.
-OWN_CHECKS := scan-shift fourstate flat-timing flat-timing-bad flat-timing-port-bad ir-total ir-total-cases ir-spread ir-spread-bad slvt-share slvt-share-bad \
+OWN_CHECKS := scan-shift fourstate flat-timing flat-timing-bad flat-timing-port-bad flat-timing-balance-bad \
+	ir-total ir-total-cases ir-spread ir-spread-bad slvt-share slvt-share-bad \
 	check-withdrawn-final check-withdrawn-bad check-floorplan check-floorplan-bad handoff-check handoff-check-bad handoff-manifest-bad \
-	check-level-pass-cases verdict-cone verdict-cone-bad verdict-cone-cases frozen-except-bad mutant-proofs \
+	check-level-pass-cases verdict-cone verdict-cone-cases frozen-except-part-bad mutant-proofs \
 	handoff-sources-bad depth-sweep part-lef-check part-lef-check-bad eco-synth-same-part \
-	formal-buffer formal-buffer-1-1 formal-buffer-1-1-other formal-buffer-netlist formal-buffer-netlist-1-1 formal-buffer-netlist-1-1-other \
-	top-1-2-def-check top-1-2-def-check-bad
+	formal-buffer formal-buffer-1-1 formal-buffer-1-1-other formal-buffer-netlist formal-buffer-netlist-1-1 formal-buffer-netlist-1-1-other
 
 own-checks:
 	@failed=""; \
@@ -361,24 +375,18 @@ ir-total-cases:
 
 # READ VERDICT
 # The register port's read verdict takes only hclk registers without
-# asynchronous set or clear, AHB inputs and constants. The 1.0 top, whose
-# verdict took the DSP reset synchronizer's output and hresetn, must fail.
+# asynchronous set or clear, AHB inputs and constants. The register port of
+# release 1.0, whose verdict took the DSP reset synchronizer's output and
+# hresetn, is the bad case.
 VERDICT_CELLS = --liberty '$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*'
 VERDICT_CONE = timeout 600 $(PYTHON_EXE) scripts/verdict_cone.py $(VERDICT_CELLS)
-VERDICT_TOP_CONE = $(VERDICT_CONE) --liberty $(PART_DIR)/views/fdeq_part_slow.lib
+VERDICT_TOP_CONE = $(VERDICT_CONE) --liberty $(RELEASE_PART_VIEWS)/fdeq_part_slow.lib
 VERDICT_DIR := $(BUILD)/verdict_cone
-VERDICT_FAILS = grep -q '^path from flip-flop with asynchronous set or clear: u_dsp_reset_hclk_sync\.' $(1) && \
-	grep -q '^path from other input port: port hresetn$$' $(1)
 
-.PHONY: verdict-cone verdict-cone-bad verdict-cone-cases
+.PHONY: verdict-cone verdict-cone-cases
 
-verdict-cone: $(ECO_DIR)/synth/fdeq_top.v $(ECO_DIR)/final/fdeq_top.v
+verdict-cone: $(TOP_DIR)/synth/fdeq_top.v $(RELEASE_TOP_FINAL)/fdeq_top.v
 	for netlist in $^; do $(VERDICT_TOP_CONE) $$netlist || exit 1; done
-
-verdict-cone-bad: $(TOP_FINAL)/fdeq_top.v
-	mkdir -p $(VERDICT_DIR)
-	$(VERDICT_TOP_CONE) $< > $(VERDICT_DIR)/release_1_0.txt; test $$? -eq 1
-	$(call VERDICT_FAILS,$(VERDICT_DIR)/release_1_0.txt)
 
 verdict-cone-cases:
 	mkdir -p $(VERDICT_DIR)

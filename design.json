@@ -6,7 +6,7 @@
     "rtl/lib/fdeq_reset_sync.sv",
     "rtl/lib/fdeq_clock_gate.sv",
     "rtl/mem/fdeq_rf64x64.sv",
-    "rtl/part/fdeq_part_buffer.sv",
+    "build/src/rtl/part/fdeq_part_buffer.sv",
     "rtl/part/fdeq_part_exchange.sv",
     "rtl/part/fdeq_part_coef.sv",
     "rtl/part/fdeq_part_factors.sv",
@@ -49,7 +49,7 @@
     {
       "port": "hresetn",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {
@@ -76,7 +76,8 @@
       "+test=parity +seed=8",
       "+test=register_port +seed=9",
       "+test=depth +seed=10",
-      "+test=model"
+      "+test=model",
+      "+test=fabric_pulse +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

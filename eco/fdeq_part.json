@@ -6,7 +6,7 @@
     "rtl/lib/fdeq_reset_sync.sv",
     "rtl/lib/fdeq_clock_gate.sv",
     "rtl/mem/fdeq_rf64x64.sv",
-    "build/eco/src_1_2/rtl/part/fdeq_part_buffer.sv",
+    "build/src/rtl/part/fdeq_part_buffer.sv",
     "rtl/part/fdeq_part_exchange.sv",
     "rtl/part/fdeq_part_coef.sv",
     "rtl/part/fdeq_part_factors.sv",
@@ -47,13 +47,13 @@
       "rtl/top/fdeq_parity_count.sv",
       "rtl/top/fdeq_snapshot_send.sv",
       "rtl/top/fdeq_snapshot_receive.sv",
-      "build/eco/src_1_2/rtl/top/fdeq_cfg_dsp.sv",
-      "build/eco/src_1_2/rtl/top/fdeq_reg_slave.sv",
-      "build/eco/src_1_2/rtl/top/fdeq_top.sv",
+      "rtl/top/fdeq_cfg_dsp.sv",
+      "rtl/top/fdeq_reg_slave.sv",
+      "rtl/top/fdeq_top.sv",
       "sim/fakeregfile_64x64.sv",
       "sim/ICGx1_ASAP7_75t_L.sv",
-      "build/eco/src_1_2/tb/fdeq_tb_pkg.sv",
-      "build/eco/src_1_2/tb/fdeq_tb.sv"
+      "tb/fdeq_tb_pkg.sv",
+      "tb/fdeq_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -57,11 +57,11 @@ formal_refuted = $(call formal_run,$(1),$(2),$(3),$(4)); \
 formal-buffer: $(ECO12_SRC)/.applied $(FORMAL_BUFFER_INPUTS)
 	@$(call formal_proved,buffer_1_2,formal/buffer.sby,all,FORMAL_SRC=$(ECO12_SRC),formal buffer)
 
-formal-buffer-1-1: $(ECO_SRC)/.applied $(FORMAL_BUFFER_INPUTS)
-	@$(call formal_refuted,buffer_1_1,formal/buffer.sby,all,FORMAL_SRC=$(ECO_SRC),formal buffer 1.1,--depth buffer_read_write.depth)
+formal-buffer-1-1: $(FORMAL_BUFFER_INPUTS)
+	@$(call formal_refuted,buffer_1_1,formal/buffer.sby,all,FORMAL_SRC=$(BASE_SRC),formal buffer 1.1,--depth buffer_read_write.depth)
 
-formal-buffer-1-1-other: $(ECO_SRC)/.applied $(FORMAL_BUFFER_INPUTS)
-	@$(call formal_proved,buffer_1_1_other,formal/buffer.sby,other,FORMAL_SRC=$(ECO_SRC),formal buffer 1.1 without D = 65)
+formal-buffer-1-1-other: $(FORMAL_BUFFER_INPUTS)
+	@$(call formal_proved,buffer_1_1_other,formal/buffer.sby,other,FORMAL_SRC=$(BASE_SRC),formal buffer 1.1 without D = 65)
 
 # NETLISTS
 formal-buffer-netlist: $(FORMAL_NETLIST) $(FORMAL_NETLIST_INPUTS)

@@ -110,6 +110,13 @@ reason = "the fabric reset enters the DSP domain through its reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_hclk_reset_sync.meta", "u_fabric_hclk_reset_sync.rst_n_out"]
+modes = ["func"]
+reason = "the fabric reset enters the register port through its own reset synchronizer in hclk"
+
+[[crossing]]
+scheme = "reset"
 from = ["rst_n"]
 to = ["u_dsp_reset_hclk_sync.meta", "u_dsp_reset_hclk_sync.rst_n_out", "u_dsp_reset_sync.meta", "u_dsp_reset_sync.rst_n_out"]
 modes = ["func"]

@@ -31,8 +31,14 @@ module fdeq_cfg_dsp (
 );
 
   // WRITE CHANNEL
-  logic request;
-  logic apply;
+  // After a fabric reset the request synchronizer can still show the toggle
+  // of a write from before it, while write_ack restarts at 0. The request is
+  // ignored for eight cycles, until the reset value of write_req has passed
+  // the synchronizer, so that no held write is applied twice.
+  logic       request;
+  logic       apply;
+  logic [2:0] settle_count;
+  logic       settled;
 
   fdeq_sync2 u_req_sync (
     .clk(clk),
@@ -42,12 +48,21 @@ module fdeq_cfg_dsp (
 
   always_ff @(posedge clk) begin
     if (!fab_rst_n)
+      settle_count <= 3'd0;
+    else if (!settled)
+      settle_count <= settle_count + 3'd1;
+  end
+
+  assign settled = settle_count == 3'd7;
+
+  always_ff @(posedge clk) begin
+    if (!fab_rst_n)
       write_ack <= 1'b0;
-    else
+    else if (settled)
       write_ack <= request;
   end
 
-  assign apply = request != write_ack;
+  assign apply = settled && request != write_ack;
 
   // COMMAND DECODE
   logic       to_ctrl;

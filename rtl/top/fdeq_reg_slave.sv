@@ -1,7 +1,7 @@
 // AHB-Lite register slave on hclk, holding the fabric copy of every register.
 module fdeq_reg_slave (
   input  logic         hclk,
-  input  logic         hresetn,
+  input  logic         rst_n,            // fabric reset after its synchronizer
   input  logic         scan_en,
   input  logic         dsp_ready,        // DSP domain out of reset with a snapshot since
 
@@ -104,9 +104,8 @@ module fdeq_reg_slave (
   logic       sel_coef;
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!rst_n) begin
       is_write <= 1'b0;
-      early_error <= 1'b0;
       data_word <= '0;
       sel_id <= 1'b0;
       sel_ctrl <= 1'b0;
@@ -123,7 +122,6 @@ module fdeq_reg_slave (
       sel_coef <= 1'b0;
     end else if (ahb_hready) begin
       is_write <= ahb_hwrite;
-      early_error <= address_error;
       data_word <= word;
       sel_id <= hit_id;
       sel_ctrl <= hit_ctrl;
@@ -139,6 +137,14 @@ module fdeq_reg_slave (
       sel_tap_lo <= hit_tap_lo;
       sel_coef <= hit_coef;
     end
+  end
+
+  // VERDICT
+  // The verdict of the address phase has no reset, so that no input of its
+  // register changes between hclk edges. It is read only in a data phase.
+  always_ff @(posedge hclk) begin
+    if (ahb_hready)
+      early_error <= address_error;
   end
 
   // DECISION
@@ -179,12 +185,15 @@ module fdeq_reg_slave (
   // Every response output is a register. A transfer is decided in the first
   // cycle of its data phase and answered from the next, which costs one wait
   // state on each transfer but keeps the ahb inputs off the response outputs.
+  // A transfer whose address phase ends while the port is in reset, as in
+  // the two hclk cycles after hresetn rises, is refused with ERROR. Dropping
+  // it with OKAY would lose a write without a trace.
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!rst_n) begin
       deciding <= 1'b0;
-      error_first <= 1'b0;
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp <= 1'b0;
+      error_first <= take;
+      ahb_hreadyout <= !take;
+      ahb_hresp <= take || error_first;
     end else begin
       deciding <= take || stall;
       error_first <= refuse;
@@ -202,7 +211,7 @@ module fdeq_reg_slave (
   logic [23:0] thresh;
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!rst_n) begin
       ctrl <= 2'b11;
       depth <= 8'd16;
       bin_base <= 8'd0;
@@ -236,7 +245,7 @@ module fdeq_reg_slave (
       logic        gclk;
       logic [15:0] value;
 
-      assign enable = !hresetn || (accept && sel_coef && !pending && data_word[5] == set && set != active && data_word[4:0] == bin);
+      assign enable = !rst_n || (accept && sel_coef && !pending && data_word[5] == set && set != active && data_word[4:0] == bin);
 
       fdeq_clock_gate u_gate (
         .clk(hclk),
@@ -246,7 +255,7 @@ module fdeq_reg_slave (
       );
 
       always_ff @(posedge gclk) begin
-        if (!hresetn)
+        if (!rst_n)
           value <= 16'h4000;
         else
           value <= ahb_hwdata[15:0];
@@ -266,7 +275,7 @@ module fdeq_reg_slave (
   assign report_current = snap_updated && snap_sequence == sequence_count;
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!rst_n) begin
       pending <= 1'b0;
       active <= 1'b0;
       sequence_count <= 2'd0;
@@ -283,18 +292,17 @@ module fdeq_reg_slave (
   end
 
   // WRITE CHANNEL
-  // The held data may load on any write while the channel is idle, refused
-  // ones included, because the clk end reads it only after a toggle. This
-  // keeps hwdata off the wide load enable.
+  // The held data loads only with a sent write, so whatever the clk end
+  // applies is a write that the port accepted.
   always_ff @(posedge hclk) begin
-    if (!hresetn)
+    if (!rst_n)
       write_req <= 1'b0;
     else if (write_load)
       write_req <= !write_req;
   end
 
   always_ff @(posedge hclk) begin
-    if (accept) begin
+    if (write_load) begin
       write_addr <= data_word;
       write_data <= ahb_hwdata[23:0];
     end

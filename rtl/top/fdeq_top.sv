@@ -66,6 +66,16 @@ module fdeq_top
     .rst_n_out(dsp_rst_hclk_n)
   );
 
+  // hresetn may fall at any time, so the register port takes it through its
+  // own synchronizer and never sees the port directly.
+  logic hclk_rst_n;
+
+  fdeq_reset_sync u_fabric_hclk_reset_sync (
+    .clk(hclk),
+    .rst_n_in(hresetn),
+    .rst_n_out(hclk_rst_n)
+  );
+
   always_ff @(posedge clk) begin
     part_rst_n <= dsp_rst_sync_n;
     blk_rst_n <= part_rst_n;
@@ -86,13 +96,24 @@ module fdeq_top
   logic                 snap_updated;
   logic                 hclk_status_rst_n;
   logic                 dsp_ready;
+  logic                 dsp_up_hclk;
+  logic                 dsp_up_verdict;
 
-  assign hclk_status_rst_n = hresetn && dsp_rst_hclk_n;
-  assign dsp_ready = dsp_rst_hclk_n && snap_seen;
+  // DSP reset flag for the verdict
+  // The synchronizer's output asserts without an hclk edge. The read verdict
+  // and the snapshot side take it two registers later, so that it only
+  // changes on hclk edges there.
+  always_ff @(posedge hclk) begin
+    dsp_up_hclk <= dsp_rst_hclk_n;
+    dsp_up_verdict <= dsp_up_hclk;
+  end
+
+  assign hclk_status_rst_n = hclk_rst_n && dsp_up_verdict;
+  assign dsp_ready = dsp_up_verdict && snap_seen;
 
   fdeq_reg_slave u_reg_slave (
     .hclk(hclk),
-    .hresetn(hresetn),
+    .rst_n(hclk_rst_n),
     .scan_en(scan_en),
     .dsp_ready(dsp_ready),
     .ahb_hsel(ahb_hsel),
