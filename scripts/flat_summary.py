@@ -11,7 +11,8 @@ parser.add_argument("--corners", default="slow fast")
 args = parser.parse_args()
 
 COLUMNS = ["mode", "corner", "check", "scope", "value", "limit", "result", "note"]
-REQUIRED = [("setup_wns", "all"), ("setup_tns", "all"), ("hold_wns", "all"), ("unannotated", "all")]
+REQUIRED = [("setup_wns", "all"), ("setup_tns", "all"), ("hold_wns", "all"), ("unannotated", "all"),
+            ("clock_balance", "clk")]
 REQUIRED_FUNC = [("insertion_max", "partitions"), ("insertion_skew", "partitions")]
 
 
@@ -67,6 +68,10 @@ for mode in args.modes.split():
         missing = [f"{check} of {scope}" for check, scope in required + [("complete", "")] if (check, scope) not in rows]
         if missing:
             failures.append(f"{mode} {corner}: result lacks {', '.join(missing)}")
+        for check, scope in required:
+            row = rows.get((check, scope))
+            if row and row["value"] == "" and row["result"] != "skipped":
+                failures.append(f"{mode} {corner}: {check} of {scope} has no figure")
         for row in rows.values():
             if row["result"] in ("FAIL", "skipped") and row["check"] != "complete":
                 failures.append(f"{mode} {corner}: {row['check']} of {row['scope']} {row['result']}"
@@ -75,14 +80,16 @@ for mode in args.modes.split():
 
 # TABLE
 # Times are in ps. Insertion and skew count the registers of all eight
-# partitions together, and are measured in functional mode only.
+# partitions together, and are measured in functional mode only. Balance is
+# the top's mean clk arrival minus the partitions' mean.
 print(f"{'mode':<6} {'corner':<6} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>9} "
-      f"{'insertion':>10} {'skew':>6} {'unannotated':>12}  result")
+      f"{'insertion':>10} {'skew':>6} {'balance':>8} {'unannotated':>12}  result")
 for (mode, corner), rows in sessions.items():
     result = rows.get(("complete", ""), {}).get("result", "FAIL")
     print(f"{mode:<6} {corner:<6} {figure(rows, 'setup_wns', 'all'):>10} {figure(rows, 'setup_tns', 'all'):>11} "
           f"{figure(rows, 'hold_wns', 'all'):>9} {figure(rows, 'insertion_max', 'partitions'):>10} "
-          f"{figure(rows, 'insertion_skew', 'partitions'):>6} {figure(rows, 'unannotated', 'all'):>12}  {result}")
+          f"{figure(rows, 'insertion_skew', 'partitions'):>6} {figure(rows, 'clock_balance', 'clk'):>8} "
+          f"{figure(rows, 'unannotated', 'all'):>12}  {result}")
 
 print()
 for (mode, corner), rows in sessions.items():

@@ -357,10 +357,14 @@ proc midway_arrival {pin} {
 
 set insertion_limit 595
 set skew_limit 100
-if {$mode eq "func" && $clocks eq "ideal"} {
-  add_row insertion_max partitions "" "<= $insertion_limit" skipped "ideal clocks, no tree"
-  add_row insertion_skew partitions "" "<= $skew_limit" skipped "ideal clocks, no tree"
-} elseif {$mode eq "func"} {
+set balance_limit 10
+if {$clocks eq "ideal"} {
+  if {$mode eq "func"} {
+    add_row insertion_max partitions "" "<= $insertion_limit" skipped "ideal clocks, no tree"
+    add_row insertion_skew partitions "" "<= $skew_limit" skipped "ideal clocks, no tree"
+  }
+  add_row clock_balance clk "" "abs <= $balance_limit" skipped "ideal clocks, no tree"
+} else {
   with_output_to_variable text [list report_clock_properties clk]
   if {![regexp -line {^clk\s+\S+\s+(\S+)\s+\S+\s*$} $text -> rising_edge] || ![string is double -strict $rising_edge]} {
     stop "report_clock_properties gave no rising edge of clk: [string trim $text]"
@@ -410,24 +414,41 @@ if {$mode eq "func" && $clocks eq "ideal"} {
         lappend all_memories {*}[dict get $sinks [list $level memories]]
       }
     }
-    set maximum [tcl::mathfunc::max {*}$latencies]
-    set minimum [tcl::mathfunc::min {*}$latencies]
-    add_row insertion_max $level $maximum "" info "[llength $latencies] registers"
-    add_row insertion_skew $level [expr {$maximum - $minimum}] "" info
+    if {$mode eq "func"} {
+      set maximum [tcl::mathfunc::max {*}$latencies]
+      set minimum [tcl::mathfunc::min {*}$latencies]
+      add_row insertion_max $level $maximum "" info "[llength $latencies] registers"
+      add_row insertion_skew $level [expr {$maximum - $minimum}] "" info
+    }
   }
 
-  set maximum [tcl::mathfunc::max {*}$all_partitions]
-  set minimum [tcl::mathfunc::min {*}$all_partitions]
-  set skew [expr {$maximum - $minimum}]
-  add_row insertion_max partitions $maximum "<= $insertion_limit" [judge_at_most $maximum $insertion_limit] \
-    "[llength $all_partitions] registers"
-  add_row insertion_min partitions $minimum "" info
-  add_row insertion_skew partitions $skew "<= $skew_limit" [judge_at_most $skew $skew_limit]
-  if {[llength $all_memories]} {
-    set maximum [tcl::mathfunc::max {*}$all_memories]
-    add_row insertion_max "partition memories" $maximum "<= $insertion_limit" [judge_at_most $maximum $insertion_limit] \
-      "[llength $all_memories] clock pins"
+  if {$mode eq "func"} {
+    set maximum [tcl::mathfunc::max {*}$all_partitions]
+    set minimum [tcl::mathfunc::min {*}$all_partitions]
+    set skew [expr {$maximum - $minimum}]
+    add_row insertion_max partitions $maximum "<= $insertion_limit" [judge_at_most $maximum $insertion_limit] \
+      "[llength $all_partitions] registers"
+    add_row insertion_min partitions $minimum "" info
+    add_row insertion_skew partitions $skew "<= $skew_limit" [judge_at_most $skew $skew_limit]
+    if {[llength $all_memories]} {
+      set maximum [tcl::mathfunc::max {*}$all_memories]
+      add_row insertion_max "partition memories" $maximum "<= $insertion_limit" [judge_at_most $maximum $insertion_limit] \
+        "[llength $all_memories] clock pins"
+    }
   }
+
+  # CLOCK BALANCE
+  # Both means take the midway rising arrival above, over registers only, so
+  # the memories stay out on both sides. The tree is the same in shift mode,
+  # where the clock gates are held open, and the row is judged there as well.
+  set top_latencies [dict get $sinks {top registers}]
+  set top_mean [expr {[tcl::mathop::+ {*}$top_latencies] / double([llength $top_latencies])}]
+  set partition_mean [expr {[tcl::mathop::+ {*}$all_partitions] / double([llength $all_partitions])}]
+  set balance [expr {$top_mean - $partition_mean}]
+  add_row clock_mean top $top_mean "" info "[llength $top_latencies] registers"
+  add_row clock_mean partitions $partition_mean "" info "[llength $all_partitions] registers"
+  add_row clock_balance clk $balance "abs <= $balance_limit" [expr {abs($balance) <= $balance_limit ? "pass" : "FAIL"}] \
+    "top mean minus partition mean"
 }
 
 # RESULTS
