@@ -512,14 +512,20 @@ buffers and flops.
      - 90 ps
      - specification's limit 100 ps
 
-The top's own registers get their tree from the tree builder, started at the
-port, which is then hung on a tap behind the trunk's first repeater. Buffers at
-its root delay it until its mean arrival is within half a buffer of the
-partitions' registers, that is the arrival at their pins plus the mean register
-latency that the partition's slow timing view reports. This keeps the
-broadcast, link and configuration registers in step with the partitions. Port registers are kept within 30 ps of the mean clock arrival. Port
-budgets count from the mean clock arrival at the registers, so the insertion
-does not consume them.
+The top's own registers take the clock from a tap at the trunk's root, beside
+the branches to the partitions, so that they share the whole trunk with every
+partition pin. The tree builder grows their tree from the tap with SLVT
+buffers, and a short chain of buffers at the tap delays it until the mean
+arrival at the top's registers meets the mean over the partitions' registers at
+the slow and at the fast corner. Each corner's target is the arrival at the
+partitions' clock pins plus the mean register latency that the partition's
+timing view of that corner reports. The top's registers launch into and capture
+from the partitions, and the port budgets count from a top register at the
+top's mean arrival, so this keeps the broadcast, link, configuration and port
+registers in step with the partitions at both corners. Port registers are kept
+within 30 ps of the mean clock arrival. Port budgets count from the mean clock
+arrival at the registers, so the insertion does not consume them. Flat timing
+holds the two means within 10 ps of each other at both corners.
 
 ``hclk`` serves only the register port and its side of the crossings. Its tree
 stays in the southwest corner of the strip.
@@ -549,17 +555,65 @@ leave the equalizer about half the slice and pack it past 90%.
 The strip holds the register port, the crossings and the reset synchronizers at
 the southwest corner, near their pins, and the estimator and broadcast registers
 near the centre, next to the tone pins. The link registers sit in the channels.
-The register port, the link registers and the configuration broadcast
-registers are held by placement guides. The broadcast registers drive the
-configuration pins of all eight partitions, so their guide is in the middle of
-the strip, no more than half the block from any partition. A guide for the
-estimator left too little room outside it, and legalization then moved cells
-up to 220 um.
+The register port and the link registers are held by placement guides. The
+estimator has one guide in the middle of the strip, around the tone pins, and
+timing-driven global placement orders its pipeline inside it. The guide is
+released before legalization, so that the buffers that repair puts on the
+estimator's nets can stand among its cells.
+
+Every net that reaches all eight partitions from inside the top (the 64 bits of
+coupling taps, the configuration bits and the partitions' resets) is driven
+from the middle of the strip. Its driver stands in a block of rows below the
+clock trunk, and two BUFx12f buffers beside it drive the four west and the four
+east partitions on M6 and M7. The register port's snapshot of the taps hangs on
+the west branch. The nets that bring the configuration registers their data
+from the register port's DSP copies are routed on M6 and M7 as well.
 
 ``fft_valid`` enters at the centre of the south edge and must reach the
 ``in_valid`` pin of every partition, up to half the block away. A balanced tree
 of buffers from the middle of the strip, routed on M6 and M7, gives every
 partition the same delay (run 13).
+
+Top of release 1.3
+------------------
+
+Release 1.3 lays out the top anew around the partition of release 1.2, whose
+layout, views and sign-off stay as they are. The routed top of release 1.2
+(run 20's layout, counted in runs/top_added_cells.rst) held 29,796 of the top's
+own cells against 17,331 from synthesis. We change four things, each where its
+cause arises:
+
+- Clock. The top's tree hung behind the trunk's first repeater and was delayed
+  by LVT buffers to the partitions' mean at the slow corner alone. Cell delays
+  scale more from fast to slow than the partitions' wire-heavy branches do, so
+  at the fast corner the top's registers, and with them the port budgets'
+  reference, came about 30 ps early, and the ``fft`` inputs took 1,817 hold
+  buffers, about three a bit. Flat timing of release 1.2 puts the top's mean
+  38.1 ps (SS) and 45.7 ps (FF) before the partitions'. Past the trunk's root
+  the partitions' clock takes 311 ps (SS) and 190 ps (FF), a ratio of 1.64,
+  while LVT and RVT buffers scale by 1.7 to 2.1 and SLVT buffers by 1.5 to 1.8
+  (the kit's Liberty). The new tree starts at the trunk's root, is built of
+  SLVT buffers, and a chain of LVT, RVT and SLVT buffers at its tap, chosen by
+  trial at both corners after the tree and again on the global routes, makes
+  up the rest. The tone registers are on this tree like all others; in release
+  1.2 they sat on a leaf 45 ps later than the reference and took 289 hold
+  buffers.
+- Estimator. It spread from the strip up into channels 2 to 4 (5,341
+  synthesized cells), so its pipeline ran across the die and was rebuffered.
+  It now has one guide around the tone pins and the tap broadcast's root.
+- Broadcasts. Repair put 1,041 buffers on the configuration broadcast and 664
+  on the taps, sized against the average wire of all layers. Both are now
+  distributed by script from the middle of the strip on M6 and M7, as the
+  ``fft_valid`` tree is.
+- Scan order. The chains were stitched by location before the clock tree
+  existed, so consecutive flops sat on different leaves, and shift took 713
+  hold buffers. The top's own chains are now ordered again after the tree, leaf
+  by leaf.
+
+The outline, the partitions' positions, the pins, the layers, the port budgets
+and their reference (the interface specification, section Top ports)
+and the repair margins of release 1.2 do not change. Nothing in these changes
+adds a timing exception.
 
 Outline
 -------
@@ -691,12 +745,16 @@ The first stage of every two-flop synchronizer also stays a plain flop off the
 chains, because a scanned first stage would feed the chain as well as the
 second stage. The second stages are scanned. Flops are swapped for scan flops
 after the floorplan and stitched by location after global placement. The
-partition's chains hold 1,065 and 1,064 flops, and the top's own chains 1,365,
-1,365 (``clk``) and 1,138 (``hclk``) in release 1.0 (the scan shift check). The scan flop has only an inverting
-output, so every stage of a chain inverts. Release 1.1's ECO swaps its five
-new plain flops for scan flops and puts each in front of the nearest chain
-flop of its clock (1,365, 1,368 and 1,140 flops), and the two flops of the
-new reset synchronizer stay off the chains.
+top's own chains are then ordered again after the clock tree: the flops of one
+clock leaf follow each other, nearest first, and the leaves are visited from
+the chain's scan input on, nearest first, with a later leaf counted as farther,
+so that a chain tends to pass from later leaves to earlier ones. The chains keep
+their flops. The partition's chains hold 1,065 and 1,064 flops, and the top's
+own chains 1,365, 1,365 (``clk``) and 1,138 (``hclk``) in release 1.0 (the scan
+shift check). The scan flop has only an inverting output, so every stage of a
+chain inverts. Release 1.1's ECO swapped its five new plain flops for scan
+flops (1,365, 1,368 and 1,140 flops), and the two flops of the new reset
+synchronizer stay off the chains.
 ``rst_n`` and ``hresetn`` are held high in test, so the synchronous resets stay
 inactive during shift and capture. Clock gates take ``scan_en`` on their test
 enable through the wrapper ``fdeq_clock_gate``.
