@@ -147,12 +147,12 @@ $(HANDOFF_DIR)/MANIFEST.rst: $(HANDOFF_FILES) $(HANDOFF_SOURCES) scripts/handoff
 
 # READ-BACK
 # Every file of the set must agree with its row of the manifest. The top's
-# set is then read by openroad as chip integration reads it, in every mode
+# set is then read by laypnr as chip integration reads it, in every mode
 # at the slow and fast corners. Every session runs, and the target fails at
 # the end if one of them failed. $(1) set, $(2) mode, $(3) corner, $(4) log.
 handoff_check_session = HANDOFF_SET=$(1) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
 	HANDOFF_UNANNOTATED_LIMIT=$(HANDOFF_UNANNOTATED_LIMIT) \
-	openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff_check.tcl > $(4) 2>&1
+	laypnr -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff_check.tcl > $(4) 2>&1
 
 # The checks read the set that make handoff wrote, and never write it
 # again, so they need no run label. A missing set fails.
