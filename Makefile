@@ -83,7 +83,7 @@ $(foreach corner,slow typical fast,$(eval $(call stage_stamp,$(PART_STAMPS)/view
 $(eval $(call stage_stamp,$(PART_STAMPS)/timing.sha256,flow/scripts/fdeq_part_timing.tcl $(PART_SDC) $(PLATFORM_STAMP),NUM_CORES=$(NUM_CORES)))
 $(eval $(call stage_stamp,$(PART_STAMPS)/def.sha256,flow/scripts/write_def.tcl,))
 
-.PHONY: platform synth-part place-part final-part counts check-floorplan check-floorplan-bad views-part image-part timing-part
+.PHONY: platform synth-part place-part final-part counts views-part image-part timing-part
 
 platform:
 	flow/kit/make_platform.sh $(PLATFORM_DIR)
@@ -119,25 +119,11 @@ counts: $(PART_DIR)/synth_span1/fdeq_part.v $(PART_DIR)/synth_span2/fdeq_part.v 
 	    --macro fakeregfile_64x64; \
 	done
 
-# FLOORPLAN CHECK
-CHECK_FLOORPLAN = FLOORPLAN_DEF=$(PART_DIR)/2_floorplan.def PART_CONFIG=flow/fdeq_part/config.mk \
-	openroad -exit -no_init scripts/check_floorplan.tcl
-
-check-floorplan: $(PART_DIR)/2_floorplan.def $(PART_DIR)/3_place.def
-	PLACED_DEF=$(PART_DIR)/3_place.def $(CHECK_FLOORPLAN)
-
-# The check must fail on a copy whose output bin and tap pins traded places.
-check-floorplan-bad: $(PART_DIR)/2_floorplan.def $(PART_DIR)/3_place.def
-	python3 tests/cases/swap_def_pins.py $(PART_DIR)/3_place.def $(PART_DIR)/3_place_swapped.def
-	if PLACED_DEF=$(PART_DIR)/3_place_swapped.def $(CHECK_FLOORPLAN) > $(PART_DIR)/3_place_swapped.log 2>&1; then \
-	  echo "error: the floorplan check passed a partition with misplaced pins"; exit 1; \
-	fi
-	grep '^FAIL' $(PART_DIR)/3_place_swapped.log
-
 views-part: $(PART_DIR)/views/fdeq_part.lef $(PART_DIR)/views/fdeq_part_slow.lib \
 	$(PART_DIR)/views/fdeq_part_typical.lib $(PART_DIR)/views/fdeq_part_fast.lib
 
 include tools/tools.mk
+include tools/checks.mk
 include eco/partition_eco.mk
 
 # The top is built around the partition of release 1.2.
