@@ -519,7 +519,14 @@ buffers, and a short chain of buffers at the tap delays it until the mean
 arrival at the top's registers meets the mean over the partitions' registers at
 the slow and at the fast corner. Each corner's target is the arrival at the
 partitions' clock pins plus the mean register latency that the partition's
-timing view of that corner reports. The top's registers launch into and capture
+timing view of that corner reports, plus 12 ps that flat timing finds beyond
+the views (run 33). The chain is chosen by trial, one insertion, removal or
+change of threshold at a time, measuring both corners after each: after the
+tree on placement wires, and again on the extracted wires of the routed top,
+in its ECO stage. The estimates put the top's registers 4 to 28 ps later than
+their extracted arrival (runs 32 to 35), so only the second choice counts.
+A third round on the global routes moved the chain by those errors ahead of
+hold repair, and the ``fft`` inputs then took 1,009 hold buffers (run 34). The top's registers launch into and capture
 from the partitions, and the port budgets count from a top register at the
 top's mean arrival, so this keeps the broadcast, link, configuration and port
 registers in step with the partitions at both corners. Port registers are kept
@@ -563,11 +570,14 @@ estimator's nets can stand among its cells.
 
 Every net that reaches all eight partitions from inside the top (the 64 bits of
 coupling taps, the configuration bits and the partitions' resets) is driven
-from the middle of the strip. Its driver stands in a block of rows below the
-clock trunk, and two BUFx12f buffers beside it drive the four west and the four
-east partitions on M6 and M7. The register port's snapshot of the taps hangs on
-the west branch. The nets that bring the configuration registers their data
-from the register port's DSP copies are routed on M6 and M7 as well.
+from the middle of the strip. Its driver, and the register behind it where
+the driver inverts a register's output, stand in a block of rows below the
+clock trunk. Two BUFx12f buffers beside the driver drive the four west and the
+four east partitions on M6 and M7, each with a repeater half way out, because a
+single 200 um wire gave 430 ps of slew against the 320 ps limit (run 32). The
+register port's snapshot of the taps hangs on the west branch. The nets that
+bring these registers their data, from the register port's DSP copies and from
+the smoothers, are routed on M6 and M7 as well.
 
 ``fft_valid`` enters at the centre of the south edge and must reach the
 ``in_valid`` pin of every partition, up to half the block away. A balanced tree
@@ -594,8 +604,8 @@ cause arises:
   while LVT and RVT buffers scale by 1.7 to 2.1 and SLVT buffers by 1.5 to 1.8
   (the kit's Liberty). The new tree starts at the trunk's root, is built of
   SLVT buffers, and a chain of LVT, RVT and SLVT buffers at its tap, chosen by
-  trial at both corners after the tree and again on the global routes, makes
-  up the rest. The tone registers are on this tree like all others; in release
+  trial at both corners after the tree and again on the extracted wires,
+  makes up the rest. The tone registers are on this tree like all others; in release
   1.2 they sat on a leaf 45 ps later than the reference and took 289 hold
   buffers.
 - Estimator. It spread from the strip up into channels 2 to 4 (5,341

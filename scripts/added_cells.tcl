@@ -140,6 +140,7 @@ set classes {
   {clock trunk}        {^clk_trunk_ ^clk_tree_[01]+$ ^clk_own_tap$}
   {clock balance}      {^clk_own_delay[0-9]*$}
   {valid tree}         {^valid_tree(_[01]+)?$}
+  {broadcast trees}    {^broadcast_}
 }
 set class_names [concat {{synthesized logic} {tie cells}} [dict keys $classes]]
 

@@ -15,3 +15,15 @@ lef = "build/fdeq_part_eco/views/fdeq_part.lef"
 gds = "build/fdeq_part_eco/final/fdeq_part.gds"
 lib = { slow = "build/fdeq_part_eco/views/fdeq_part_slow.lib", fast = "build/fdeq_part_eco/views/fdeq_part_fast.lib", typical = "build/fdeq_part_eco/views/fdeq_part_typical.lib" }
 report = "build/signoff/fdeq_part_eco/report.json"
+
+# TARGETS OF THE RELEASE
+# The top's own cells and its own power at the workload: the partitions
+# count as macros, each with its own run's power.
+[[goal]]
+figure = "placed_cells"
+max = 25000
+
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 15.9

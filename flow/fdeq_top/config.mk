@@ -57,12 +57,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PORT_BUFFER = BUFx3_ASAP7_75t_SL
 export BROADCAST_BUFFER = BUFx12f_ASAP7_75t_L
+export BROADCAST_ROWS = 24
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_broadcast.tcl
 export POST_RESIZE_TCL = $(TOP_SCRIPTS)/top_repair.tcl
 
 # SCAN CHAINS
 # Chains 0 to 15 belong to the partitions and pass through the top's ports
 # to their pins. The top's own flops take the last three.
-export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_post_global_place.tcl
 export SCAN_CHAINS = clk:16,17 hclk:18
 
 # REPORTS
@@ -73,15 +75,27 @@ export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_layer_rc.tcl
 # CLOCK TREE
 # The trunk from the clock port to the partitions' clock pins is built by
 # script from BUFx12f repeaters, at most 80 um apart. The tree builder makes
-# only the trees of the top's own registers and of hclk, and the top's tree
-# is then delayed to the mean register latency inside the partitions, which
-# the slow timing view's session writes.
+# only the trees of the top's own registers, from a tap at the trunk's
+# root, and of hclk, both of SLVT buffers. The top's tree is then delayed to
+# the mean register latency inside the partitions at both corners, which
+# the partition's timing view sessions write, with a chain of the balance
+# buffers chosen by trial. The views take an ideal edge at the clock pin,
+# and sign-off extracts the top again: flat timing of run 33 put the top's
+# registers 7.8 ps (SS) and 5.9 ps (FF) before the partitions', where the
+# flow's own measure with the views and an offset of 5 ps had 0.9 and
+# 1.3 ps. PART_CLOCK_OFFSET takes 12 ps.
 export TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export TRUNK_REPEATER_DISTANCE = 80
-export BALANCE_BUFFER = BUFx4_ASAP7_75t_L
-$(if $(wildcard $(PART_CLOCK_FILE)),,$(error PART_CLOCK_FILE does not name a file))
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export BALANCE_BUFFERS = BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R
+export BALANCE_TOLERANCE = 2
+export PART_CLOCK_OFFSET = 12
+$(foreach file,PART_CLOCK_FILE PART_FAST_CLOCK_FILE,$(if $(wildcard $($(file))),,$(error $(file) does not name a file)))
 export PART_CLOCK_LATENCY := $(shell cat $(PART_CLOCK_FILE))
-export CLOCK_WIRE_LAYER = M5
+export PART_CLOCK_LATENCY_FAST := $(shell cat $(PART_FAST_CLOCK_FILE))
+# The top's clock nets are routed on M6 and M7, so the tree is sized, and
+# the balance measured, against M6.
+export CLOCK_WIRE_LAYER = M6
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_post_cts.tcl

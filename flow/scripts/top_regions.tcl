@@ -89,16 +89,28 @@ set width [expr {[cell_area $register_port] / $fill / $strip_height}]
 set west_end [expr {[$core xMin] + $side_band}]
 make_guide register_port $register_port $west_end $strip_bottom [expr {$west_end + $width}] $strip_top
 
-# CONFIGURATION BROADCAST
-# The registers that drive the partitions' configuration pins sit in the
-# middle of the strip, so that no partition is more than half the block
-# away. Left free, they followed their drivers into the register port's
-# corner, and the nets to the east partitions took hundreds of repair
-# buffers.
-set broadcast [members {part_}]
-set width [expr {max([cell_area $broadcast] / $fill / $strip_height, 4.0 * $dbu)}]
+# ESTIMATOR
+# The estimator takes one guide in the middle of the strip, around the tone
+# pins and the broadcast registers of the taps, which are placed with their
+# distribution before global placement. Inside the guide, timing-driven
+# placement orders the pipeline. Bands for its stages in a fixed order ran
+# the signals that all four scaling products or both correlators share
+# (the reciprocal, the tone) 50 to 100 um along the strip. Repair then
+# rebuilt 6,000 cells of logic to meet the clock, or missed it by 158 ps. Left free, the estimator spread from
+# the strip up into the channels beside the middle partitions.
+set estimator {}
+foreach inst [members {u_est.}] {
+  if {![string match u_est.broadcast* [string map {\\ {}} [$inst getName]]]} {
+    lappend estimator $inst
+  }
+}
+set width [expr {[cell_area $estimator] / $fill / $strip_height}]
 set middle [expr {([$core xMin] + [$core xMax]) / 2.0}]
-make_guide config_broadcast $broadcast [expr {$middle - $width / 2}] $strip_bottom [expr {$middle + $width / 2}] $strip_top
+set estimator_west [expr {$middle - $width / 2}]
+if {$estimator_west < $west_end + [cell_area $register_port] / $fill / $strip_height} {
+  error "the estimator's guide reaches into the register port's"
+}
+make_guide estimator $estimator $estimator_west $strip_bottom [expr {$middle + $width / 2}] $strip_top
 
 # LINK REGISTERS
 # Each channel holds the link registers between its two partitions, level
