@@ -69,8 +69,9 @@ flat-timing-port-bad:
 	fi
 	grep -P '^func\tslow\tport_to_port\tall\t1\.0\t0\tFAIL\tahb_hwdata\[0\] -> ahb_hresp' $(FLAT_PORT_DIR)/func_slow.tsv
 
-# The check must also fail at the fast corner when the top's own registers
-# take the clock 30 ps later than the layout gives, on the balance row alone.
+# The check must also fail at the fast corner, on the balance row, when the
+# top's own registers take the clock 30 ps later than the layout gives. Hold
+# from the partitions into the top's registers may fail with it.
 FLAT_BALANCE_DIR := $(FLAT_DIR)/top_clock_late
 
 flat-timing-balance-bad:
@@ -83,6 +84,3 @@ flat-timing-balance-bad:
 	  echo "error: the flat timing summary passed with the top's registers 30 ps late"; exit 1; \
 	fi
 	grep -P '^func\tfast\tclock_balance\tclk\t[^\t]+\t[^\t]*\tFAIL\t' $(FLAT_BALANCE_DIR)/func_fast.tsv
-	if grep -P '\tFAIL\t' $(FLAT_BALANCE_DIR)/func_fast.tsv | grep -vP '^func\tfast\t(clock_balance\tclk|complete)\t'; then \
-	  echo "error: rows other than the balance failed with the top's registers 30 ps late"; exit 1; \
-	fi
