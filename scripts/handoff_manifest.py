@@ -255,7 +255,8 @@ origin = (f"These are the RTL, testbench and simulation models that the netlists
 patches = args.patches.split()
 if patches:
     origin += " with the patches " + ", ".join(f"``{patch}``" for patch in patches) + " applied in that order"
-origin += ". The checkout's ``rtl`` and ``tb`` hold release 1.0, from which the ECO bases are rebuilt."
+origin += (". The checkout's ``rtl/part`` holds the partition's RTL as frozen for its ECO base, so the partition's "
+           "alignment buffer is the patched copy here.")
 
 rules_name = rule_files[0].name
 text = f"""Leonids-FDEQ hand-off views
