@@ -10,14 +10,22 @@ from collections import defaultdict
 
 import klayout.db
 
-parser = argparse.ArgumentParser(description="List the 10 um DRC windows that an ECO changed, and the draws of the sign-off deck that checked each.")
-parser.add_argument("final", help="final DEF of the ECO'd level")
-parser.add_argument("changes", help="change report (TSV) of the functional ECO")
-parser.add_argument("draws", nargs="+", metavar="[LABEL=]FOLDER", help="DRC folder of a sign-off run, or the run's folder that holds drc/")
-parser.add_argument("--base", required=True, help="DEF before the ECO, for the sites of removed cells")
-parser.add_argument("--lef", action="append", required=True, help="technology or cell LEF, repeated")
+parser = argparse.ArgumentParser(description="List the 10 um DRC windows that an ECO changed, or every window of a level, and the draws of the sign-off deck that checked each.")
+parser.add_argument("final", help="final DEF of the level")
+parser.add_argument("inputs", nargs="+", metavar="[CHANGES] [LABEL=]FOLDER",
+                    help="change report (TSV) of the functional ECO, left out with --all, then the DRC folder of each sign-off run, or the run's folder that holds drc/")
+parser.add_argument("--all", action="store_true", dest="every", help="list every window of the die, and the judged markers of every draw")
+parser.add_argument("--fail-uncovered", action="store_true", help="with --all, fail when a window was never drawn")
+parser.add_argument("--base", help="DEF before the ECO, for the sites of removed cells")
+parser.add_argument("--lef", action="append", required=True, help="technology, cell or macro LEF, repeated")
 parser.add_argument("-j", "--jobs", type=int, default=4)
-args = parser.parse_args()
+args = parser.parse_intermixed_args()
+if args.every:
+    changes_path, draw_arguments = None, args.inputs
+elif args.base is None or len(args.inputs) < 2:
+    parser.error("the windows of an ECO need --base, a change report and at least one draw")
+else:
+    changes_path, draw_arguments = args.inputs[0], args.inputs[1:]
 
 PITCH_UM = 10
 SWAPPED = {"E", "W", "FE", "FW"}
@@ -45,20 +53,21 @@ def read_lines(path):
 
 
 # CHANGE REPORT
-lines = read_lines(args.changes)
-if not lines or lines[0].split("\t") != ["kind", "name", "before", "after"]:
-    fail(f"{args.changes} is not a change report")
 changes = defaultdict(list)
-for number, line in enumerate(lines[1:], start=2):
-    fields = line.split("\t")
-    if len(fields) != 4:
-        fail(f"{args.changes}:{number}: {len(fields)} fields, expected 4")
-    kind = fields[0]
-    if kind not in PLACED | WIRED | OTHER_KINDS | {"removed"}:
-        fail(f"{args.changes}:{number}: unknown kind {kind!r}")
-    changes[kind].append(fields[1:])
-if not any(changes[kind] for kind in PLACED | WIRED | {"removed"}):
-    fail(f"{args.changes} lists no placed, removed or rerouted object")
+if not args.every:
+    lines = read_lines(changes_path)
+    if not lines or lines[0].split("\t") != ["kind", "name", "before", "after"]:
+        fail(f"{changes_path} is not a change report")
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != 4:
+            fail(f"{changes_path}:{number}: {len(fields)} fields, expected 4")
+        kind = fields[0]
+        if kind not in PLACED | WIRED | OTHER_KINDS | {"removed"}:
+            fail(f"{changes_path}:{number}: unknown kind {kind!r}")
+        changes[kind].append(fields[1:])
+    if not any(changes[kind] for kind in PLACED | WIRED | {"removed"}):
+        fail(f"{changes_path} lists no placed, removed or rerouted object")
 
 
 # LEF
@@ -279,15 +288,18 @@ def cell_box(name, master, x, y, orient, units):
 
 # CHANGED WINDOWS
 # The deck splits the die evenly into as many windows a side as 10 um
-# windows would need, counted from its lower left corner. On the top they
-# are 9.99 um squares, on the partition 8.95 by 9.94 um.
+# windows would need, counted from its lower left corner. It takes the die
+# from the extent of the GDS, which is the DEF's die area as long as no
+# shape lies outside it. On the top the windows are 9.99 um squares, on the
+# partition 8.95 by 9.94 um.
 placed_names = {unescape(name) for kind in PLACED for name, _, _ in changes[kind]}
 net_names = {unescape(name) for kind in WIRED for name, _, _ in changes[kind]}
 removed = {unescape(name) for name, _, _ in changes["removed"]}
 final = read_def(args.final, placed_names, net_names)
-base = read_def(args.base, removed, set())
-if base["units"] != final["units"] or base["die"] != final["die"]:
-    fail(f"{args.base} and {args.final} differ in units or die area")
+if not args.every:
+    base = read_def(args.base, removed, set())
+    if base["units"] != final["units"] or base["die"] != final["die"]:
+        fail(f"{args.base} and {args.final} differ in units or die area")
 units = final["units"]
 die_x, die_y, die_right, die_top = final["die"]
 columns = math.ceil((die_right - die_x) / (PITCH_UM * units))
@@ -417,10 +429,54 @@ def run_summary(folder, count):
     return check.get("status", "-"), violations
 
 
-draws = [drc_folder(argument) for argument in args.draws]
+def deck_result(folder, paths):
+    """The DRC check's status and judged markers (rule, box in um) of a draw whose deck ran on every window in its folder."""
+    path = os.path.join(os.path.dirname(folder), "report.json")
+    try:
+        with open(path) as handle:
+            check = json.load(handle)["checks"]["drc"]
+        statuses = {item["name"]: item["status"] for item in check["items"]}
+        notes = list(check["notes"])
+        violations = check["figures"]["drc_violations"]["value"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(f"{path} has no DRC result: {error}")
+    if statuses.get("deck") != "pass":
+        fail(f"{path}: the deck did not run ({check.get('status')})")
+    failed = sorted(name for name, status in statuses.items() if status != "pass" and not name.startswith("rule/"))
+    if failed:
+        fail(f"{path}: the DRC check failed in {', '.join(failed)}")
+
+    ran, total = len(paths), columns * rows
+    for note in notes:
+        match = re.search(r"ran on (\d+) of the die's (\d+) windows", note)
+        if match:
+            ran, total = int(match.group(1)), int(match.group(2))
+    if (ran, total) != (len(paths), columns * rows):
+        fail(f"{path}: the deck ran on {ran} of {total} windows, but {folder} holds {len(paths)} of {columns * rows}")
+    unread = [os.path.basename(window) for window in paths if not os.path.exists(window[:-len(".gds")] + ".lyrdb")]
+    if unread:
+        fail(f"{folder}: the deck wrote no markers file for {', '.join(unread)}")
+
+    judged = {name[len("rule/"):] for name, status in statuses.items() if name.startswith("rule/")}
+    markers = []
+    listing = os.path.join(folder, "violations.txt")
+    for number, line in enumerate(read_lines(listing), start=1):
+        words = line.split()
+        if len(words) != 5 or not all(re.fullmatch(r"-?\d+(\.\d*)?(e-?\d+)?", word) for word in words[1:]):
+            fail(f"{listing}:{number}: not a rule and a box")
+        if words[0] in judged:
+            markers.append((words[0], tuple(float(word) for word in words[1:])))
+    if len(markers) != violations or judged - {rule for rule, _ in markers}:
+        fail(f"{path} counts {violations} judged markers in {len(judged)} rules, but {listing} lists {len(markers)}")
+    return check["status"], markers
+
+
+draws = [drc_folder(argument) for argument in draw_arguments]
 labels = [label for label, _, _ in draws]
 if len(set(labels)) != len(labels):
     fail(f"two draws share a label: {', '.join(labels)}")
+if args.every:
+    results = {label: deck_result(folder, paths) for label, folder, paths in draws}
 with multiprocessing.get_context("fork").Pool(max(1, args.jobs)) as pool:
     found = {path: (square, error) for path, square, error in pool.map(locate, [path for _, _, paths in draws for path in paths])}
 checked = defaultdict(list)
@@ -435,8 +491,12 @@ for label, folder, paths in draws:
             fail(f"{path} repeats window {square} of the same draw")
         squares.add(square)
         checked[square].append(label)
-    status, violations = run_summary(folder, len(paths))
-    summaries.append((label, len(paths), len(squares & set(changed)), status, violations))
+    if args.every:
+        status, markers = results[label]
+        summaries.append((label, len(paths), status, len(markers)))
+    else:
+        status, violations = run_summary(folder, len(paths))
+        summaries.append((label, len(paths), len(squares & set(changed)), status, violations))
 
 
 # REPORT
@@ -444,19 +504,68 @@ def window_name(square):
     return f"x{(die_x + square[0] * pitch_x) / units:.1f} y{(die_y + square[1] * pitch_y) / units:.1f}"
 
 
-ordered = sorted(changed, key=lambda square: (square[1], square[0]))
-unchecked = [square for square in ordered if not checked[square]]
+def squares_touched(box):
+    """Windows that a box in um touches, edges included, as the deck counts a marker."""
+    x1, y1, x2, y2 = (value * units for value in box)
+    return [(column, row)
+            for column in range(max(0, math.floor((x1 - die_x) / pitch_x)), min(columns, math.floor((x2 - die_x) / pitch_x) + 1))
+            for row in range(max(0, math.floor((y1 - die_y) / pitch_y)), min(rows, math.floor((y2 - die_y) / pitch_y) + 1))]
+
+
+def touches(first, second):
+    return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
+
+
 print(f"{final['name']}: {columns} x {rows} windows of {pitch_x / units:.3f} by {pitch_y / units:.3f} um, named by their lower left corner in um")
 print()
-print(f"{'draw':<16} {'windows':>7} {'changed':>7}  {'drc':<6} {'violations':>10}")
-for label, count, hits, status, violations in summaries:
-    print(f"{label:<16} {count:>7} {hits:>7}  {status:<6} {violations:>10}")
-print()
-print(f"{'window':<14} {'cells':>5} {'sites':>5} {'nets':>5}  checked by")
-for square in ordered:
-    groups = changed[square]
-    print(f"{window_name(square):<14} {len(groups['cells']):>5} {len(groups['sites']):>5} {len(groups['nets']):>5}  {', '.join(checked[square]) or '-'}")
-print()
-print(f"windows changed {len(changed)}, checked {len(changed) - len(unchecked)}, never drawn {len(unchecked)} after {len(draws)} draws")
-if unchecked:
-    print("never drawn: " + ", ".join(window_name(square) for square in unchecked))
+if args.every:
+    every = sorted(((column, row) for column in range(columns) for row in range(rows)), key=lambda square: (square[1], square[0]))
+    unchecked = [square for square in every if not checked[square]]
+    print(f"{'draw':<16} {'windows':>7}  {'drc':<6} {'judged':>6}")
+    for label, count, status, judged in summaries:
+        print(f"{label:<16} {count:>7}  {status:<6} {judged:>6}")
+    print()
+    print(f"{'window':<14} {'draws':>5}  checked by")
+    for square in every:
+        print(f"{window_name(square):<14} {len(checked[square]):>5}  {', '.join(checked[square]) or '-'}")
+    print()
+    print(f"windows {len(every)}, covered {len(every) - len(unchecked)}, never drawn {len(unchecked)} after {len(draws)} draws")
+    if unchecked:
+        print("never drawn: " + ", ".join(window_name(square) for square in unchecked))
+
+    # JUDGED MARKERS
+    # The whole DEF is read again only when there are markers to place.
+    marked = [(label, rule, box) for label, _, _ in draws for rule, box in results[label][1]]
+    if marked:
+        placed = read_def(args.final, None, None)
+        cell_boxes = {name: cell_box(name, *place, units) for name, place in placed["cells"].items()}
+        net_boxes = {name: wire_boxes(tokens, placed) for name, tokens in placed["nets"].items()}
+        print()
+        print(f"{'draw':<16} {'rule':<16} {'window':<14} marker (um), cells and nets there")
+        for label, rule, box in marked:
+            area = tuple(round(value * units) for value in box)
+            cells = sorted(name for name, cell in cell_boxes.items() if touches(cell, area))
+            nets = sorted(name for name, boxes in net_boxes.items() if any(touches(wire, area) for wire in boxes))
+            where = ", ".join(window_name(square) for square in squares_touched(box)) or "outside the die"
+            print(f"{label:<16} {rule:<16} {where:<14} {' '.join(f'{value:g}' for value in box)}")
+            print(f"{'':<48} cells {', '.join(cells) or '-'}")
+            print(f"{'':<48} nets {', '.join(nets) or '-'}")
+        fail(f"judged markers {len(marked)} in {len({label for label, _, _ in marked})} of {len(draws)} draws")
+    print("judged markers: none")
+    if unchecked and args.fail_uncovered:
+        fail(f"{len(unchecked)} of {len(every)} windows were never drawn")
+else:
+    ordered = sorted(changed, key=lambda square: (square[1], square[0]))
+    unchecked = [square for square in ordered if not checked[square]]
+    print(f"{'draw':<16} {'windows':>7} {'changed':>7}  {'drc':<6} {'violations':>10}")
+    for label, count, hits, status, violations in summaries:
+        print(f"{label:<16} {count:>7} {hits:>7}  {status:<6} {violations:>10}")
+    print()
+    print(f"{'window':<14} {'cells':>5} {'sites':>5} {'nets':>5}  checked by")
+    for square in ordered:
+        groups = changed[square]
+        print(f"{window_name(square):<14} {len(groups['cells']):>5} {len(groups['sites']):>5} {len(groups['nets']):>5}  {', '.join(checked[square]) or '-'}")
+    print()
+    print(f"windows changed {len(changed)}, checked {len(changed) - len(unchecked)}, never drawn {len(unchecked)} after {len(draws)} draws")
+    if unchecked:
+        print("never drawn: " + ", ".join(window_name(square) for square in unchecked))
