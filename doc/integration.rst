@@ -81,12 +81,13 @@ BUFx12f repeaters, at most 80 um apart, carries it along the highest full row
 of the south strip to the middle of the block, where a balanced tree of three
 levels splits it to the eight partitions' clock pins at the middle of their
 south edges. The trunk is routed on M6 and M7, and each partition builds its
-own tree from its pin. The top's own registers hang on a tap behind the first
-repeater, with delay buffers at its root that bring them into step with the
-partitions' registers. ``hclk`` enters two pins above ``clk``, and its tree
-stays in the southwest corner.
+own tree from its pin. The top's own registers hang on a tap at the trunk's
+root, beside the partitions' branches, on a tree of SLVT buffers with a short
+chain of delay buffers at the tap that brings their mean arrival into step
+with the partitions' registers at both corners. ``hclk`` enters two pins
+above ``clk``, and its tree stays in the southwest corner.
 
-Flat timing of the run 21 layout gave these figures:
+Flat timing of the release 1.3 layout (runs 36 and 41) gave these figures:
 
 .. list-table::
    :header-rows: 1
@@ -97,29 +98,39 @@ Flat timing of the run 21 layout gave these figures:
      - FF
      - Limit
    * - ``clk`` insertion, pin to partition registers
-     - 442.6 to 464.0 ps
-     - 271.3 to 289.3 ps
+     - 473.3 to 501.0 ps
+     - 290.7 to 314.2 ps
      - 595 ps
    * - ``clk`` skew across all partitions
-     - 21.4 ps
-     - 18.0 ps
+     - 27.7 ps
+     - 23.5 ps
      - 100 ps
    * - ``clk`` insertion to the top's own registers, largest
-     - 422.9 ps
-     - 240.3 ps
+     - 514.7 ps
+     - 319.5 ps
      -
+   * - ``clk`` mean arrival, the top's own registers
+     - 496.1 ps
+     - 303.2 ps
+     -
+   * - ``clk`` mean arrival, the partitions' registers
+     - 486.8 ps
+     - 301.8 ps
+     - the top's within 10 ps
    * - ``clk`` mean arrival, all registers of the block
-     - 446.9 ps
-     - 273.1 ps
+     - 488.1 ps
+     - 302.0 ps
      -
    * - ``hclk`` mean arrival
-     - 196.8 ps
-     - 104.1 ps
+     - 142.1 ps
+     - 86.5 ps
      -
 
 The top's sign-off counts the port budgets from the mean arrival at the top's
-own registers, which the top's tree holds close to the partitions' at the
-slow corner and about 30 ps earlier at the fast one.
+own registers, which now stands within 10 ps of the partitions' at both
+corners, so the block's port budgets count from practically the same point
+at the top's sign-off and in flat timing. In release 1.2 the top's registers
+came 38.1 ps (SS) and 45.7 ps (FF) before the partitions'.
 
 The block's insertion is carried in its Liberty view as the clock tree path of
 the ``clk`` pin. The chip's spine must:
@@ -400,9 +411,10 @@ out of the view that sign-off reads. The block draws 197.1 mW at TT on the
 sustained workload, each partition 22.5 mW (run 21). Power and drop rest on
 the 2.5 mW and are estimates.
 
-With release 1.2 (run 30) the top's lumped drop is 3.14% and 2.79%, so the
-sums with it are 3.79% and 3.44%, and the spread-load figures and their sums
-are as in the table. The block draws 196.7 mW.
+With release 1.3 (run 36) the top's lumped drop is 3.14% and 2.79%, so the
+sums with it are 3.79% and 3.44%. The spread-load check gives 0.93% and
+0.87%, and the sums 1.58% and 1.52%. The block draws 196.1 mW, of which the
+top's own cells draw 16.19 mW.
 
 Test
 ====
@@ -410,26 +422,27 @@ Test
 The block has 19 scan chains on ``scan_in`` and ``scan_out``. Chains 0 to 17
 are on ``clk`` and chain 18 on ``hclk``. In shift mode ``test_mode`` and
 ``scan_en`` are 1 and ``rst_n`` and ``hresetn`` are held high. Ten synchronizer
-flops of the top are on no chain in release 1.0, and twelve in release 1.1,
-which adds the register port's reset synchronizer.
+flops of the top are on no chain in release 1.0, and twelve from release
+1.1 on, which adds the register port's reset synchronizer. From release 1.3
+the top's own chains (16, 17 and 18) follow its clock leaves, and hold
+1,367, 1,366 and 1,140 flops.
 
 Hand-off views
 ==============
 
 ``make handoff`` collects the views of both levels in build/handoff/, one
-folder a level, and writes build/handoff/MANIFEST.rst. In release 1.2 the
-partition's views are those of the ECO'd partition, and the top's are those
-of the release 1.1 top, with its GDS merged again around the 1.2 partition
-and its Liberty views written again from the partition's new ones.
-``HANDOFF_RUN`` names the run that writes the set, and is required. The
-manifest's header gives it, and ``make signoff`` passes a label of its own
-with its commit and start time.
+folder a level, and writes build/handoff/MANIFEST.rst. In release 1.3 the
+partition's views are those of the ECO'd partition of release 1.2, and the
+top's are those of the new top. ``HANDOFF_RUN`` names the run that writes the
+set, and is required. The manifest's header gives it, and ``make signoff``
+passes a label of its own with its commit and start time. ``make
+handoff-check`` reads the set that is there and needs no label.
 
 The set also holds the release's source tree under src/: the RTL, the
 testbench and the simulation models that the release's netlists were proved
-against, which is the checkout's rtl/, tb/ and sim/ with the patches of
-eco/ applied. The checkout's own rtl/ and tb/ hold release 1.0, because the
-ECO bases are rebuilt from them.
+against, which is the checkout's rtl/, tb/ and sim/ with
+eco/read_enable.patch applied. The checkout's own partition buffer stays as
+frozen for the partition's ECO base.
 
 .. list-table::
    :header-rows: 1
@@ -553,21 +566,25 @@ Open items
 
 The open items below concern chip integration.
 
-- Top IR drop (``fdeq_top_1_2:ir`` and ``ir_total`` in signoff/pending). The top
-  fails its 2.0% share on sign-off's lumped figure and passes on the
-  spread-load check (table under Power, run 21). The check stands in until
-  sign-off can take a block's current along its supply pins.
-- DRC coverage. Two draws of the sign-off deck covered 53 of the partition's
-  100 windows and 280 of the top's 968 (run 21). Of the windows that the ECOs
-  changed, 75 of the 1.1 top's 76 and 11 of the 1.2 partition's 14 were
-  checked (run records of release 1.2). The other windows have not been
-  checked. The deck also leaves markers in rules that stock blocks
+- Top IR drop (``fdeq_top_1_3:ir`` and ``ir_total`` in signoff/pending). The
+  top fails its 2.0% share on sign-off's figure, which draws each partition's
+  current at its centre height on its ten straps, and passes on the
+  spread-load check (table under Power). The check stands in until sign-off
+  can take a block's current along its supply pins.
+- Hold on the tone tap. 22 ``tone_data`` inputs miss hold at FF by up to
+  7.3 ps in sign-off (``fdeq_top_1_3:slack:hold/*``), so the tone tap's
+  source must give them at least that much more hold margin than the
+  specification's budget, until the top is fixed.
+- DRC coverage. Over the release's layout, 40 draws of the sign-off deck covered
+  92 of the partition's 100 windows (the eight left lie over its register
+  files) and 3 draws 367 of the top's 968, with no judged marker (runs 36 and
+  41). The other windows have not been checked. The deck also leaves markers in rules that stock blocks
   break too (10 rules in the partition, 16 at the top), which the chip's DRC
   will report.
 - Register file view. Its Liberty view is typical only, and the partition's
   SDC derates its arcs by 10%. Paths through it, the partition's timing views,
   power and drop are estimates. The bank mux read path is given in the note
   on the rebanking of the alignment buffer.
-- Cell count. The block of release 1.2 has 262,444 placed cells in run 30
-  (eight partitions of 29,081 and 29,796 in the top), against the plan's
-  238,000.
+- Cell count. The block of release 1.3 has 257,702 placed cells (eight
+  partitions of 29,081 and 25,054 in the top, runs 36 and 41), against the
+  plan's 238,000.

@@ -977,3 +977,11 @@ Release 1.2's ECO adds one cell to the routed partition and removes four,
 so a partition has 29,081 placed cells and the block 262,444. Its
 resynthesized netlist has 25,300 cells, because synthesis maps cones that
 did not change in other ways, and the patch takes none of them.
+
+Release 1.3's new top synthesizes to 17,456 cells and is placed at 25,054,
+so the block has 257,702 placed cells. The top's layout keeps 16,885 of the
+synthesized cells and adds 8,169: 4,709 rebuffers of timing-driven placement
+and setup repair, 1,437 port buffers, 970 cells of restructured logic, 440
+buffers of the broadcast distribution, 248 clock cells, 233 hold buffers and
+132 others (runs 36 and 41). The target of 25,000
+for the top's own cells is missed by 54 and stands open.

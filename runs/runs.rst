@@ -9,7 +9,9 @@ Runs 9 to 21 are the project's flow to GDS, from run 19 on through the ECO
 stage. Runs 23 to 27 are release 1.1's: its bench on the 1.0 RTL, two
 functional ECOs of the routed 1.0 top and the release runs. Runs 28 to 31
 are release 1.2's: its new tests on release 1.1, the functional ECO of the
-routed partition, the top's sign-off around it and the release run. Runs 11 to 13 were judged by a
+routed partition, the top's sign-off around it and the release run. Runs 32
+to 41 are release 1.3's: the new top around the 1.2 partition, its sign-off
+and the release run. Runs 11 to 13 were judged by a
 timing session on the routed database with its extracted parasitics, the
 others by whole sign-off runs. The register file has only a typical view, so
 paths through it are estimates.
@@ -308,6 +310,96 @@ paths through it are estimates.
      - 0
      - 0 / 0 (sampled windows)
      - 8,896 / 96,654 die
+   * - 32
+     - new top, first layout: tree from the trunk's root, broadcasts from the middle
+     - GDS, ECO stage
+     - +40.0 (flow, SS)
+     - 0
+     - -0.1 ps (flow, FF)
+     - 0
+     - not run
+     - 25,348 own cells
+   * - 33
+     - broadcast repeaters, balance on extracted wires in the ECO stage
+     - GDS, ECO stage, flat timing
+     - +48.5 (flow, SS)
+     - 0
+     - +2.0 ps (flow, FF)
+     - 0
+     - not run
+     - 25,451 own cells
+   * - 34
+     - offset 12 ps, port buffers meant as RVT
+     - GDS, ECO stage
+     - +42.9 (flow, SS)
+     - 0
+     - -0.2 ps (flow, FF)
+     - 0
+     - not run
+     - 27,170 own cells
+   * - 35
+     - no balance on global routes, clock wires priced on M6
+     - GDS, ECO stage, flat timing
+     - +32.7 (flow, SS)
+     - 0
+     - -0.03 ps (flow, FF)
+     - 0
+     - not run
+     - 25,054 own cells
+   * - 36
+     - ``make signoff`` on run 35's inputs
+     - GDS, whole sign-off runs, own checks, hand-off set
+     - 0 / 0 (worst +30.5 / +44.9, SS)
+     - 0 / 0
+     - +13.0 / -7.3 ps (FF, tone inputs)
+     - 0
+     - 0 / 0 (sampled windows)
+     - 8,896 / 96,654 die
+   * - 37
+     - global placement keeps none of its repairs
+     - GDS, ECO stage
+     - +16.9 (flow, SS)
+     - 0
+     - +1.6 ps (flow, FF)
+     - 0
+     - not run
+     - 27,226 own cells
+   * - 38
+     - tone registers on a leaf of their own
+     - GDS, ECO stage
+     - +41.0 (flow, SS)
+     - 0
+     - +0.2 ps (flow, FF)
+     - 0
+     - not run
+     - 26,582 own cells
+   * - 39
+     - the flow's power recovery after global routing
+     - stopped in global routing (power report needs one corner named)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 40
+     - tone registers a level up the top's tree
+     - stopped in the ECO stage (no room for its hold buffers)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 41
+     - release run of 1.3, ``make signoff``, ``make handoff`` and ``make handoff-check`` from a clean checkout of commit 4de4fcc
+     - GDS, whole sign-off runs, own checks, hand-off set and read-back
+     - 0 / 0 (worst +30.5 / +44.9, SS)
+     - 0 / 0
+     - +13.0 / -7.3 ps (FF, tone inputs, pending)
+     - 0
+     - 0 / 0 (sampled windows)
+     - 8,896 / 96,654 die
 
 Records: ``first_synthesis.rst`` (run 1), ``partition_placement.rst``
 (runs 2 and 6), ``top_placement.rst`` (runs 3 to 7),
@@ -315,5 +407,5 @@ Records: ``first_synthesis.rst`` (run 1), ``partition_placement.rst``
 and 10), ``top_route.rst`` (runs 11 to 13), ``top_signoff.rst`` (runs 14
 to 17), ``closure.rst`` (runs 18 to 22), ``top_added_cells.rst`` (runs 17,
 19 and 20), ``flat_vs_signoff.rst`` (runs 17 and 21), ``mutant_proofs.rst``
-(the survivors of run 17), ``release_1_1.rst`` (runs 23 to 27), ``release_1_2.rst`` (runs 28 to 31). ``signoff.csv`` holds the figures of the recorded sign-off runs, which
+(the survivors of run 17), ``release_1_1.rst`` (runs 23 to 27), ``release_1_2.rst`` (runs 28 to 31), ``release_1_3.rst`` (runs 32 to 41). ``signoff.csv`` holds the figures of the recorded sign-off runs, which
 later runs are compared with.

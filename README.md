@@ -13,95 +13,90 @@ clock-domain crossings. It is built on ASAP7.
 
 ![Routed top level, eight partitions west to east over the strip](runs/fdeq_top_routed.png)
 
-This is release 1.2, commit `e92118a`. Its figures come from run 31, a
-`make signoff`, `make handoff` and `make handoff-check` from a clean checkout
-of that commit with an empty home folder, recorded in `runs/`. Runs 29 and
-30, the development sign-off runs of both levels, gave the same layouts and
-figures. The commits after it record run 31, update the documents' figures
-and add the DRC window coverage of the ECOs (`scripts/drc_windows.py`), which
-`make signoff` does not run.
+This is release 1.3, commit `4de4fcc`. Its figures come from run 41, a `make
+signoff`, `make handoff` and `make handoff-check` from a clean checkout of that
+commit with an empty home folder, recorded in `runs/`. Run 36, the
+development run of `make signoff`, gave the same layouts and figures. The
+commits after it record run 41, update the documents and add the DRC window
+coverage of whole levels (`scripts/drc_windows.py`), which `make signoff` does
+not run.
 
-The release's RTL and testbench are not the files in `rtl/` and `tb/`, which
-hold release 1.0 so that the ECO bases are rebuilt from them. They are the
-source tree under `src/` in the hand-off set (`make handoff`), which the
-release's netlists were proved against, and `make eco-src-1-2` writes the
-same tree to `build/eco/src_1_2/` from the patches in `eco/`.
+The shipped sources are the files in `rtl/`, `tb/` and `sim/`, but for the
+partition's alignment buffer. The partition is still the functional ECO of
+release 1.2 on the frozen partition of release 1.0, so
+`rtl/part/fdeq_part_buffer.sv` stays as frozen, and the shipped buffer is that
+file with `eco/read_enable.patch` applied: `make release-src` writes the whole
+source tree with it to `build/src/`, and the hand-off set carries it under
+`src/`. The testbench in `tb/` is the locked release 1.2 bench.
 
-The design is **not signed off**. The partition gives `SIGNOFF PASS`. The
-top gives `SIGNOFF OPEN`: every check passed but the static IR drop, which
-the sign-off command measures with each partition's whole power drawn at one
-node. That item stands in `signoff/pending` as a fault of the command, with
-the project's own spread-load check standing in (see Open below). The
-project's own checks all passed but the sum of both levels' IR drop, which
-takes the command's lumped figure and is listed beside it.
+Releases 1.0, 1.1 and 1.2 are rebuilt from their own release commits
+(`17b45b6`, `93ecff5` and `e92118a`) with `make signoff` there. Their sign-off
+runs predate the lock of the testbench, so at those commits the lock item
+fails against today's lock, while their layouts and records stand.
+
+The design is **not signed off**. The partition gives `SIGNOFF PASS`. The top
+gives `SIGNOFF OPEN`: every check passed but the static IR drop, which the
+sign-off command measures with each partition's current drawn at its centre
+height (a fault of the command, with the project's spread-load check standing
+in), hold on 22 tone inputs (-7.3 ps at FF), and the two targets of this
+release on the top's own cells (25,054 against 25,000) and power (16.19 mW
+against 15.9 mW). These stand in `signoff/pending` with their figures and
+causes. The project's own checks all passed but the sum of both levels' IR
+drop, which takes the command's lumped figure.
+
+## Release 1.3
+
+Release 1.3 lays out the top anew around the partition of release 1.2, whose
+layout, GDS, LEF, timing views and sign-off run are unchanged. The outline,
+the partitions' positions, the pins, the layers, the port budgets and their
+reference, and the repair margins are release 1.2's. Four causes of the old
+top's 12,465 added cells were fixed where they arise
+(`doc/spec.rst`, section Top of release 1.3):
+
+- Clock. The top's own registers take the clock from the trunk's root, on a
+  tree of SLVT buffers, with a chain at its tap chosen by trial so that their
+  mean arrival meets the partitions' at SS and at FF alike. The chain is set
+  after the tree and again on the extracted wires in the ECO stage. Release
+  1.2 balanced at SS only, behind the trunk's first repeater, and flat timing
+  puts its top registers 38.1 ps (SS) and 45.7 ps (FF) early. A new item of
+  flat timing fails beyond 10 ps at either corner.
+- Estimator. One guide in the middle of the strip, around the tone pins and
+  the tap broadcast's root, released before legalization. The pipeline lies
+  in data-flow order inside it, and no estimator cell stands in the channels
+  (release 1.2: 5,341 in channels 2 to 4).
+- Broadcasts. The 110 nets that reach every partition (taps, configuration,
+  resets) are driven from the middle of the strip by a buffer for each half
+  and a repeater half way out, on M6 and M7, in place of repair's buffers.
+- Scan order. The top's own chains are ordered again after the tree, leaf by
+  leaf, so that shift needs almost no hold padding.
+
+| Figure | Release 1.2 (run 31) | Release 1.3 (run 41) | Target |
+|---|---|---|---|
+| top's own placed cells (`placed_cells`) | 29,796 | 25,054 | at most 25,000, missed |
+| hold buffers | 3,243 | 233 | at most 1,000 |
+| cells on the `fft` inputs beyond one port buffer a bit | 1,835 (and the 15 of the `fft_valid` tree) | 15, the `fft_valid` tree alone | at most 300 |
+| added cells on the tone inputs | 384 | 264 | reported |
+| added cells on the edge-bin ports | 421 | 137 | reported |
+| added cells on scan | 1,459 | 689 | reported |
+| top's own power at the workload | 16.79 mW | 16.19 mW | at most 15.9 mW, missed |
+| top mean less partitions' mean, `clk`, SS / FF | -38.1 / -45.7 ps | +9.2 / +1.4 ps | within 10 ps |
+| insertion, all partitions, SS / FF | 463.3 / 288.8 ps | 501.0 / 314.2 ps | at most 595 ps |
+| skew, all partitions, SS / FF | 21.2 / 17.9 ps | 27.7 / 23.5 ps | at most 100 ps |
+| top setup (SS) / hold (FF) | +67.9 / +8.2 ps | +44.9 / -7.3 ps | 0 / 0 |
+| flat setup (SS) / hold (FF) | +30.2 / +10.1 ps | +30.2 / +1.5 ps | 0 / 0 |
+
+`runs/release_1_3.rst` records runs 32 to 41, the trials and the class tables
+of the new top.
 
 ## Release 1.2
 
-Releases 1.0 and 1.1 tie the read enable of every register file of the
-alignment buffer high, so both banks read the oldest entry's row on every
-edge. At D = 65 that row in the bank not addressed is the row being written
-there, so one macro is read and written at one row on one edge, which the
-specification's rule on the register files forbids (design review, row U1).
-The data of that read was never used, but the project's macro model stops
-the simulation. Release 1.2 reads only the bank that holds the entry
-addressed: each macro's read enable is the bank bit of the read address. The
-read address, the bank mux and both latencies are unchanged, and the top is
-release 1.1's, unchanged.
-
-The change is carried into the routed partition as a functional ECO, with
-the tooling of release 1.1 taking either level:
-
-1. `make final-part` rebuilds the partition from the committed files. Its
-   routed DEF must equal run 27's byte for byte
-   (`runs/release_1.1_part_def.sha256`).
-2. The 1.2 RTL is synthesized with the partition's own script, registers and
-   macro pins are paired by name, and only cones that a proof shows changed
-   are rebuilt, on routed nets proved to compute the same function. Only the
-   new cell is placed, with every base cell locked, and the patch is routed
-   incrementally, filled and connected to the supplies. Repair found nothing
-   to change.
-3. The partition's LEF is release 1.1's byte for byte, and its three Liberty
-   views are written again, one corner a session.
-4. `signoff/fdeq_part_eco.toml` signs off the partition against the
-   resynthesized 1.2 netlist, with a `[frozen]` table from the routed base
-   that keeps ports, pins, pin order, outline, placement and the clock tree,
-   excepting only the removed tie cells. `signoff/fdeq_top_1_2.toml` signs
-   off the 1.1 top around the 1.2 partition, whose GDS is merged again and
-   whose timing views are written again. The command does not take a frozen
-   start that is the final layout itself, so the top's frozen check starts
-   from the 1.1 routed netlist, and `make top-1-2-def-check` holds its DEF and
-   netlist to run 27's checksums.
-
-No routed net carries the complement of the bank bit, so the change is not
-metal-only. The patch adds one XOR2 for bank 0, next to the XNOR2 that forms
-the bit, and removes the four tie cells that held the enables high. They are
-not kept, because the patch changes the base layers anyway and a cell
-without a load serves no function.
-
-| ECO figure (run 31) | Partition | Top |
-|---|---|---|
-| registers changed / new / removed | 0 / 0 / 0 | none, layout of release 1.1 |
-| macro pins changed | 4 (`ren_in` of the four register files) | |
-| cells added / removed (frozen check) | 1 / 4 | 0 / 0 |
-| cells resized / moved (frozen check) | 0 / 0 | 0 / 0 (DEF equal to run 27's) |
-| nets rerouted (frozen check) | 8 (4 patched, 4 removed tie nets) | 0 (DEF equal to run 27's) |
-| routed nets reused by the patch | 4 | |
-| LEF abstract | equal to run 27's | |
-
-| Slack | run 27 (1.1) | run 31 (1.2) |
-|---|---|---|
-| partition setup, SS | +30.45 ps | +30.46 ps |
-| partition hold, FF | +13.0 ps | +13.0 ps |
-| top setup, SS / hold, FF | +67.9 / +8.2 ps | +67.9 / +8.2 ps |
-| flat timing, setup / hold | +30.2 / +10.1 ps | +30.2 / +10.1 ps |
-
-The depth sweep (`make depth-sweep`) runs the bench's latency test at every
-depth from 16 to 128, on the RTL and on the routed partition netlist in all
-eight partitions. It fails at D = 65 alone on release 1.1 and passes all 113
-depths on 1.2. The proof `make formal-buffer` holds the rule at every depth
-by induction on the RTL and the ECO'd netlist, fails at D = 65 on 1.1 and
-proves every other depth there. `runs/release_1_2.rst` records runs 28 to
-31.
+Release 1.2 (commit `e92118a`, run 31) made the alignment buffer read only the
+bank that holds the entry addressed, as a functional ECO of the routed
+partition (design review, row U1). Releases 1.0 and 1.1 read both banks on
+every edge, and at D = 65 one register file was read and written at one row
+on one edge. The depth sweep and the buffer proofs fail at D = 65 alone on
+the old buffer and pass every depth from 16 to 128 on the new one.
+`runs/release_1_2.rst` records runs 28 to 31.
 
 ## Release 1.1
 
@@ -126,26 +121,27 @@ and removed 545, and rerouted 1,794 nets (`runs/release_1_1.rst`).
 
 ## Targets and results
 
-Figures from run 31 unless the row names another source. Figures that rest
+Figures from run 41 unless the row names another source. Figures that rest
 on the register file's timing, power or drop are estimates, because its
 Liberty view is typical only and its power is the specification's 2.5 mW.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| DSP clock setup, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | partition +30.5 ps; top +67.9 ps (worst in the estimator's smoother) | sign-off |
-| hold at SS and FF, 8 ps | no violation | partition +13.0 ps; top +8.2 ps (FF, `tone_data[54]`) | sign-off |
+| DSP clock setup, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | partition +30.5 ps; top +44.9 ps | sign-off |
+| hold at SS and FF, 8 ps | no violation | partition +13.0 ps; top -7.3 ps at FF on 22 tone inputs (`tone_data[62]`, pending) | sign-off |
 | fabric clock | 500 MHz | met in the top's sign-off timing | sign-off |
 | port budgets (fft 400, tone 550, ifft 400, edge 500, AHB 900 ps) | as stated | met at both levels | sign-off |
 | AHB inputs to AHB outputs | no path | none: every response output is a register's, and flat timing finds no port-to-port path in either mode | flat timing |
-| clock insertion, across all partitions | at most 595 ps | 463.3 ps at SS, 288.8 ps at FF | flat timing |
-| clock skew, across all partitions | at most 100 ps | 21.2 ps at SS, 17.9 ps at FF | flat timing |
-| flat timing across the hierarchy, both modes, SS and FF | no violation | setup +30.2 ps (inside the partitions), hold +10.1 ps (FF) | flat timing |
+| clock insertion, across all partitions | at most 595 ps | 501.0 ps at SS, 314.2 ps at FF | flat timing |
+| clock skew, across all partitions | at most 100 ps | 27.7 ps at SS, 23.5 ps at FF | flat timing |
+| top's mean `clk` arrival against the partitions' | within 10 ps at SS and FF | +9.2 ps at SS, +1.4 ps at FF | flat timing |
+| flat timing across the hierarchy, both modes, SS and FF | no violation | setup +30.2 ps (inside the partitions), hold +1.5 ps (FF) | flat timing |
 | partition utilization at start | 52% | 52.2% at the floorplan, 57.6% routed | run 2, sign-off |
 | block outline | 2:1, channels at most 12 um | 439.776 x 219.78 um (96,654 um2, aspect 2.001), channels 10.43 um; partition 8,895.9 um2 | sign-off goals |
 | pin sides | as specified | partition held by the floorplan check; top placed by script | own check |
 | routing layers | M5 partition, M7 top, M8/M9 power | no net above M5 or M7 | sign-off |
-| static IR drop, both levels added | at most 3% per rail | partition 0.65% / 0.65% (VDD / VSS); top 3.14% / 2.79% with each partition drawn at one node (sign-off, pending as a fault of the command), 0.88% / 1.01% with its current spread over its straps (own check), so 1.53% / 1.66% added | sign-off, own check |
-| SLVT share | at most 28% of cells | partition 9.2%, top 12.2% of logic cells | own check |
+| static IR drop, both levels added | at most 3% per rail | partition 0.65% / 0.65% (VDD / VSS); top 3.14% / 2.79% with each partition's current drawn at its centre height (sign-off, pending as a fault of the command), 0.93% / 0.87% with its current spread over its straps (own check), so 1.58% / 1.52% added | sign-off, own check |
+| SLVT share | at most 28% of cells | partition 9.2%, top 12.0% of logic cells | own check |
 | tone tap to taps in use | at most 14 cycles | 13 (`FIGURE tap_latency_cycles`) | bench, test=tone |
 | throughput | 24 bins a cycle | 24 (`FIGURE bins_per_cycle`) | bench, test=workload |
 | output latency at D = 16 and 128, every partition | D + 11 edges | checked cycle for cycle in every partition, on the RTL and both netlists, and at every depth from 16 to 128 on the RTL and the routed partition netlist | bench, test=latency, depth sweep |
@@ -154,58 +150,64 @@ Liberty view is typical only and its power is the specification's 2.5 mW.
 | scan shift through every chain | every chain | 19 of 19 chains at the top (flat, with all partitions), 2 of 2 in the partition | own check |
 | four-state, control outputs after reset | never unknown | known from the first cycle after each release, RTL and routed netlists | own check |
 | partition cells | under 30,000 (SPAN rule) | 25,300 synthesized (1.2 RTL, 24,855 for 1.0), 29,081 placed | sign-off |
-| top's own cells | planned 14,000 | 17,331 synthesized (1.1 RTL), 29,796 placed | sign-off |
+| top's own cells | planned 14,000; at most 25,000 placed in release 1.3 | 17,456 synthesized, 25,054 placed (pending) | sign-off |
 | coverage of lines and branches | at least 90% | top 99.6% and 99.5%, partition 100% and 100% | sign-off, CI |
 | mutants caught, all and control | 85% of 30, 70% of 20 | top 100% and 95%, partition 100% and 85%; the survivors are proved equal after reset, mutant 109 at the top's outputs | sign-off, own check |
-| power, TT, sustained workload | none stated | partition 22.5 mW, block 196.7 mW (register files at 2.5 mW each) | sign-off |
+| power, TT, sustained workload | none stated; the top's own at most 15.9 mW in release 1.3 | partition 22.5 mW, block 196.1 mW (register files at 2.5 mW each), the top's own 16.19 mW (pending) | sign-off |
 | `hresetn` at any time and for any length | every pulse a whole fabric reset, no write applied twice | `test=fabric_pulse` passes on the RTL and both netlists (20 pulses of 1, 2, 3 and under 1 `hclk` cycle), with STATUS served again at most 15.7 ns after the release (`FIGURE fabric_status_ready_ns`, seed 12) | bench, gatesim |
 
 ## Closed and open
 
-Closed in release 1.2:
+Closed in release 1.3:
 
-- Design review row U1. No register file is read and written at one row on
-  one edge at any depth. The depth sweep fails at D = 65 alone on the 1.1 RTL
-  and routed netlist and passes every depth on 1.2, and the proof fails on
-  1.1 at D = 65, proves 1.1 at every other depth, and proves 1.2 at every
-  depth. The D = 65 latency run is in the partition's sign-off bench.
-- The ECO'd partition, whose whole sign-off run proves it equal to the
-  resynthesized 1.2 RTL and shows only the listed changes in its frozen
-  check, with its LEF unchanged. The top's layout is release 1.1's byte for
-  byte.
-- The hand-off set holds the release's source tree, checked file by file on
-  read-back (`make handoff-sources-bad` shows it failing).
+- The top's clock at both corners: its registers' mean arrival is within
+  10 ps of the partitions' at SS and FF, judged by flat timing
+  (`make flat-timing`, with release 1.2's layout and `make
+  flat-timing-balance-bad` as failing inputs).
+- The hold padding of the `fft` inputs (0 hold buffers, 1,817 in release
+  1.2), and of scan shift (9, against 713).
+- The estimator's spread into the channels, and the repair buffers of the
+  configuration and tap broadcasts.
+- `make handoff-check` reads the set that `make handoff` wrote, with no run
+  label, as the command is typed.
 
 Open:
 
-- `fdeq_top_1_2:ir` (tool): the sign-off command gives each hardened
-  partition its whole power at one node at its centre, so its top-level drop,
-  3.14% / 2.79% against 2.0%, is that of a point load in the M8 mesh. The own
-  check `make ir-spread` spreads each partition's current over its supply
-  straps as the partition's power map places it and gives 0.88% / 1.01%. It
-  stands in until the command can take a block's current along its pins.
-  The same row stands for the 1.0 and 1.1 tops (`fdeq_top:ir`,
-  `fdeq_top_eco:ir`).
+- `fdeq_top_1_3:ir` (tool): the sign-off command draws each hardened
+  partition's 32.1 mA at its centre height, 3.2 mA on each of its ten VDD
+  straps, so its top-level drop, 3.14% / 2.79% against 2.0%, is that of ten
+  point loads on short strap segments. The own check `make ir-spread` spreads
+  each partition's current over its supply straps as the partition's power
+  map places it and gives 0.93% / 0.87%. It stands in until the command can
+  take a block's current along its pins.
 - `ir_total`: the own sum of both levels takes the top's sign-off figure, so
   it fails with the item above (3.79% and 3.44%). With the stand-in's figure
-  the sums are 1.53% / 1.66%.
-- The block has 262,444 placed cells (eight partitions of 29,081 and the
-  top's 29,796), against the plan's 238,000.
+  the sums are 1.58% / 1.52%.
+- `fdeq_top_1_3:slack:hold/*`: hold misses by up to 7.3 ps at FF on 22 tone
+  inputs. The tone registers stand on leaves about 37 ps later than the port
+  budgets' reference register, and the ECO stage repairs hold to 0 ps on the
+  flow's own extraction, which reads these paths about 7 ps better than
+  sign-off's. Two layouts that moved the tone registers' clock did worse
+  (runs 38 and 40).
+- `fdeq_top_1_3:goals:placed_cells` (25,054 against 25,000) and
+  `fdeq_top_1_3:goals:own_power_mw` (16.19 against 15.9 mW). Most of the
+  remaining added cells and a quarter of the top's power are rebuffers of
+  the estimator's pipeline from timing-driven placement and setup repair.
+- The block has 257,702 placed cells (eight partitions of 29,081 and the
+  top's 25,054), against the plan's 238,000.
 
 Known weaknesses, listed so that they are not lost:
 
-- The sign-off DRC deck runs on a sample of windows. Two draws covered
-  53 of the partition's 100 windows and 280 of the 1.0 top's 968
-  (`runs/closure.rst`). Of the windows that the ECOs changed, 9 draws
-  checked 75 of the 1.1 top's 76 and 13 draws 11 of the 1.2 partition's 14,
-  with no judged marker (`make drc-windows-top`, `make drc-windows-part`,
-  `runs/release_1_2.rst`). The other windows have not been checked.
+- The sign-off DRC deck runs on a sample of windows. Over the release's
+  layout, 40 draws covered 92 of the partition's 100 windows (the eight left
+  lie over its register files) and 3 draws 367 of the top's 968, with no
+  judged marker (`make drc-coverage-part`, `make drc-coverage-top`,
+  `runs/release_1_3.rst`). The other windows have not been checked.
 - A rebuilt GDS differs from run 22's in its library and structure dates, so
   the partition's GDS is compared with 1.0's by content (`runs/release_1_1.rst`).
-- The hold buffers on the FFT inputs (1,817, about three a bit) remain: the
-  top's own registers, from which the port budgets count, are balanced to the
-  partitions at the slow corner and arrive about 30 ps earlier at the fast
-  one.
+- The balance of the top's clock rests on the ECO stage's extracted wires,
+  and sign-off's extraction reads the top's registers a few ps later: the
+  slow corner's +9.2 ps stands close to the 10 ps limit.
 - The estimator's stage-2 and stage-7 products are close to the period, and
   their margin moves with each synthesis.
 - The equivalence check runs with `polarity: either` and `control_rule: off`,
@@ -238,58 +240,57 @@ The test command is
 
 It runs the reference model's tests and the vector check, the sign-off
 command's design, bench, coverage and mutant checks on the 1.2 partition and
-the release's top (the patched RTL and bench), the partition's flow to GDS
-with the floorplan and withdrawn-macro checks, the equivalence of the placed
-partition with its RTL, the early constraint checks of both levels on their
-placed layouts, the depth sweeps and buffer proofs on the RTL of releases
-1.1 and 1.2, and the bad inputs of the own checks that need no layout.
-Products go to `build/`.
+the 1.3 top, the partition's flow to GDS with the floorplan and
+withdrawn-macro checks, the equivalence of the placed partition with its RTL,
+the partition's ECO of release 1.2 and the new top's placement with the early
+constraint checks of both levels, the depth sweeps and buffer proofs on the
+RTL of the release and of the base partition, and the bad inputs of the own
+checks that need no layout. Products go to `build/`.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS through the
-ECO stage, checks the 1.0 top's and the partition's DEF against runs 22 and
-27, makes both functional ECOs and their timing views, merges the 1.2 top's
-GDS, runs the sign-off command on the 1.2 partition and then on the top, and
-then the project's own checks (`make own-checks`): scan shift, four-state,
-flat timing with the port-to-port check, the added IR drop and the
-spread-load IR check, the SLVT share, the withdrawn macro in netlists and
-GDS, the floorplan check, the level check, the read verdict check, the
-frozen table, the hand-off SDC, sources and read-back, the mutant proofs,
-the depth sweeps, the buffer proofs, the partition's abstract, the ECO
-base's resynthesis and the top's DEF against release 1.1, each with its bad
-input. A `build/` kept from an earlier run is reused stage by stage when its
-inputs' content has not changed.
+`make signoff` rebuilds the partition from a clean checkout to GDS through the
+ECO stage, checks its DEF against run 27, makes the functional ECO of release
+1.2 and its timing views, builds the new top around it to GDS through its ECO
+stage with its views, runs the sign-off command on the partition and then on
+the top, writes the hand-off set, and then runs the project's own checks
+(`make own-checks`): scan shift, four-state, flat timing with the
+port-to-port and balance items, the added IR drop and the spread-load IR
+check, the SLVT share, the withdrawn macro in netlists and GDS, the floorplan
+check, the level check, the read verdict check, the frozen table, the
+hand-off read-back and sources, the mutant proofs, the depth sweeps, the
+buffer proofs, the partition's abstract and the ECO base's resynthesis, each
+with its bad input. A `build/` kept from an earlier run is reused stage by
+stage when its inputs' content has not changed.
 
-`make handoff HANDOFF_RUN="..."` writes the hand-off set of release 1.2 into
-`build/handoff/` (the 1.2 partition and the 1.1 top: GDS, LEF, Liberty and
-SPEF at each corner, the final netlist, a stand-alone SDC for each mode and
-corner, and the release's source tree under `src/`) with `MANIFEST.rst`, and
-`make handoff-check` reads the top's set back as chip integration would.
-`doc/integration.rst` describes the set.
+The hand-off set is written and read back with
 
-Releases 1.0 and 1.1 stay buildable. `make final-top`, `make views-top` and
-`make signoff-top` give and sign off the 1.0 top with
-`signoff/fdeq_top.toml`, `make signoff-part` the partition of both with
-`signoff/fdeq_part.toml`, and `make eco-final`, `make eco-views` and
-`make signoff-top-eco` the 1.1 top with `signoff/fdeq_top_eco.toml`. `make
-handoff` writes an earlier set when `HANDOFF_PART_FINAL`, `HANDOFF_PART_VIEWS`,
-`HANDOFF_TOP_FINAL`, `HANDOFF_TOP_VIEWS`, `HANDOFF_SRC`, `HANDOFF_SRC_PATCHES`
-and the `HANDOFF_*RELEASE` numbers name its folders.
+    make handoff HANDOFF_RUN="run 41"
+    make handoff-check
+
+`make handoff` writes the set of release 1.3 into `build/handoff/` (the 1.2
+partition and the 1.3 top: GDS, LEF, Liberty and SPEF at each corner, the
+final netlist, a stand-alone SDC for each mode and corner, and the release's
+source tree under `src/`) with `MANIFEST.rst`, and names the run that wrote
+it. `make handoff-check` reads the set that is there, as chip integration
+would, and needs no run label. `doc/integration.rst` describes the set.
+
+`make drc-coverage-part` and `make drc-coverage-top` list every DRC window of
+each level and the draws of the sign-off deck that checked it, and `make
+drc-draws-part` and `make drc-draws-top` make further draws with other seeds.
 
 Other targets: `make counts` (both spans), `make final-part`, `make
-views-part`, `make eco-src`, `make eco-src-1-2`, `make eco-patch-part`, `make
+views-part`, `make release-src`, `make eco-patch-part`, `make
 functional-eco-part`, `make eco-part-final`, `make eco-part-views`, `make
-top-1-2-final`, `make top-1-2-views`, `make added-cells`, `make
-image-top-final`.
+final-top`, `make views-top`, `make added-cells`, `make image-top-final`.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of release 1.0, the ECO bases: `part/` partition, `est/` estimator, `top/` top level, `mem/` macro wrapper, `lib/` synchronizers and clock gate |
-| `eco/` | releases 1.1 and 1.2: the RTL patches, the ECOs' design files and their make rules |
+| `rtl/` | SystemVerilog of release 1.3: `part/` partition (its buffer as frozen for the ECO base), `est/` estimator, `top/` top level, `mem/` macro wrapper, `lib/` synchronizers and clock gate |
+| `eco/` | the partition's read-enable patch of release 1.2, its bench description and the ECO's make rules |
 | `formal/` | the proof that no register file is read and written at one row on one edge |
 | `sim/` | simulation models of the register-file macro and the clock-gate cell |
-| `tb/` | the self-checking top-level testbench as release 1.2 ships it (both releases' bench changes applied), and the benches of the scan and four-state checks |
+| `tb/` | the self-checking top-level testbench (the locked release 1.2 bench), and the benches of the scan and four-state checks |
 | `model/` | the bit-exact reference model and its tests |
 | `tests/cases/` | vector files from the model and the checks' bad inputs |
 | `constraints/` | SDC for both levels and both modes |
