@@ -577,7 +577,7 @@ The open items below concern chip integration.
   specification's budget, until the top is fixed.
 - DRC coverage. Over the release's layout, 40 draws of the sign-off deck covered
   92 of the partition's 100 windows (the eight left lie over its register
-  files) and 3 draws 367 of the top's 968, with no judged marker (runs 36 and
+  files) and 9 draws 660 of the top's 968, with no judged marker (runs 36 and
   41). The other windows have not been checked. The deck also leaves markers in rules that stock blocks
   break too (10 rules in the partition, 16 at the top), which the chip's DRC
   will report.

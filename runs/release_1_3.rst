@@ -376,12 +376,14 @@ it.
      - none
    * - top (968 windows of about 10 um)
      - 968
-     - 3 (run 36's own and seeds 1 and 2)
-     - 367
-     - 601, listed by ``make drc-coverage-top``
+     - 9 (run 36's own and seeds 1 to 8)
+     - 660
+     - 308, listed by ``make drc-coverage-top``
      - none
 
 The partition's eight windows left lie over its four register files, where
-the deck drew no window in 40 draws. A top draw took about 40 minutes at four
-threads beside other runs, so the top was stopped well short of 40 draws.
+the deck drew no window in 40 draws. A top draw took 25 to 40 minutes at four
+threads, two to four side by side, so the top was stopped at 9 of the 40
+draws. Coverage grew from 367 windows after 3 draws to 493 after 5 and 660
+after 9.
 Run 36's layouts are run 41's, so the draws count for the release.

@@ -200,7 +200,7 @@ Known weaknesses, listed so that they are not lost:
 
 - The sign-off DRC deck runs on a sample of windows. Over the release's
   layout, 40 draws covered 92 of the partition's 100 windows (the eight left
-  lie over its register files) and 3 draws 367 of the top's 968, with no
+  lie over its register files) and 9 draws 660 of the top's 968, with no
   judged marker (`make drc-coverage-part`, `make drc-coverage-top`,
   `runs/release_1_3.rst`). The other windows have not been checked.
 - A rebuilt GDS differs from run 22's in its library and structure dates, so
