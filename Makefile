@@ -166,13 +166,15 @@ TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl $(PLATFORM_STAMP) 
 TOP_INPUTS_floorplan := $(TOP_STAMPS)/synth.sha256 flow/fdeq_top/config.mk \
 	$(addprefix flow/scripts/,top_floorplan.tcl top_pins.tcl top_regions.tcl top_pdn.tcl scan_swap.tcl clock_root.tcl)
 TOP_INPUTS_place := $(TOP_STAMPS)/floorplan.sha256 \
-	$(addprefix flow/scripts/,top_broadcast.tcl top_post_global_place.tcl scan_stitch.tcl clock_root.tcl top_repair.tcl port_buffers.tcl \
+	$(addprefix flow/scripts/,top_broadcast.tcl top_post_global_place.tcl top_scan_enable.tcl scan_stitch.tcl clock_root.tcl top_repair.tcl port_buffers.tcl \
 	top_valid_tree.tcl buffer_tree.tcl)
 TOP_INPUTS_final := $(TOP_STAMPS)/place.sha256 \
 	$(addprefix flow/scripts/,top_pre_cts.tcl pre_cts.tcl top_clock_trunk.tcl top_post_cts.tcl top_clock_balance.tcl top_scan_order.tcl \
 	post_cts_repair.tcl top_route_layers.tcl buffer_tree.tcl top_layer_rc.tcl) tools/route_repair.tcl
 TOP_ECO_INPUTS := $(TOP_STAMPS)/final.sha256 flow/scripts/eco.tcl tools/eco.mk $(TOP_SDC) $(ECO_EXTRA_SDC)
-TOP_VIEW_INPUTS := $(TOP_STAMPS)/eco.sha256 flow/scripts/top_views.tcl $(TOP_SDC) $(PLATFORM_STAMP)
+TOP_CLOSURE_INPUTS := $(TOP_STAMPS)/eco.sha256 flow/scripts/eco.tcl flow/scripts/top_route_layers.tcl flow/scripts/top_extract.tcl \
+	tools/top.mk $(TOP_SDC) $(ECO_EXTRA_SDC)
+TOP_VIEW_INPUTS := $(TOP_STAMPS)/closure.sha256 flow/scripts/top_views.tcl $(TOP_SDC) $(PLATFORM_STAMP)
 
 $(eval $(call stage_stamp,$(TOP_STAMPS)/synth.sha256,$(TOP_SYNTH_INPUTS),NUM_CORES=$(NUM_CORES) 'TOP_DONT_USE=$(TOP_DONT_USE)'))
 
@@ -181,6 +183,7 @@ $(eval $(call stage_stamp,$(TOP_STAMPS)/synth.sha256,$(TOP_SYNTH_INPUTS),NUM_COR
 $(TOP_STAMPS)/synth.sha256: $(TOP_VIEWS)
 $(foreach stage,floorplan place final,$(eval $(call stage_stamp,$(TOP_STAMPS)/$(stage).sha256,$(TOP_INPUTS_$(stage)),$(FLOW_SETTINGS))))
 $(eval $(call stage_stamp,$(TOP_STAMPS)/eco.sha256,$(TOP_ECO_INPUTS),$(ECO_SETTINGS)))
+$(eval $(call stage_stamp,$(TOP_STAMPS)/closure.sha256,$(TOP_CLOSURE_INPUTS),$(ECO_SETTINGS)))
 $(eval $(call stage_stamp,$(TOP_STAMPS)/views_lef.sha256,$(TOP_VIEW_INPUTS),VIEW=lef))
 $(foreach corner,slow typical fast,$(eval $(call stage_stamp,$(TOP_STAMPS)/views_$(corner).sha256,$(TOP_VIEW_INPUTS),VIEW_CORNER=$(corner) NUM_CORES=$(NUM_CORES))))
 $(eval $(call stage_stamp,$(TOP_STAMPS)/def.sha256,flow/scripts/write_def.tcl,))

@@ -620,6 +620,27 @@ cause arises:
   hold buffers. The top's own chains are now ordered again after the tree, leaf
   by leaf.
 
+The first layout of these (run 36) held hold at the fast corner to -7.3 ps on
+22 tone inputs, and 25,054 own cells. Two more changes followed, each from
+that run's record:
+
+- Closure round. The ECO stage reads the constraints before the extracted
+  wires and times both corners in one session, so the port budgets' reference
+  (the register nearest the mean clock arrival) is chosen before any wire is
+  annotated and for both corners at once, whereas sign-off chooses it at each
+  corner on its own extraction. On run 36's layout the ECO stage's reference
+  stood 4 to 6 ps later than sign-off's at the fast corner, and the ECO left
+  the tone inputs at -0.03 ps by its own reading. A last ECO round now runs at
+  the fast corner alone, on wires extracted as sign-off extracts them, with
+  the constraints read again once the wires are annotated, and repairs hold
+  where it misses, with the ECO stage's options and margins.
+- Scan enable. ``scan_en`` reaches about 3,900 pins, is held constant in both
+  sign-off modes and shifts at a tenth of the clock, so it needs only the
+  slew and capacitance limits. The repair inside timing-driven global
+  placement strung 940 buffers on it, 466 of them repeaters with a single
+  load. The net is now kept from that repair and driven by a tree of clusters
+  built on the placed flops (at most 24 pins a buffer).
+
 The outline, the partitions' positions, the pins, the layers, the port budgets
 and their reference (the interface specification, section Top ports)
 and the repair margins of release 1.2 do not change. Nothing in these changes

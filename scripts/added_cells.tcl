@@ -141,6 +141,7 @@ set classes {
   {clock balance}      {^clk_own_delay[0-9]*$}
   {valid tree}         {^valid_tree(_[01]+)?$}
   {broadcast trees}    {^broadcast_}
+  {scan enable tree}   {^scan_enable_tree_}
 }
 set class_names [concat {{synthesized logic} {tie cells}} [dict keys $classes]]
 

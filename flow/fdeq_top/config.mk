@@ -65,6 +65,9 @@ export POST_RESIZE_TCL = $(TOP_SCRIPTS)/top_repair.tcl
 # Chains 0 to 15 belong to the partitions and pass through the top's ports
 # to their pins. The top's own flops take the last three.
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_post_global_place.tcl
+# The scan enable's tree of clusters is built after global placement.
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+export SCAN_ENABLE_FANOUT = 24
 export SCAN_CHAINS = clk:16,17 hclk:18
 
 # REPORTS

@@ -190,3 +190,9 @@ set_net_routing -layers M6-M7 [get_nets $nets]
 set_dont_touch [get_nets $nets]
 set_dont_touch [get_cells broadcast_*]
 puts "broadcast: $built nets from the middle of the strip, [llength [get_cells broadcast_*]] buffers, $feeds feeding nets"
+
+# SCAN ENABLE
+# Kept from the repair of global placement until its tree is built
+# (top_scan_enable.tcl).
+source [file join [file dirname [info script]] top_scan_enable.tcl]
+scan_enable_hold

@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# SCAN ENABLE TREE
+# Built on the placed flops (top_scan_enable.tcl).
+source [file join [file dirname [info script]] top_scan_enable.tcl]
+scan_enable_tree
+
 # ESTIMATOR GUIDE
 # The estimator's guide holds it together in global placement. It is
 # released before legalisation, so that the buffers that repair adds on its
