@@ -2,7 +2,7 @@
 # The top's own cells of one database by class, region and net group. The
 # stem of the database names the tables, as in 6_final_regions.tsv.
 ADDED_CELLS_DIR ?= $(BUILD)/added_cells
-TOP_ODB ?= $(TOP_ECO_RESULTS)/6_final.odb
+TOP_ODB ?= $(TOP_CLOSURE_RESULTS)/6_final.odb
 ADDED_CELLS_SYNTH ?= $(TOP_DIR)/synth/fdeq_top.v
 ADDED_CELLS_THREADS ?= $(NUM_CORES)
 ADDED_CELLS_EXPECT ?=

@@ -14,6 +14,10 @@ TOP_VIEWS := $(PART_VIEWS)/fdeq_part.lef $(PART_VIEWS)/fdeq_part_slow.lib $(PART
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 TOP_RESULTS := $(TOP_DIR)/orfs/results/asap7/fdeq_top/base
 TOP_ECO_RESULTS := $(TOP_DIR)/orfs/results/asap7/fdeq_top/$(ECO_VARIANT)
+TOP_CLOSURE_VARIANT := closure
+TOP_CLOSURE_RESULTS := $(TOP_DIR)/orfs/results/asap7/fdeq_top/$(TOP_CLOSURE_VARIANT)
+TOP_CLOSURE_REPORT := $(TOP_DIR)/orfs/reports/asap7/fdeq_top/$(TOP_CLOSURE_VARIANT)/6_eco.tsv
+TOP_CLOSURE_SPEF := $(TOP_DIR)/closure/6_eco_final.spef
 TOP_STAMPS := $(TOP_DIR)/stamps
 
 .PHONY: synth-top floorplan-top place-top final-top views-top image-top image-top-final
@@ -85,8 +89,39 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/final.sha25
 # depend on the GDS, as for the partition.
 $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc: | $(TOP_RESULTS)/6_final.gds ;
 
+# CLOSURE ROUND
+# The last ECO round on the routed top: hold at the fast corner, repaired
+# where it misses as in the ECO stage, in a session of that corner alone,
+# on wires extracted by openroad from the ECO stage's DEF as sign-off
+# extracts them, with the constraints read again once the wires are
+# annotated (flow/scripts/top_route_layers.tcl says why). It runs the ECO
+# stage's script with the same options and margins.
+.PHONY: closure-top
+
+closure-top: $(TOP_CLOSURE_RESULTS)/6_final.gds
+	@cat $(TOP_CLOSURE_REPORT)
+
+$(TOP_CLOSURE_SPEF): $(TOP_ECO_RESULTS)/6_final.gds flow/scripts/top_extract.tcl $(PART_VIEWS)/fdeq_part.lef
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) PART_LEF=$(abspath $(PART_VIEWS)/fdeq_part.lef) DEF_FILE=$(abspath $(TOP_ECO_RESULTS)/6_final.def) \
+	SPEF_FILE=$(abspath $@).new openroad -exit -no_init flow/scripts/top_extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; exit 1)
+	mv $@.new $@
+
+$(TOP_CLOSURE_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_CLOSURE_SPEF) $(TOP_STAMPS)/closure.sha256
+	rm -rf $(TOP_CLOSURE_RESULTS) $(TOP_CLOSURE_REPORT) && mkdir -p $(TOP_CLOSURE_RESULTS) $(dir $(TOP_CLOSURE_REPORT))
+	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_CLOSURE_RESULTS)/6_1_fill.sdc
+	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_CLOSURE_RESULTS)/6_final.sdc
+	($(ORFS_TOP) CORNERS=fast FLOW_VARIANT=$(TOP_CLOSURE_VARIANT) TOP_CLOSURE=1 \
+	  ECO_ODB=$(abspath $(TOP_ECO_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(TOP_CLOSURE_SPEF)) \
+	  ECO_REPORT=$(abspath $(TOP_CLOSURE_REPORT)) ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" \
+	  RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run && \
+	 $(ORFS_TOP) FLOW_VARIANT=$(TOP_CLOSURE_VARIANT) do-6_report do-gds) > $(TOP_DIR)/closure.log 2>&1 || (tail -30 $(TOP_DIR)/closure.log; exit 1)
+
+$(addprefix $(TOP_CLOSURE_RESULTS)/6_final.,odb def v spef sdc): | $(TOP_CLOSURE_RESULTS)/6_final.gds ;
+
 # HAND-OFF
-$(TOP_FINAL)/fdeq_top.%: $(TOP_ECO_RESULTS)/6_final.% $(TOP_ECO_RESULTS)/6_final.gds
+# The closure round's results are the top's.
+$(TOP_FINAL)/fdeq_top.%: $(TOP_CLOSURE_RESULTS)/6_final.% $(TOP_CLOSURE_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -97,15 +132,15 @@ TOP_VIEW_DIR := $(TOP_DIR)/views
 
 views-top: $(TOP_VIEW_DIR)/fdeq_top.lef $(foreach corner,slow typical fast,$(TOP_VIEW_DIR)/fdeq_top_$(corner).lib)
 
-$(TOP_VIEW_DIR)/fdeq_top_%.lib: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_STAMPS)/views_%.sha256 $(PART_VIEWS)/fdeq_part_%.lib
+$(TOP_VIEW_DIR)/fdeq_top_%.lib: $(TOP_CLOSURE_RESULTS)/6_final.gds $(TOP_STAMPS)/views_%.sha256 $(PART_VIEWS)/fdeq_part_%.lib
 	mkdir -p $(@D)
 	TIMING_VIEW=1 VIEW_CORNER=$* VIEW_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) PART_VIEWS=$(PART_VIEWS) \
-	TOP_SDC=$(TOP_SDC) TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb TOP_SPEF=$(TOP_ECO_RESULTS)/6_final.spef \
+	TOP_SDC=$(TOP_SDC) TOP_ODB=$(TOP_CLOSURE_RESULTS)/6_final.odb TOP_SPEF=$(TOP_CLOSURE_RESULTS)/6_final.spef \
 	laypnr -exit -no_init -threads $(NUM_CORES) flow/scripts/top_views.tcl > $(@D)/$*.log 2>&1
 
-$(TOP_VIEW_DIR)/fdeq_top.lef: $(TOP_ECO_RESULTS)/6_final.gds $(TOP_STAMPS)/views_lef.sha256
+$(TOP_VIEW_DIR)/fdeq_top.lef: $(TOP_CLOSURE_RESULTS)/6_final.gds $(TOP_STAMPS)/views_lef.sha256
 	mkdir -p $(@D)
-	VIEW_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb \
+	VIEW_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) TOP_ODB=$(TOP_CLOSURE_RESULTS)/6_final.odb \
 	laypnr -exit -no_init flow/scripts/top_views.tcl > $(@D)/lef.log 2>&1
 
 # PICTURE
