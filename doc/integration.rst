@@ -87,7 +87,7 @@ chain of delay buffers at the tap that brings their mean arrival into step
 with the partitions' registers at both corners. ``hclk`` enters two pins
 above ``clk``, and its tree stays in the southwest corner.
 
-Flat timing of the release 1.3 layout (runs 36 and 41) gave these figures:
+Flat timing of the release 1.3 layout (run 47) gave these figures:
 
 .. list-table::
    :header-rows: 1
@@ -98,32 +98,32 @@ Flat timing of the release 1.3 layout (runs 36 and 41) gave these figures:
      - FF
      - Limit
    * - ``clk`` insertion, pin to partition registers
-     - 473.3 to 501.0 ps
-     - 290.7 to 314.2 ps
+     - 483.3 to 502.3 ps
+     - 297.0 to 314.4 ps
      - 595 ps
    * - ``clk`` skew across all partitions
-     - 27.7 ps
-     - 23.5 ps
+     - 19.1 ps
+     - 17.4 ps
      - 100 ps
    * - ``clk`` insertion to the top's own registers, largest
-     - 514.7 ps
-     - 319.5 ps
+     - 504.3 ps
+     - 317.8 ps
      -
    * - ``clk`` mean arrival, the top's own registers
-     - 496.1 ps
-     - 303.2 ps
+     - 494.9 ps
+     - 311.7 ps
      -
    * - ``clk`` mean arrival, the partitions' registers
-     - 486.8 ps
-     - 301.8 ps
+     - 492.3 ps
+     - 305.3 ps
      - the top's within 10 ps
    * - ``clk`` mean arrival, all registers of the block
-     - 488.1 ps
-     - 302.0 ps
+     - 492.7 ps
+     - 306.2 ps
      -
    * - ``hclk`` mean arrival
-     - 142.1 ps
-     - 86.5 ps
+     - 138.9 ps
+     - 84.9 ps
      -
 
 The top's sign-off counts the port budgets from the mean arrival at the top's
@@ -411,10 +411,10 @@ out of the view that sign-off reads. The block draws 197.1 mW at TT on the
 sustained workload, each partition 22.5 mW (run 21). Power and drop rest on
 the 2.5 mW and are estimates.
 
-With release 1.3 (run 36) the top's lumped drop is 3.14% and 2.79%, so the
-sums with it are 3.79% and 3.44%. The spread-load check gives 0.93% and
-0.87%, and the sums 1.58% and 1.52%. The block draws 196.1 mW, of which the
-top's own cells draw 16.19 mW.
+With release 1.3 (run 47) the top's lumped drop is 3.14% and 2.79%, so the
+sums with it are 3.79% and 3.44%. The spread-load check gives 0.92% and
+1.15%, and the sums 1.57% and 1.80%. The block draws 195.6 mW, of which the
+top's own cells draw 15.73 mW.
 
 Test
 ====
@@ -571,10 +571,6 @@ The open items below concern chip integration.
   current at its centre height on its ten straps, and passes on the
   spread-load check (table under Power). The check stands in until sign-off
   can take a block's current along its supply pins.
-- Hold on the tone tap. 22 ``tone_data`` inputs miss hold at FF by up to
-  7.3 ps in sign-off (``fdeq_top_1_3:slack:hold/*``), so the tone tap's
-  source must give them at least that much more hold margin than the
-  specification's budget, until the top is fixed.
 - DRC coverage. Over the release's layout, 40 draws of the sign-off deck covered
   92 of the partition's 100 windows (the eight left lie over its register
   files) and 9 draws 660 of the top's 968, with no judged marker (runs 36 and
@@ -585,6 +581,6 @@ The open items below concern chip integration.
   SDC derates its arcs by 10%. Paths through it, the partition's timing views,
   power and drop are estimates. The bank mux read path is given in the note
   on the rebanking of the alignment buffer.
-- Cell count. The block of release 1.3 has 257,702 placed cells (eight
-  partitions of 29,081 and 25,054 in the top, runs 36 and 41), against the
+- Cell count. The block of release 1.3 has 258,180 placed cells (eight
+  partitions of 29,081 and 25,532 in the top, run 47), against the
   plan's 238,000.

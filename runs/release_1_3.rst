@@ -1,4 +1,4 @@
-Release 1.3: a new top around the 1.2 partition (runs 32 to 36)
+Release 1.3: a new top around the 1.2 partition (runs 32 to 47)
 ================================================================
 
 Release 1.2's top is the layout of run 20 with two ECOs. It held 29,796 of
@@ -222,13 +222,98 @@ None of them improves on run 35, which the release keeps. The cell and power
 targets and the tone inputs' hold stand in signoff/pending with run 36's
 figures.
 
+Runs 42 to 46: hold of the tone inputs, power, and scan enable
+--------------------------------------------------------------
+
+Run 41 left three items open on the top: hold at FF on 22 tone inputs
+(-7.3 ps), its own cells (25,054) and its own power (16.19 mW). These runs
+start from run 41's inputs in a development checkout.
+
+The tone inputs' hold. Timing the routed top of run 41 in the router, one
+session at FF, gave the tone inputs' hold as follows (``tone_data[62]`` to
+``u_est.tone_s1[62]``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Reference register's arrival
+     - Slack
+   * - the ECO stage's: constraints read before the wires, the router's
+       extraction
+     - 288.4 ps
+     - +1.96 ps
+   * - constraints read after the router's extraction
+     - 282.3 ps
+     - -6.2 ps
+   * - constraints read after the extraction of sign-off (openroad)
+     - 284.4 ps
+     - -7.5 ps
+   * - sign-off (run 41)
+     - 284.4 ps
+     - -7.3 ps
+
+The port budgets count from the register nearest the mean clock arrival,
+which the constraints choose when they are read. The ECO stage reads them
+before the wires and with both corners loaded, so its reference stood 4 to
+6 ps later than sign-off's at FF, and the stage left these inputs at
+-0.03 ps by its own reading. The router's extraction put 7.10 fF on the
+``tone_data[62]`` net where openroad's put 5.75 fF; openroad's SPEF of the
+routed DEF equals sign-off's but for its header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - 42
+     - the router's power recovery (``-recover_power 100``) in the ECO stage
+       before hold repair, at the flow's setup margin of 5 ps
+     - the router resized 6,113 cells and added 698 buffers, then took the
+       whole recovery back because it cost slack (WNS -1.1 ps against the
+       margin); no change
+   * - 43
+     - the same at the ECO stage's own margin of 0 ps
+     - taken back again (WNS -6.1 ps); no change
+   * - 44
+     - run 41's layout and a closure round: the ECO stage's script at FF
+       alone, on openroad's extraction of the routed DEF, with the
+       constraints read again on those wires
+     - 23 hold misses found (-7.45 ps), 13 hold buffers and 10 resized
+       cells; sign-off's slack and power items (``--only slack,power``):
+       every hold item passes, worst hold +0.46 ps, setup +44.7 ps, own
+       power 16.19 mW, 25,067 own cells
+   * - 45
+     - run 44 and the scan enable tree: ``scan_en`` kept from the repair
+       of global placement, which strung 940 buffers on it in run 41 (466
+       with a single load), and a tree of clusters of at most 24 pins of
+       BUFx4 RVT built after global placement (272 buffers)
+     - every hold item passes (worst +2.7 ps at FF, the closure round found
+       nothing to repair), setup +41.4 ps, own power 15.73 mW, 25,532 own
+       cells: 4,181 rebuffers (4,709 in run 41), 1,412 restructured cells
+       (970) and 572 hold buffers (233, 373 of them on the edge ports)
+   * - 46
+     - run 45 with BUFx6f RVT at up to 32 pins (132 tree buffers)
+     - repair then added 2,721 cells against the limits; 28,049 own cells,
+       16.04 mW
+
+Flat timing of run 45 (sign-off's parasitics of both levels) passed: setup
++30.2 ps (SS), hold +13.0 ps (FF), insertion 502.3 / 314.4 ps, skew 19.1 /
+17.4 ps, and the top's mean 2.6 ps (SS) and 6.4 ps (FF) after the
+partitions'. Run 45's layout closes hold and the power target, and misses
+the cell target by more than run 36's. The release takes it, and the cell
+target stays pending with six layouts that missed it (runs 32, 33, 36, 37,
+45 and 46).
+
 Added cells of the new top
 --------------------------
 
 Counted with ``make added-cells`` on the routed database of the ECO stage,
 classes and regions as in runs/top_added_cells.rst, with one class more for
-the buffers of the broadcast distribution. Run 41's layout is run 36's
-(equal DEF), so these are the release's. By region:
+the buffers of the broadcast distribution. These are run 36's layout, which
+run 41 rebuilt (equal DEF); the release's own (run 47) follow its section
+below. By region:
 
 ==================  ========  ======  ====  ========  ========  ========  ========  ========  ========  ========  ====  =====  ======
 class               unplaced   strip  west  channel0  channel1  channel2  channel3  channel4  channel5  channel6  east  north   total
@@ -280,8 +365,8 @@ Against release 1.2 (run 20's layout, runs/top_added_cells.rst):
 - The channels beside the middle partitions hold 1,197 cells in all
   (channels 2 to 4), against 8,052.
 
-Run 41: the release run
------------------------
+Run 41: the first release run
+-----------------------------
 
 A clean checkout of commit 4de4fcc with an empty home folder ran ``make
 signoff SIGNOFF_FLAGS=--record``, ``make handoff HANDOFF_RUN="run 41"`` and
@@ -348,6 +433,141 @@ base partition, and the buffer proofs proved the release (k = 2 on the RTL,
 k = 3 on the netlist) and refuted the base at D = 65. The read-back gives the
 hold miss of the tone inputs as sign-off does, and its verdict compares the
 set with the recorded slacks.
+
+Run 47: the release run of commit 91f2da2
+-----------------------------------------
+
+A clean checkout of commit 91f2da2 with an empty home folder ran ``make
+signoff SIGNOFF_FLAGS=--record``, ``make handoff HANDOFF_RUN="run 47"`` and
+``make handoff-check`` (3,807 s for the first, 9 s for the other two). The
+partition's routed DEF is run 27's (``eco-part-base-check``), and the top's
+DEF equals run 45's byte for byte.
+
+.. code-block:: text
+
+    SIGNOFF PASS fdeq_part_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN fdeq_top_1_3 (not signed off): 27 passed; open: ir, goals; not applicable: frozen, antenna, rebuilt, faults, record
+            fail placed_cells: 25532 (at most 25000)
+    own checks failed: ir-total
+    PASS MANIFEST.rst: 30 views and 32 sources agree with their rows
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 31 (release 1.2)
+     - Run 41
+     - Run 47 (release 1.3)
+   * - top setup (SS) / hold (FF)
+     - +67.9 / +8.2 ps
+     - +44.9 / -7.3 ps
+     - +41.4 / +2.7 ps
+   * - flat setup (SS) / hold (FF)
+     - +30.2 / +10.1 ps
+     - +30.2 / +1.5 ps
+     - +30.2 / +13.0 ps
+   * - insertion, all partitions, SS / FF
+     - 463.3 / 288.8 ps
+     - 501.0 / 314.2 ps
+     - 502.3 / 314.4 ps
+   * - skew, all partitions, SS / FF
+     - 21.2 / 17.9 ps
+     - 27.7 / 23.5 ps
+     - 19.1 / 17.4 ps
+   * - top mean less partitions' mean, SS / FF
+     - -38.1 / -45.7 ps (fails)
+     - +9.2 / +1.4 ps
+     - +2.6 / +6.4 ps
+   * - top's own placed cells
+     - 29,796
+     - 25,054
+     - 25,532 (pending, target 25,000)
+   * - hold buffers
+     - 3,243
+     - 233
+     - 572
+   * - top's own power at the workload
+     - 16.79 mW
+     - 16.19 mW
+     - 15.73 mW (target 15.9 mW)
+   * - block power at the workload
+     - 196.66 mW
+     - 196.06 mW
+     - 195.60 mW
+   * - top IR drop, lumped / spread, VDD and VSS
+     - 3.14, 2.79 / 0.88, 1.01%
+     - 3.14, 2.79 / 0.93, 0.87%
+     - 3.14, 2.79 / 0.92, 1.15%
+   * - SLVT share, partition / top
+     - 9.2 / 12.2%
+     - 9.2 / 12.0%
+     - 9.2 / 11.2%
+   * - scan chains through the block
+     - 19 of 19
+     - 19 of 19
+     - 19 of 19
+   * - hand-off read-back, func SS / FF, setup and hold
+     - +62.63, +22.55 / +298.07, +9.77 ps
+     - +38.66, +8.90 / +263.84, -6.18 ps
+     - +35.81, +24.49 / +250.14, +0.60 ps
+
+The own checks passed but ``ir-total``, whose row is pending. Every hold
+item of the top's sign-off passes at SS, TT and FF in both modes, so the
+pending row of the tone inputs was removed. The power target is met; the
+cell target stays pending.
+
+Added cells of the release layout
+---------------------------------
+
+``make added-cells`` on run 45's closure database, whose DEF is the
+release's, with one class more for the scan enable tree. By region:
+
+==================  ========  ======  ====  ========  ========  ========  ========  ========  ========  ========  ====  =====  ======
+class               unplaced   strip  west  channel0  channel1  channel2  channel3  channel4  channel5  channel6  east  north   total
+==================  ========  ======  ====  ========  ========  ========  ========  ========  ========  ========  ====  =====  ======
+synthesized logic          0  14,625     0       628       267       378       220       198       200       192     0      0  16,708
+tie cells                  0       9     0         0         0         0         0         0         0         0     0      0       9
+port buffers               0     717    48        22         5         4         4         0         0         0    48    577   1,425
+hold buffers               0     195     0        42        47        44        46        79        48        71     0      0     572
+rebuffers                  0   3,780     0        81        45       104        71        50        45         5     0      0   4,181
+restructured logic         0   1,361     0        40         0         1         0         0        10         0     0      0   1,412
+design repair              0     182     0        18         1        12         4        12        14         6     0      0     249
+clock tree                 0     175     0        15         6         7         7         4         6         4     0      0     224
+clock trunk                0      19     0         0         0         0         0         0         0         0     0      0      19
+clock balance              0       4     0         0         0         0         2         0         0         0     0      0       6
+valid tree                 0      15     0         0         0         0         0         0         0         0     0      0      15
+broadcast trees            0     440     0         0         0         0         0         0         0         0     0      0     440
+scan enable tree           0     199     0        26         7        11         6         8         9         6     0      0     272
+total                      0  21,721    48       872       378       561       360       351       332       284    48    577  25,532
+==================  ========  ======  ====  ========  ========  ========  ========  ========  ========  ========  ====  =====  ======
+
+By net group:
+
+==================  =====  ===  ====  =====  ===  =============  ====  =============  ====  ======  ======
+class               clock  fft  ifft   edge  tap  configuration  tone  register port  scan   logic   total
+==================  =====  ===  ====  =====  ===  =============  ====  =============  ====  ======  ======
+synthesized logic      50    0     0    672  128            547     0          2,913     0  12,398  16,708
+tie cells               0    0     0      0    0              0     0              0     0       9       9
+port buffers            0  577   577     96    0              0    73             70    31       1   1,425
+hold buffers            0    0     0    373    0              0    88              7    99       5     572
+rebuffers               0    0     0      0    0            369   172            439   152   3,049   4,181
+restructured logic      0    0     0      0    0              1     0             48     0   1,363   1,412
+design repair           0    4     0      1    0              5    51             17   144      27     249
+clock tree            224    0     0      0    0              0     0              0     0       0     224
+clock trunk            19    0     0      0    0              0     0              0     0       0      19
+clock balance           6    0     0      0    0              0     0              0     0       0       6
+valid tree              0   15     0      0    0              0     0              0     0       0      15
+broadcast trees         0    0     0      0  256            184     0              0     0       0     440
+scan enable tree        0    0     0      0    0              0     0              0   272       0     272
+total                 299  596   577  1,142  384          1,106   384          3,494   698  16,852  25,532
+==================  =====  ===  ====  =====  ===  =============  ====  =============  ====  ======  ======
+
+Against run 41's layout (run 36's), scan holds the tree's 272 buffers and
+152 rebuffers where it had 633 rebuffers, but 144 cells of design repair
+(47) and 99 hold buffers (9); rebuffers fell from 4,709 to 4,181 in all. Restructured logic rose from
+970 to 1,412 and hold buffers from 233 to 572 (the edge ports 373, against 136), so the own cells rose by
+478. The ``fft`` group holds its port buffers, the 15 buffers of the
+``fft_valid`` tree and 4 cells of design repair.
 
 DRC windows
 -----------

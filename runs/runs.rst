@@ -400,6 +400,60 @@ paths through it are estimates.
      - 0
      - 0 / 0 (sampled windows)
      - 8,896 / 96,654 die
+   * - 42
+     - the router's power recovery in the ECO stage, at the flow's setup margin
+     - GDS; the recovery was taken back (it cost slack)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 43
+     - the same at the ECO stage's margin of 0
+     - GDS; taken back again
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 44
+     - run 41's layout and a closure round at FF on sign-off's extraction
+     - GDS, sign-off slack and power items
+     - 0 / 0 (worst +44.7, SS)
+     - 0 / 0
+     - +0.5 ps (FF)
+     - 0
+     - -
+     - -
+   * - 45
+     - run 44 and the scan enable tree of clusters
+     - GDS, sign-off slack, power and electrical items, flat timing
+     - 0 / 0 (worst +41.4, SS)
+     - 0 / 0
+     - +2.7 ps (FF)
+     - 0
+     - -
+     - -
+   * - 46
+     - the tree of BUFx6f at up to 32 pins
+     - GDS, sign-off slack, power and electrical items
+     - 0 / 0 (worst +31.0, SS)
+     - 0 / 0
+     - +7.2 ps (FF)
+     - 0
+     - -
+     - -
+   * - 47
+     - release run of 1.3, ``make signoff``, ``make handoff`` and ``make handoff-check`` from a clean checkout of commit 91f2da2
+     - GDS, whole sign-off runs, own checks, hand-off set and read-back
+     - 0 / 0 (worst +30.5 / +41.4, SS)
+     - 0 / 0
+     - +13.0 / +2.7 ps (FF)
+     - 0
+     - 0 / 0 (sampled windows)
+     - 8,896 / 96,654 die
 
 Records: ``first_synthesis.rst`` (run 1), ``partition_placement.rst``
 (runs 2 and 6), ``top_placement.rst`` (runs 3 to 7),
@@ -407,5 +461,5 @@ Records: ``first_synthesis.rst`` (run 1), ``partition_placement.rst``
 and 10), ``top_route.rst`` (runs 11 to 13), ``top_signoff.rst`` (runs 14
 to 17), ``closure.rst`` (runs 18 to 22), ``top_added_cells.rst`` (runs 17,
 19 and 20), ``flat_vs_signoff.rst`` (runs 17 and 21), ``mutant_proofs.rst``
-(the survivors of run 17), ``release_1_1.rst`` (runs 23 to 27), ``release_1_2.rst`` (runs 28 to 31), ``release_1_3.rst`` (runs 32 to 41). ``signoff.csv`` holds the figures of the recorded sign-off runs, which
+(the survivors of run 17), ``release_1_1.rst`` (runs 23 to 27), ``release_1_2.rst`` (runs 28 to 31), ``release_1_3.rst`` (runs 32 to 47). ``signoff.csv`` holds the figures of the recorded sign-off runs, which
 later runs are compared with.

@@ -66,21 +66,21 @@ fdeq_top_1_3,bench_bins_per_cycle,24
 fdeq_top_1_3,bench_fabric_status_ready_ns,15.7
 fdeq_top_1_3,bench_tap_latency_cycles,13
 fdeq_top_1_3,bench_workload_end_ns,5825
-fdeq_top_1_3,cell_area_um2,3781.43
+fdeq_top_1_3,cell_area_um2,3765.43
 fdeq_top_1_3,core_area_um2,93823.3
 fdeq_top_1_3,die_area_um2,96654
 fdeq_top_1_3,die_aspect,2.00098
 fdeq_top_1_3,excepted_endpoints,1284
 fdeq_top_1_3,exceptions,12
-fdeq_top_1_3,hold_slack_ns,-0.007349
+fdeq_top_1_3,hold_slack_ns,0.002694
 fdeq_top_1_3,max_delays_ns,2.9
-fdeq_top_1_3,own_power_mw,16.1858
+fdeq_top_1_3,own_power_mw,15.7293
 fdeq_top_1_3,period_ns,1
-fdeq_top_1_3,power_mw,196.058
-fdeq_top_1_3,setup_slack_ns,0.044874
+fdeq_top_1_3,power_mw,195.602
+fdeq_top_1_3,setup_slack_ns,0.0414
 fdeq_top_1_3,synth_cells,17456
 fdeq_top_1_3,timed_endpoints,20864
-fdeq_top_1_3,wire_length_um,250618
+fdeq_top_1_3,wire_length_um,243480
 fdeq_top_eco,bench_bins_per_cycle,24
 fdeq_top_eco,bench_fabric_status_ready_ns,15.1
 fdeq_top_eco,bench_tap_latency_cycles,13

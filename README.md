@@ -13,13 +13,17 @@ clock-domain crossings. It is built on ASAP7.
 
 ![Routed top level, eight partitions west to east over the strip](runs/fdeq_top_routed.png)
 
-This is release 1.3, commit `4de4fcc`. Its figures come from run 41, a `make
+This is release 1.3, commit `91f2da2`. Its figures come from run 47, a `make
 signoff`, `make handoff` and `make handoff-check` from a clean checkout of that
-commit with an empty home folder, recorded in `runs/`. Run 36, the
-development run of `make signoff`, gave the same layouts and figures. The
-commits after it record run 41, update the documents and add the DRC window
-coverage of whole levels (`scripts/drc_windows.py`), which `make signoff` does
-not run.
+commit with an empty home folder, recorded in `runs/`. Run 45, a development
+run whose only difference was a branch of `flow/scripts/top_route_layers.tcl`
+that it did not enter (the power recovery of runs 42 and 43, taken out before
+the commit), gave the same top DEF byte for byte, so the DRC draws made on it
+count for the release. The commits after it record run 47 and the
+DRC draws and update the documents; they change no input of the layouts.
+Release 1.3's first release run (run 41, commit `4de4fcc`) left hold on 22
+tone inputs and both of the release's targets open; runs 42 to 46 closed hold
+and the power target.
 
 The shipped sources are the files in `rtl/`, `tb/` and `sim/`, but for the
 partition's alignment buffer. The partition is still the functional ECO of
@@ -38,11 +42,10 @@ The design is **not signed off**. The partition gives `SIGNOFF PASS`. The top
 gives `SIGNOFF OPEN`: every check passed but the static IR drop, which the
 sign-off command measures with each partition's current drawn at its centre
 height (a fault of the command, with the project's spread-load check standing
-in), hold on 22 tone inputs (-7.3 ps at FF), and the two targets of this
-release on the top's own cells (25,054 against 25,000) and power (16.19 mW
-against 15.9 mW). These stand in `signoff/pending` with their figures and
-causes. The project's own checks all passed but the sum of both levels' IR
-drop, which takes the command's lumped figure.
+in), and the release's target on the top's own cells (25,532 against 25,000).
+These stand in `signoff/pending` with their figures and causes. The project's
+own checks all passed but the sum of both levels' IR drop, which takes the
+command's lumped figure.
 
 ## Release 1.3
 
@@ -50,8 +53,8 @@ Release 1.3 lays out the top anew around the partition of release 1.2, whose
 layout, GDS, LEF, timing views and sign-off run are unchanged. The outline,
 the partitions' positions, the pins, the layers, the port budgets and their
 reference, and the repair margins are release 1.2's. Four causes of the old
-top's 12,465 added cells were fixed where they arise
-(`doc/spec.rst`, section Top of release 1.3):
+top's 12,465 added cells were fixed where they arise, and two faults of the
+first release run after them (`doc/spec.rst`, section Top of release 1.3):
 
 - Clock. The top's own registers take the clock from the trunk's root, on a
   tree of SLVT buffers, with a chain at its tap chosen by trial so that their
@@ -69,23 +72,31 @@ top's 12,465 added cells were fixed where they arise
   and a repeater half way out, on M6 and M7, in place of repair's buffers.
 - Scan order. The top's own chains are ordered again after the tree, leaf by
   leaf, so that shift needs almost no hold padding.
+- Closure round. The ECO stage chose the port budgets' reference register
+  before the wires were annotated and for both corners at once, 4 to 6 ps
+  later than sign-off at FF, so 22 tone inputs missed hold by up to 7.3 ps
+  (run 41). A last ECO round repairs hold at FF alone, on wires extracted as
+  sign-off extracts them, with the constraints read again on them.
+- Scan enable. `scan_en` is kept from the repair of global placement, which
+  strung 940 buffers on it, and is driven by a tree of clusters (272
+  buffers).
 
-| Figure | Release 1.2 (run 31) | Release 1.3 (run 41) | Target |
+| Figure | Release 1.2 (run 31) | Release 1.3 (run 47) | Target |
 |---|---|---|---|
-| top's own placed cells (`placed_cells`) | 29,796 | 25,054 | at most 25,000, missed |
-| hold buffers | 3,243 | 233 | at most 1,000 |
-| cells on the `fft` inputs beyond one port buffer a bit | 1,835 (and the 15 of the `fft_valid` tree) | 15, the `fft_valid` tree alone | at most 300 |
-| added cells on the tone inputs | 384 | 264 | reported |
-| added cells on the edge-bin ports | 421 | 137 | reported |
-| added cells on scan | 1,459 | 689 | reported |
-| top's own power at the workload | 16.79 mW | 16.19 mW | at most 15.9 mW, missed |
-| top mean less partitions' mean, `clk`, SS / FF | -38.1 / -45.7 ps | +9.2 / +1.4 ps | within 10 ps |
-| insertion, all partitions, SS / FF | 463.3 / 288.8 ps | 501.0 / 314.2 ps | at most 595 ps |
-| skew, all partitions, SS / FF | 21.2 / 17.9 ps | 27.7 / 23.5 ps | at most 100 ps |
-| top setup (SS) / hold (FF) | +67.9 / +8.2 ps | +44.9 / -7.3 ps | 0 / 0 |
-| flat setup (SS) / hold (FF) | +30.2 / +10.1 ps | +30.2 / +1.5 ps | 0 / 0 |
+| top's own placed cells (`placed_cells`) | 29,796 | 25,532 (best layout 25,054, run 36) | at most 25,000, missed |
+| hold buffers | 3,243 | 572 | at most 1,000 |
+| cells on the `fft` inputs beyond one port buffer a bit | 1,835 (and the 15 of the `fft_valid` tree) | 19: the 15 of the `fft_valid` tree and 4 of design repair | at most 300 |
+| added cells on the tone inputs | 384 | 311 | reported |
+| added cells on the edge-bin ports | 421 | 374 | reported |
+| added cells on scan | 1,459 | 667 (272 of them the scan enable tree) | reported |
+| top's own power at the workload | 16.79 mW | 15.73 mW | at most 15.9 mW |
+| top mean less partitions' mean, `clk`, SS / FF | -38.1 / -45.7 ps | +2.6 / +6.4 ps | within 10 ps |
+| insertion, all partitions, SS / FF | 463.3 / 288.8 ps | 502.3 / 314.4 ps | at most 595 ps |
+| skew, all partitions, SS / FF | 21.2 / 17.9 ps | 19.1 / 17.4 ps | at most 100 ps |
+| top setup (SS) / hold (FF) | +67.9 / +8.2 ps | +41.4 / +2.7 ps | 0 / 0 |
+| flat setup (SS) / hold (FF) | +30.2 / +10.1 ps | +30.2 / +13.0 ps | 0 / 0 |
 
-`runs/release_1_3.rst` records runs 32 to 41, the trials and the class tables
+`runs/release_1_3.rst` records runs 32 to 47, the trials and the class tables
 of the new top.
 
 ## Release 1.2
@@ -121,27 +132,27 @@ and removed 545, and rerouted 1,794 nets (`runs/release_1_1.rst`).
 
 ## Targets and results
 
-Figures from run 41 unless the row names another source. Figures that rest
+Figures from run 47 unless the row names another source. Figures that rest
 on the register file's timing, power or drop are estimates, because its
 Liberty view is typical only and its power is the specification's 2.5 mW.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| DSP clock setup, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | partition +30.5 ps; top +44.9 ps | sign-off |
-| hold at SS and FF, 8 ps | no violation | partition +13.0 ps; top -7.3 ps at FF on 22 tone inputs (`tone_data[62]`, pending) | sign-off |
+| DSP clock setup, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | partition +30.5 ps; top +41.4 ps | sign-off |
+| hold at SS and FF, 8 ps | no violation | partition +13.0 ps; top +2.7 ps (FF) | sign-off |
 | fabric clock | 500 MHz | met in the top's sign-off timing | sign-off |
 | port budgets (fft 400, tone 550, ifft 400, edge 500, AHB 900 ps) | as stated | met at both levels | sign-off |
 | AHB inputs to AHB outputs | no path | none: every response output is a register's, and flat timing finds no port-to-port path in either mode | flat timing |
-| clock insertion, across all partitions | at most 595 ps | 501.0 ps at SS, 314.2 ps at FF | flat timing |
-| clock skew, across all partitions | at most 100 ps | 27.7 ps at SS, 23.5 ps at FF | flat timing |
-| top's mean `clk` arrival against the partitions' | within 10 ps at SS and FF | +9.2 ps at SS, +1.4 ps at FF | flat timing |
-| flat timing across the hierarchy, both modes, SS and FF | no violation | setup +30.2 ps (inside the partitions), hold +1.5 ps (FF) | flat timing |
+| clock insertion, across all partitions | at most 595 ps | 502.3 ps at SS, 314.4 ps at FF | flat timing |
+| clock skew, across all partitions | at most 100 ps | 19.1 ps at SS, 17.4 ps at FF | flat timing |
+| top's mean `clk` arrival against the partitions' | within 10 ps at SS and FF | +2.6 ps at SS, +6.4 ps at FF | flat timing |
+| flat timing across the hierarchy, both modes, SS and FF | no violation | setup +30.2 ps (inside the partitions), hold +13.0 ps (FF) | flat timing |
 | partition utilization at start | 52% | 52.2% at the floorplan, 57.6% routed | run 2, sign-off |
 | block outline | 2:1, channels at most 12 um | 439.776 x 219.78 um (96,654 um2, aspect 2.001), channels 10.43 um; partition 8,895.9 um2 | sign-off goals |
 | pin sides | as specified | partition held by the floorplan check; top placed by script | own check |
 | routing layers | M5 partition, M7 top, M8/M9 power | no net above M5 or M7 | sign-off |
-| static IR drop, both levels added | at most 3% per rail | partition 0.65% / 0.65% (VDD / VSS); top 3.14% / 2.79% with each partition's current drawn at its centre height (sign-off, pending as a fault of the command), 0.93% / 0.87% with its current spread over its straps (own check), so 1.58% / 1.52% added | sign-off, own check |
-| SLVT share | at most 28% of cells | partition 9.2%, top 12.0% of logic cells | own check |
+| static IR drop, both levels added | at most 3% per rail | partition 0.65% / 0.65% (VDD / VSS); top 3.14% / 2.79% with each partition's current drawn at its centre height (sign-off, pending as a fault of the command), 0.92% / 1.15% with its current spread over its straps (own check), so 1.57% / 1.80% added | sign-off, own check |
+| SLVT share | at most 28% of cells | partition 9.2%, top 11.2% of logic cells | own check |
 | tone tap to taps in use | at most 14 cycles | 13 (`FIGURE tap_latency_cycles`) | bench, test=tone |
 | throughput | 24 bins a cycle | 24 (`FIGURE bins_per_cycle`) | bench, test=workload |
 | output latency at D = 16 and 128, every partition | D + 11 edges | checked cycle for cycle in every partition, on the RTL and both netlists, and at every depth from 16 to 128 on the RTL and the routed partition netlist | bench, test=latency, depth sweep |
@@ -150,10 +161,10 @@ Liberty view is typical only and its power is the specification's 2.5 mW.
 | scan shift through every chain | every chain | 19 of 19 chains at the top (flat, with all partitions), 2 of 2 in the partition | own check |
 | four-state, control outputs after reset | never unknown | known from the first cycle after each release, RTL and routed netlists | own check |
 | partition cells | under 30,000 (SPAN rule) | 25,300 synthesized (1.2 RTL, 24,855 for 1.0), 29,081 placed | sign-off |
-| top's own cells | planned 14,000; at most 25,000 placed in release 1.3 | 17,456 synthesized, 25,054 placed (pending) | sign-off |
+| top's own cells | planned 14,000; at most 25,000 placed in release 1.3 | 17,456 synthesized, 25,532 placed (pending) | sign-off |
 | coverage of lines and branches | at least 90% | top 99.6% and 99.5%, partition 100% and 100% | sign-off, CI |
 | mutants caught, all and control | 85% of 30, 70% of 20 | top 100% and 95%, partition 100% and 85%; the survivors are proved equal after reset, mutant 109 at the top's outputs | sign-off, own check |
-| power, TT, sustained workload | none stated; the top's own at most 15.9 mW in release 1.3 | partition 22.5 mW, block 196.1 mW (register files at 2.5 mW each), the top's own 16.19 mW (pending) | sign-off |
+| power, TT, sustained workload | none stated; the top's own at most 15.9 mW in release 1.3 | partition 22.5 mW, block 195.6 mW (register files at 2.5 mW each), the top's own 15.73 mW | sign-off |
 | `hresetn` at any time and for any length | every pulse a whole fabric reset, no write applied twice | `test=fabric_pulse` passes on the RTL and both netlists (20 pulses of 1, 2, 3 and under 1 `hclk` cycle), with STATUS served again at most 15.7 ns after the release (`FIGURE fabric_status_ready_ns`, seed 12) | bench, gatesim |
 
 ## Closed and open
@@ -170,6 +181,9 @@ Closed in release 1.3:
   configuration and tap broadcasts.
 - `make handoff-check` reads the set that `make handoff` wrote, with no run
   label, as the command is typed.
+- Hold at every corner and mode, the tone inputs included (+2.7 ps at FF),
+  after the closure round.
+- The top's own power at the workload, 15.73 mW against 15.9 mW.
 
 Open:
 
@@ -183,18 +197,14 @@ Open:
 - `ir_total`: the own sum of both levels takes the top's sign-off figure, so
   it fails with the item above (3.79% and 3.44%). With the stand-in's figure
   the sums are 1.58% / 1.52%.
-- `fdeq_top_1_3:slack:hold/*`: hold misses by up to 7.3 ps at FF on 22 tone
-  inputs. The tone registers stand on leaves about 37 ps later than the port
-  budgets' reference register, and the ECO stage repairs hold to 0 ps on the
-  flow's own extraction, which reads these paths about 7 ps better than
-  sign-off's. Two layouts that moved the tone registers' clock did worse
-  (runs 38 and 40).
-- `fdeq_top_1_3:goals:placed_cells` (25,054 against 25,000) and
-  `fdeq_top_1_3:goals:own_power_mw` (16.19 against 15.9 mW). Most of the
-  remaining added cells and a quarter of the top's power are rebuffers of
-  the estimator's pipeline from timing-driven placement and setup repair.
-- The block has 257,702 placed cells (eight partitions of 29,081 and the
-  top's 25,054), against the plan's 238,000.
+- `fdeq_top_1_3:goals:placed_cells` (25,532 against 25,000). Six layouts
+  missed it; the best, run 36's, held 25,054 but missed hold and power. The
+  cells added beyond synthesis are mostly rebuffers of the estimator's
+  pipeline from timing-driven placement and setup repair (4,181), restructured
+  logic (1,412) and hold buffers (572), and their count moves by several
+  hundred from one layout to the next.
+- The block has 258,180 placed cells (eight partitions of 29,081 and the
+  top's 25,532), against the plan's 238,000.
 
 Known weaknesses, listed so that they are not lost:
 
@@ -206,8 +216,13 @@ Known weaknesses, listed so that they are not lost:
 - A rebuilt GDS differs from run 22's in its library and structure dates, so
   the partition's GDS is compared with 1.0's by content (`runs/release_1_1.rst`).
 - The balance of the top's clock rests on the ECO stage's extracted wires,
-  and sign-off's extraction reads the top's registers a few ps later: the
-  slow corner's +9.2 ps stands close to the 10 ps limit.
+  and sign-off's extraction reads the top's registers a few ps later (+2.6 ps
+  at SS and +6.4 ps at FF in run 47, against 10 ps).
+- The closure round leaves the top's hold at +2.7 ps at FF; its extraction
+  step runs in openroad, because the router's own extraction read the tone
+  inputs 1.3 ps better than sign-off (`tools/README.rst`).
+- The router's power recovery took all its changes back on the routed top
+  (runs 42 and 43), so the power target rests on one layout (run 45).
 - The estimator's stage-2 and stage-7 products are close to the period, and
   their margin moves with each synthesis.
 - The equivalence check runs with `polarity: either` and `control_rule: off`,
@@ -263,7 +278,7 @@ stage when its inputs' content has not changed.
 
 The hand-off set is written and read back with
 
-    make handoff HANDOFF_RUN="run 41"
+    make handoff HANDOFF_RUN="run 47"
     make handoff-check
 
 `make handoff` writes the set of release 1.3 into `build/handoff/` (the 1.2
