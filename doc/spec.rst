@@ -999,10 +999,11 @@ so a partition has 29,081 placed cells and the block 262,444. Its
 resynthesized netlist has 25,300 cells, because synthesis maps cones that
 did not change in other ways, and the patch takes none of them.
 
-Release 1.3's new top synthesizes to 17,456 cells and is placed at 25,054,
-so the block has 257,702 placed cells. The top's layout keeps 16,885 of the
-synthesized cells and adds 8,169: 4,709 rebuffers of timing-driven placement
-and setup repair, 1,437 port buffers, 970 cells of restructured logic, 440
-buffers of the broadcast distribution, 248 clock cells, 233 hold buffers and
-132 others (runs 36 and 41). The target of 25,000
-for the top's own cells is missed by 54 and stands open.
+Release 1.3's new top synthesizes to 17,456 cells and is placed at 25,532,
+so the block has 258,180 placed cells. The top's layout keeps 16,708 of the
+synthesized cells and adds 8,824: 4,181 rebuffers of timing-driven placement
+and setup repair, 1,425 port buffers, 1,412 cells of restructured logic, 572
+hold buffers, 440 buffers of the broadcast distribution, 272 of the scan
+enable tree, 249 clock cells and 273 others (runs 45 and 47). The target of
+25,000 for the top's own cells is missed by 532 and stands open; run 36's
+layout, which missed hold and the power target, held 25,054.

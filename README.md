@@ -192,11 +192,11 @@ Open:
   straps, so its top-level drop, 3.14% / 2.79% against 2.0%, is that of ten
   point loads on short strap segments. The own check `make ir-spread` spreads
   each partition's current over its supply straps as the partition's power
-  map places it and gives 0.93% / 0.87%. It stands in until the command can
+  map places it and gives 0.92% / 1.15%. It stands in until the command can
   take a block's current along its pins.
 - `ir_total`: the own sum of both levels takes the top's sign-off figure, so
   it fails with the item above (3.79% and 3.44%). With the stand-in's figure
-  the sums are 1.58% / 1.52%.
+  the sums are 1.57% / 1.80%.
 - `fdeq_top_1_3:goals:placed_cells` (25,532 against 25,000). Six layouts
   missed it; the best, run 36's, held 25,054 but missed hold and power. The
   cells added beyond synthesis are mostly rebuffers of the estimator's
