@@ -637,7 +637,7 @@ that run's record:
 - Scan enable. ``scan_en`` reaches about 3,900 pins, is held constant in both
   sign-off modes and shifts at a tenth of the clock, so it needs only the
   slew and capacitance limits. The repair inside timing-driven global
-  placement strung 940 buffers on it, 466 of them repeaters with a single
+  placement strung 940 buffers on it, about half of them repeaters with a single
   load. The net is now kept from that repair and driven by a tree of clusters
   built on the placed flops (at most 24 pins a buffer).
 

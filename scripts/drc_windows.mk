@@ -44,7 +44,7 @@ drc-coverage-part:
 	$(DRC_PART_COVERAGE) $(DRC_PART_ALL_FOLDERS)
 
 # EVERY WINDOW OF THE TOP
-DRC_TOP_SEEDS := 1 2 3 4 5 6 7 8
+DRC_TOP_SEEDS := 1 2 3 4 5 6 7 8 9 10 19 20 39 40
 DRC_TOP_FOLDERS = $(if $(wildcard $(RELEASE_TOP_SIGNOFF)/report.json),$(RELEASE_TOP_SIGNOFF)) $(addprefix $(DRC_DRAWS)/top/seed,$(DRC_TOP_SEEDS))
 DRC_TOP_COVERAGE = $(DRC_COVERAGE) --lef $(RELEASE_PART_VIEWS)/fdeq_part.lef $(RELEASE_TOP_FINAL)/fdeq_top.def
 

@@ -209,10 +209,12 @@ Open:
 Known weaknesses, listed so that they are not lost:
 
 - The sign-off DRC deck runs on a sample of windows. Over the release's
-  layout, 40 draws covered 92 of the partition's 100 windows (the eight left
-  lie over its register files) and 9 draws 660 of the top's 968, with no
+  layouts, 40 draws covered 92 of the partition's 100 windows (the eight left
+  lie over its register files) and 15 draws 816 of the top's 968, with no
   judged marker (`make drc-coverage-part`, `make drc-coverage-top`,
-  `runs/release_1_3.rst`). The other windows have not been checked.
+  `runs/release_1_3.rst`, which lists the 152 top windows never drawn). The
+  top stopped short of the 40 draws that the release asks for, and the other
+  windows have not been checked.
 - A rebuilt GDS differs from run 22's in its library and structure dates, so
   the partition's GDS is compared with 1.0's by content (`runs/release_1_1.rst`).
 - The balance of the top's clock rests on the ECO stage's extracted wires,
