@@ -573,7 +573,7 @@ The open items below concern chip integration.
   can take a block's current along its supply pins.
 - DRC coverage. Over the release's layouts, 40 draws of the sign-off deck
   covered 92 of the partition's 100 windows (the eight left lie over its
-  register files) and 15 draws 816 of the top's 968, with no judged marker
+  register files) and 16 draws 835 of the top's 968, with no judged marker
   (runs 36, 45 and 47). The other windows have not been checked. The deck also leaves markers in rules that stock blocks
   break too (10 rules in the partition, 16 at the top), which the chip's DRC
   will report.

@@ -596,9 +596,9 @@ it.
      - none
    * - top (44 x 22 windows of 9.995 x 9.990 um)
      - 968
-     - 15 (run 47's own and seeds 1 to 10, 19, 20, 39 and 40)
-     - 816
-     - 152, below
+     - 16 (run 47's own and seeds 1 to 11, 19, 20, 39 and 40)
+     - 835
+     - 133, below
      - none
 
 The partition is unchanged since run 36, so its 40 draws stand. The
@@ -611,9 +611,9 @@ The top's draws are on run 45's layout, whose DEF and GDS inputs are run
 the closure round and the scan enable tree changed the layout. Each draw
 checks 194 windows. A draw took 40 to 70 minutes at four threads with three
 or four side by side, and 12 to 15 minutes alone at 14 threads, so the top
-stopped at 15 of the 40 draws; four draws cut short when their make was
-stopped (seeds 9, 10, 18 and 38) were deleted, and seeds 9 and 10 made
-again. Windows never drawn in 15
+stopped at 16 of the 40 draws; four draws cut short when their make was
+stopped (seeds 9, 10, 18 and 38), and one stopped for time (seed 12),
+were deleted, and seeds 9 and 10 made again. Windows never drawn in 16
 draws (``make drc-coverage-top``):
 
 .. code-block:: text
@@ -622,31 +622,27 @@ draws (``make drc-coverage-top``):
     x259.9 y30.0, x299.8 y30.0, x419.8 y30.0, x20.0 y40.0, x40.0 y40.0,
     x60.0 y40.0, x70.0 y40.0, x80.0 y40.0, x179.9 y40.0, x249.9 y40.0,
     x289.9 y40.0, x329.8 y40.0, x419.8 y40.0, x429.8 y40.0, x10.0 y50.0,
-    x90.0 y50.0, x229.9 y50.0, x309.8 y50.0, x349.8 y50.0, x359.8 y50.0,
-    x10.0 y59.9, x90.0 y59.9, x129.9 y59.9, x249.9 y59.9, x309.8 y59.9,
-    x349.8 y59.9, x409.8 y59.9, x429.8 y59.9, x0.0 y69.9, x20.0 y69.9,
-    x30.0 y69.9, x109.9 y69.9, x119.9 y69.9, x169.9 y69.9, x179.9 y69.9,
-    x239.9 y69.9, x249.9 y69.9, x269.9 y69.9, x289.9 y69.9, x339.8 y69.9,
-    x70.0 y79.9, x80.0 y79.9, x129.9 y79.9, x169.9 y79.9, x189.9 y79.9,
-    x279.9 y79.9, x299.8 y79.9, x419.8 y79.9, x60.0 y89.9, x139.9 y89.9,
-    x189.9 y89.9, x199.9 y89.9, x229.9 y89.9, x259.9 y89.9, x309.8 y89.9,
-    x389.8 y89.9, x0.0 y99.9, x10.0 y99.9, x30.0 y99.9, x189.9 y99.9,
-    x209.9 y99.9, x279.9 y99.9, x329.8 y99.9, x359.8 y99.9, x429.8 y99.9,
-    x40.0 y109.9, x80.0 y109.9, x139.9 y109.9, x249.9 y109.9, x299.8 y109.9,
+    x90.0 y50.0, x309.8 y50.0, x349.8 y50.0, x359.8 y50.0, x10.0 y59.9,
+    x90.0 y59.9, x129.9 y59.9, x249.9 y59.9, x309.8 y59.9, x349.8 y59.9,
+    x409.8 y59.9, x429.8 y59.9, x0.0 y69.9, x20.0 y69.9, x30.0 y69.9,
+    x119.9 y69.9, x169.9 y69.9, x179.9 y69.9, x239.9 y69.9, x249.9 y69.9,
+    x269.9 y69.9, x289.9 y69.9, x80.0 y79.9, x129.9 y79.9, x169.9 y79.9,
+    x189.9 y79.9, x299.8 y79.9, x419.8 y79.9, x139.9 y89.9, x189.9 y89.9,
+    x199.9 y89.9, x309.8 y89.9, x389.8 y89.9, x0.0 y99.9, x10.0 y99.9,
+    x30.0 y99.9, x189.9 y99.9, x209.9 y99.9, x279.9 y99.9, x329.8 y99.9,
+    x429.8 y99.9, x40.0 y109.9, x139.9 y109.9, x249.9 y109.9, x299.8 y109.9,
     x319.8 y109.9, x419.8 y109.9, x429.8 y109.9, x0.0 y119.9, x20.0 y119.9,
     x30.0 y119.9, x50.0 y119.9, x80.0 y119.9, x90.0 y119.9, x369.8 y119.9,
     x399.8 y119.9, x10.0 y129.9, x20.0 y129.9, x40.0 y129.9, x109.9 y129.9,
     x139.9 y129.9, x209.9 y129.9, x229.9 y129.9, x239.9 y129.9,
     x299.8 y129.9, x369.8 y129.9, x129.9 y139.9, x139.9 y139.9,
-    x169.9 y139.9, x349.8 y139.9, x369.8 y139.9, x379.8 y139.9,
-    x389.8 y139.9, x139.9 y149.8, x159.9 y149.8, x199.9 y149.8,
-    x219.9 y149.8, x249.9 y149.8, x289.9 y149.8, x359.8 y149.8,
-    x379.8 y149.8, x159.9 y159.8, x429.8 y159.8, x70.0 y169.8, x99.9 y169.8,
-    x119.9 y169.8, x299.8 y169.8, x329.8 y169.8, x369.8 y169.8,
-    x399.8 y169.8, x409.8 y169.8, x30.0 y179.8, x60.0 y179.8, x129.9 y179.8,
-    x169.9 y179.8, x179.9 y179.8, x199.9 y179.8, x219.9 y179.8,
-    x299.8 y179.8, x349.8 y179.8, x379.8 y179.8, x399.8 y179.8, x40.0 y189.8,
-    x60.0 y189.8, x80.0 y189.8, x229.9 y189.8, x269.9 y189.8, x349.8 y189.8,
-    x359.8 y189.8, x90.0 y199.8, x149.9 y199.8, x159.9 y199.8, x229.9 y199.8,
-    x249.9 y199.8, x259.9 y199.8, x269.9 y199.8, x309.8 y199.8,
-    x339.8 y199.8, x359.8 y199.8, x0.0 y209.8, x369.8 y209.8, x429.8 y209.8
+    x169.9 y139.9, x369.8 y139.9, x379.8 y139.9, x389.8 y139.9,
+    x139.9 y149.8, x159.9 y149.8, x199.9 y149.8, x219.9 y149.8,
+    x249.9 y149.8, x289.9 y149.8, x359.8 y149.8, x159.9 y159.8, x70.0 y169.8,
+    x99.9 y169.8, x119.9 y169.8, x329.8 y169.8, x369.8 y169.8, x399.8 y169.8,
+    x409.8 y169.8, x30.0 y179.8, x60.0 y179.8, x129.9 y179.8, x169.9 y179.8,
+    x179.9 y179.8, x199.9 y179.8, x219.9 y179.8, x299.8 y179.8,
+    x349.8 y179.8, x379.8 y179.8, x40.0 y189.8, x60.0 y189.8, x80.0 y189.8,
+    x229.9 y189.8, x269.9 y189.8, x349.8 y189.8, x90.0 y199.8, x159.9 y199.8,
+    x229.9 y199.8, x249.9 y199.8, x259.9 y199.8, x269.9 y199.8,
+    x309.8 y199.8, x359.8 y199.8, x0.0 y209.8, x429.8 y209.8

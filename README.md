@@ -210,9 +210,9 @@ Known weaknesses, listed so that they are not lost:
 
 - The sign-off DRC deck runs on a sample of windows. Over the release's
   layouts, 40 draws covered 92 of the partition's 100 windows (the eight left
-  lie over its register files) and 15 draws 816 of the top's 968, with no
+  lie over its register files) and 16 draws 835 of the top's 968, with no
   judged marker (`make drc-coverage-part`, `make drc-coverage-top`,
-  `runs/release_1_3.rst`, which lists the 152 top windows never drawn). The
+  `runs/release_1_3.rst`, which lists the 133 top windows never drawn). The
   top stopped short of the 40 draws that the release asks for, and the other
   windows have not been checked.
 - A rebuilt GDS differs from run 22's in its library and structure dates, so
