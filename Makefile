@@ -384,7 +384,7 @@ verdict-cone-cases:
 	grep -q '^path from flip-flop with asynchronous set or clear: u_dsp_reset_hclk_sync\.' $(VERDICT_DIR)/bad.txt
 
 # TOP IR DROP WITH SPREAD PARTITION CURRENT
-# Sign-off draws each partition's current at one node. This check draws it
+# Sign-off draws each partition's current at its centre height. This check draws it
 # along the partition's supply straps, where its cells and register files
 # take it, and fails above the top's share of the IR drop limit.
 IR_SPREAD_TOP ?= $(RELEASE_TOP_SIGNOFF)

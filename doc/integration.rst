@@ -379,7 +379,7 @@ Static drop in run 21:
      - 0.65%
      - 0.65%
      - pass
-   * - top, sign-off, each partition lumped at one node
+   * - top, sign-off, each partition's current at its centre height
      - 2.0%
      - 3.15%
      - 2.79%
@@ -400,10 +400,13 @@ Static drop in run 21:
      - 1.66%
      - pass
 
-Sign-off draws each partition's power at one node at its centre, which is a
-point load in the top's M8 mesh. The spread-load check spreads each
-partition's current over its supply straps as the partition's own power map
-places it. With the lumped load it reproduces the sign-off figure.
+Sign-off sets each partition's power on the partition as a whole and draws
+it at the partition's centre height, split over its ten VDD straps on M5
+(about 3.2 mA a strap in runs 36, 47 and 48, from the command's current file), so
+each strap carries its share from that one height to the nearest M8
+crossings. The spread-load check spreads each partition's current over its
+supply straps as the partition's own power map places it. With the load set
+on the partition as a whole it reproduces the sign-off figure.
 
 Each of the 32 register files is counted at the specification's 2.5 mW, in
 place of the internal power of its Liberty view, which the kit set-up leaves
@@ -573,8 +576,8 @@ The open items below concern chip integration.
   can take a block's current along its supply pins.
 - DRC coverage. Over the release's layouts, 40 draws of the sign-off deck
   covered 92 of the partition's 100 windows (the eight left lie over its
-  register files) and 16 draws 835 of the top's 968, with no judged marker
-  (runs 36, 45 and 47). The other windows have not been checked. The deck also leaves markers in rules that stock blocks
+  register files) and 31 draws 960 of the top's 968, with no judged
+  marker (runs 36, 45, 47 and 48). The other windows have not been checked. The deck also leaves markers in rules that stock blocks
   break too (10 rules in the partition, 16 at the top), which the chip's DRC
   will report.
 - Register file view. Its Liberty view is typical only, and the partition's

@@ -1,4 +1,4 @@
-Release 1.3: a new top around the 1.2 partition (runs 32 to 47)
+Release 1.3: a new top around the 1.2 partition (runs 32 to 48)
 ================================================================
 
 Release 1.2's top is the layout of run 20 with two ECOs. It held 29,796 of
@@ -596,53 +596,51 @@ it.
      - none
    * - top (44 x 22 windows of 9.995 x 9.990 um)
      - 968
-     - 16 (run 47's own and seeds 1 to 11, 19, 20, 39 and 40)
-     - 835
-     - 133, below
+     - 31 (run 47's own, seeds 1 to 11, 19, 20, 39 and 40, and in run 48
+       seeds 13, 14, 15, 16, 17, 18, 21, 22, 25, 28, 30, 31, 35, 43 and 45)
+     - 960
+     - 8, below
      - none
 
 The partition is unchanged since run 36, so its 40 draws stand. The
 partition's eight windows left lie over its four register files, where the
 deck drew no window in 40 draws.
 
-The top's draws are on run 45's layout, whose DEF and GDS inputs are run
-47's (equal DEF), and run 47's own draw. The 10 draws made on run 41's layout
-(its own and seeds 1 to 10, 660 windows after 9) no longer count, because
-the closure round and the scan enable tree changed the layout. Each draw
-checks 194 windows. A draw took 40 to 70 minutes at four threads with three
-or four side by side, and 12 to 15 minutes alone at 14 threads, so the top
-stopped at 16 of the 40 draws; four draws cut short when their make was
-stopped (seeds 9, 10, 18 and 38), and one stopped for time (seed 12),
-were deleted, and seeds 9 and 10 made again. Windows never drawn in 16
-draws (``make drc-coverage-top``):
+The top's first 16 draws are on run 45's layout, whose DEF and GDS inputs
+are run 47's (equal DEF), and run 47's own draw. The 10 draws made on run
+41's layout (its own and seeds 1 to 10, 660 windows after 9) no longer
+count, because the closure round and the scan enable tree changed the
+layout. Each draw checks 194 windows. A draw took 40 to 70 minutes at four
+threads with three or four side by side, and 12 to 15 minutes alone at 14
+threads. Four draws cut short when their make was stopped (seeds 9, 10, 18
+and 38), and one stopped for time (seed 12), were deleted, and seeds 9 and
+10 made again. These 16 draws left 133 windows never drawn.
+
+Run 48 built the release's layouts again on a replaced machine, from commit
+e632bde, whose layout inputs are the release commit's. ``make final-top
+eco-part-views views-top`` gave run 47's top DEF byte for byte (``sha256sum
+-c runs/release_1.3_top_def.sha256``), and ``make signoff-part-eco`` gave
+``SIGNOFF PASS`` (30 checks) with every figure that runs/signoff.csv records
+for run 47. The earlier draws' folders were not on the new machine. The
+windows that a draw checks follow from its seed and the layout: each of the
+16 earlier draws, started again on run 48's layout and stopped once the deck
+had cut its 194 window files, cut windows whose union is the 835 covered
+before, none of the 133. Seeds 12 to 18, 21 to 38 and 41 to 45 were listed
+the same way; such a stopped run checks nothing and counts as no draw. Run
+48 then drew 15 seeds whole, one or two side by side at six to eight threads
+(21 to 31 minutes a draw), in the order of a greedy cover of the windows
+left: 18, 21, 15, 28, 35, 43, 31, 14, 13, 17, 16, 22, 25, 30 and 45. Each
+gave ``drc`` pass with no judged marker. ``make drc-coverage-top
+DRC_TOP_SEEDS="18 21 15 28 35 43 31 14 13 17 16 22 25 30 45"`` on run 48's
+draws alone lists the windows that they checked; with the 835 of the earlier
+draws, 960 of the 968 are covered. The top stopped at 31 of the 40 draws,
+for time. Of the 133, 5 lie in no draw of seeds 1 to 45 nor in run 47's own,
+as listed: x429.8 y40.0, x10.0 y99.9, x0.0 y119.9, x50.0 y119.9,
+x369.8 y129.9.
+
+Windows never drawn in 31 draws:
 
 .. code-block:: text
 
-    x369.8 y0.0, x20.0 y20.0, x119.9 y30.0, x179.9 y30.0, x199.9 y30.0,
-    x259.9 y30.0, x299.8 y30.0, x419.8 y30.0, x20.0 y40.0, x40.0 y40.0,
-    x60.0 y40.0, x70.0 y40.0, x80.0 y40.0, x179.9 y40.0, x249.9 y40.0,
-    x289.9 y40.0, x329.8 y40.0, x419.8 y40.0, x429.8 y40.0, x10.0 y50.0,
-    x90.0 y50.0, x309.8 y50.0, x349.8 y50.0, x359.8 y50.0, x10.0 y59.9,
-    x90.0 y59.9, x129.9 y59.9, x249.9 y59.9, x309.8 y59.9, x349.8 y59.9,
-    x409.8 y59.9, x429.8 y59.9, x0.0 y69.9, x20.0 y69.9, x30.0 y69.9,
-    x119.9 y69.9, x169.9 y69.9, x179.9 y69.9, x239.9 y69.9, x249.9 y69.9,
-    x269.9 y69.9, x289.9 y69.9, x80.0 y79.9, x129.9 y79.9, x169.9 y79.9,
-    x189.9 y79.9, x299.8 y79.9, x419.8 y79.9, x139.9 y89.9, x189.9 y89.9,
-    x199.9 y89.9, x309.8 y89.9, x389.8 y89.9, x0.0 y99.9, x10.0 y99.9,
-    x30.0 y99.9, x189.9 y99.9, x209.9 y99.9, x279.9 y99.9, x329.8 y99.9,
-    x429.8 y99.9, x40.0 y109.9, x139.9 y109.9, x249.9 y109.9, x299.8 y109.9,
-    x319.8 y109.9, x419.8 y109.9, x429.8 y109.9, x0.0 y119.9, x20.0 y119.9,
-    x30.0 y119.9, x50.0 y119.9, x80.0 y119.9, x90.0 y119.9, x369.8 y119.9,
-    x399.8 y119.9, x10.0 y129.9, x20.0 y129.9, x40.0 y129.9, x109.9 y129.9,
-    x139.9 y129.9, x209.9 y129.9, x229.9 y129.9, x239.9 y129.9,
-    x299.8 y129.9, x369.8 y129.9, x129.9 y139.9, x139.9 y139.9,
-    x169.9 y139.9, x369.8 y139.9, x379.8 y139.9, x389.8 y139.9,
-    x139.9 y149.8, x159.9 y149.8, x199.9 y149.8, x219.9 y149.8,
-    x249.9 y149.8, x289.9 y149.8, x359.8 y149.8, x159.9 y159.8, x70.0 y169.8,
-    x99.9 y169.8, x119.9 y169.8, x329.8 y169.8, x369.8 y169.8, x399.8 y169.8,
-    x409.8 y169.8, x30.0 y179.8, x60.0 y179.8, x129.9 y179.8, x169.9 y179.8,
-    x179.9 y179.8, x199.9 y179.8, x219.9 y179.8, x299.8 y179.8,
-    x349.8 y179.8, x379.8 y179.8, x40.0 y189.8, x60.0 y189.8, x80.0 y189.8,
-    x229.9 y189.8, x269.9 y189.8, x349.8 y189.8, x90.0 y199.8, x159.9 y199.8,
-    x229.9 y199.8, x249.9 y199.8, x259.9 y199.8, x269.9 y199.8,
-    x309.8 y199.8, x359.8 y199.8, x0.0 y209.8, x429.8 y209.8
+    x429.8 y40.0, x269.9 y69.9, x10.0 y99.9, x0.0 y119.9, x50.0 y119.9,
+    x40.0 y129.9, x209.9 y129.9, x369.8 y129.9

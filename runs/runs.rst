@@ -10,8 +10,9 @@ stage. Runs 23 to 27 are release 1.1's: its bench on the 1.0 RTL, two
 functional ECOs of the routed 1.0 top and the release runs. Runs 28 to 31
 are release 1.2's: its new tests on release 1.1, the functional ECO of the
 routed partition, the top's sign-off around it and the release run. Runs 32
-to 41 are release 1.3's: the new top around the 1.2 partition, its sign-off
-and the release run. Runs 11 to 13 were judged by a
+to 48 are release 1.3's: the new top around the 1.2 partition, its sign-off,
+the release run and a rebuild of the release's layouts for further DRC
+draws. Runs 11 to 13 were judged by a
 timing session on the routed database with its extracted parasitics, the
 others by whole sign-off runs. The register file has only a typical view, so
 paths through it are estimates.
@@ -454,6 +455,15 @@ paths through it are estimates.
      - 0
      - 0 / 0 (sampled windows)
      - 8,896 / 96,654 die
+   * - 48
+     - rebuild of the release's layouts on a replaced machine from commit e632bde (``make final-top eco-part-views views-top``), the partition's whole sign-off run, the top's IR item alone and 15 further DRC draws of the top
+     - GDS, partition sign-off run, top IR item, DRC draws
+     - 0 (worst +30.5, SS, partition)
+     - 0
+     - +13.0 ps (FF, partition)
+     - n/a (run 47's top DEF)
+     - 0 (top, 15 sampled draws)
+     - 8,896 / 96,654 die
 
 Records: ``first_synthesis.rst`` (run 1), ``partition_placement.rst``
 (runs 2 and 6), ``top_placement.rst`` (runs 3 to 7),
@@ -461,5 +471,5 @@ Records: ``first_synthesis.rst`` (run 1), ``partition_placement.rst``
 and 10), ``top_route.rst`` (runs 11 to 13), ``top_signoff.rst`` (runs 14
 to 17), ``closure.rst`` (runs 18 to 22), ``top_added_cells.rst`` (runs 17,
 19 and 20), ``flat_vs_signoff.rst`` (runs 17 and 21), ``mutant_proofs.rst``
-(the survivors of run 17), ``release_1_1.rst`` (runs 23 to 27), ``release_1_2.rst`` (runs 28 to 31), ``release_1_3.rst`` (runs 32 to 47). ``signoff.csv`` holds the figures of the recorded sign-off runs, which
+(the survivors of run 17), ``release_1_1.rst`` (runs 23 to 27), ``release_1_2.rst`` (runs 28 to 31), ``release_1_3.rst`` (runs 32 to 48). ``signoff.csv`` holds the figures of the recorded sign-off runs, which
 later runs are compared with.

@@ -21,6 +21,10 @@ that it did not enter (the power recovery of runs 42 and 43, taken out before
 the commit), gave the same top DEF byte for byte, so the DRC draws made on it
 count for the release. The commits after it record run 47 and the
 DRC draws and update the documents; they change no input of the layouts.
+Run 48 built the layouts of commit `e632bde` again on a replaced machine: the
+same top DEF byte for byte, the partition's `SIGNOFF PASS` with run 47's
+figures, the top's IR item with the same figures, and 15 further DRC draws
+of the top.
 Release 1.3's first release run (run 41, commit `4de4fcc`) left hold on 22
 tone inputs and both of the release's targets open; runs 42 to 46 closed hold
 and the power target.
@@ -96,7 +100,7 @@ first release run after them (`doc/spec.rst`, section Top of release 1.3):
 | top setup (SS) / hold (FF) | +67.9 / +8.2 ps | +41.4 / +2.7 ps | 0 / 0 |
 | flat setup (SS) / hold (FF) | +30.2 / +10.1 ps | +30.2 / +13.0 ps | 0 / 0 |
 
-`runs/release_1_3.rst` records runs 32 to 47, the trials and the class tables
+`runs/release_1_3.rst` records runs 32 to 48, the trials and the class tables
 of the new top.
 
 ## Release 1.2
@@ -210,9 +214,10 @@ Known weaknesses, listed so that they are not lost:
 
 - The sign-off DRC deck runs on a sample of windows. Over the release's
   layouts, 40 draws covered 92 of the partition's 100 windows (the eight left
-  lie over its register files) and 16 draws 835 of the top's 968, with no
+  lie over its register files) and 31 draws 960 of the top's 968, with no
   judged marker (`make drc-coverage-part`, `make drc-coverage-top`,
-  `runs/release_1_3.rst`, which lists the 133 top windows never drawn). The
+  `runs/release_1_3.rst`, which lists the 8 top windows never drawn
+  and how the top's draws of two builds of the same layout combine). The
   top stopped short of the 40 draws that the release asks for, and the other
   windows have not been checked.
 - A rebuilt GDS differs from run 22's in its library and structure dates, so
