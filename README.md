@@ -218,8 +218,8 @@ Known weaknesses, listed so that they are not lost:
   judged marker (`make drc-coverage-part`, `make drc-coverage-top`,
   `runs/release_1_3.rst`, which lists the 8 top windows never drawn
   and how the top's draws of two builds of the same layout combine). The
-  top stopped short of the 40 draws that the release asks for, and the other
-  windows have not been checked.
+  top stopped at 31 of the 40 draws a level that the release allows, for
+  time, and its other windows have not been checked.
 - A rebuilt GDS differs from run 22's in its library and structure dates, so
   the partition's GDS is compared with 1.0's by content (`runs/release_1_1.rst`).
 - The balance of the top's clock rests on the ECO stage's extracted wires,
