@@ -320,8 +320,9 @@ All blocks of a ring must hold the same D. D is changed only while
 
 1. Hold ``fft_valid`` low in all six blocks.
 2. Write ``DEPTH`` in each block.
-3. Wait until ``STATUS.FILLED`` reads 0 in all six blocks, which shows that the
-   new depth has arrived. A write of the depth already in use changes nothing.
+3. If ``STATUS.FILLED`` read 0xFF before the write, wait until it reads 0 in all
+   six blocks. Otherwise wait 16 ``hclk`` cycles after the write completes. A
+   write of the depth already in use changes nothing.
 4. Resume ``fft_valid``. Output resumes after D blocks.
 
 Coefficient swaps

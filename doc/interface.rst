@@ -5,7 +5,9 @@ Leonids-FDEQ interface
 The block is seen through a data interface on ``clk`` (1.0 GHz), which carries
 24 bins a cycle from the FFT to the IFFT, and an AHB-Lite register port on
 ``hclk`` (500 MHz, asynchronous to ``clk``). The design behind these ports is
-described in the specification. Widths below are for ``SPAN`` = 1, and the
+described in the specification. The figures in ``hclk`` cycles hold for ``clk``
+at 1.0 GHz and ``hclk`` within 5% of 500 MHz, at any phase and drift between
+them. Widths below are for ``SPAN`` = 1, and the
 edge-bin ports are ``24 * SPAN`` bits wide in general.
 
 Top ports
@@ -428,11 +430,14 @@ from the next cycle on:
   ``clk`` edge t, is never returned by a read that samples its register at one
   of the first three ``hclk`` edges after t. The snapshot is taken at the next
   ``clk`` edge at the earliest, and its request passes a two-flop synchronizer
-  before the ``hclk`` copy loads.
+  before the ``hclk`` copy loads. A read that samples its register at the
+  twelfth ``hclk`` edge after t or later returns that change or a later one.
 - ``ahb_hrdata`` is defined only in the last cycle of a read that completes
   with OKAY. Bits that the register table does not name read as 0.
 - Whenever the slave is not addressed, and while the port is in reset with no
-  address phase, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY.
+  address phase, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY, but for the
+  completion of an ERROR response under way when ``hresetn`` falls (section
+  Resets).
 - An address phase that ends on an ``hclk`` edge at which the port is in reset
   (section Resets) is answered with ERROR at once, (0, 1) and then (1, 1), and
   has no effect. The first two ``hclk`` cycles after ``hresetn`` rises are such
@@ -460,7 +465,8 @@ A transfer ends in ERROR in these cases:
 
 Reads of all other registers return the ``hclk`` copy and work during a DSP
 reset. A write updates the ``hclk`` copy when it completes and reaches the DSP
-copy a few cycles later, in the order written. Writes complete normally while the DSP
+copy at most 12 ``clk`` cycles after the ``hclk`` edge that completes it, in the
+order written. Writes complete normally while the DSP
 domain alone is in reset.
 
 Colliding requests
@@ -489,7 +495,8 @@ Colliding requests
      - that block executes the swap
    * - ``PENDING`` and ``ACTIVE``
      - both change on the same ``hclk`` edge, when a snapshot sent after the arm
-       (by its sequence number) shows the DSP side no longer armed
+       (by its sequence number) shows the DSP side no longer armed, at most 12
+       ``hclk`` cycles after the edge that accepts the block executing the swap
    * - a ``DEPTH`` write with ``fft_valid`` low for the whole ring
      - all partitions take the new D on one edge, the fill counters clear,
        stored blocks are dropped and ``ifft_valid`` resumes after D new blocks
@@ -522,9 +529,10 @@ Colliding requests
 Resets
 ======
 
-Each domain can be reset alone. ``rst_n`` may rise at any time, and if it rises
-with setup before ``clk`` edge r1 the first block accepted is the one at edge
-r5.
+Each domain can be reset alone. ``rst_n`` may fall at any time and stay low for
+any length, and every pulse is a whole DSP reset, as for ``hresetn``. If
+``rst_n`` rises with setup before ``clk`` edge r1 the first block accepted is
+the one at edge r5.
 
 ``hresetn`` may fall at any time and stay low for any length, with ``hclk`` and
 ``clk`` running. Its assertion takes effect at once in both domains and its
@@ -555,8 +563,9 @@ for pulses of one, two and three ``hclk`` cycles and for such a short one:
        toggled back)
      - as for a held write
    * - a transfer in its data phase
-     - it ends on the next ``hclk`` edge and has no effect. The response of that
-       cycle is not defined.
+     - it has no effect and ends on the next ``hclk`` edge, whose response is not
+       defined, except that an ERROR response whose first cycle (0, 1) is under
+       way completes with (1, 1)
    * - a swap armed
      - the arm clears, ``ACTIVE`` and ``PENDING`` read 0 and set 0 is active. A
        later arm and swap complete normally and clear ``PENDING``.
@@ -579,11 +588,12 @@ for pulses of one, two and three ``hclk`` cycles and for such a short one:
      - an address phase is answered with ERROR, otherwise ``ahb_hreadyout`` is
        high and ``ahb_hresp`` low
      - blocks are accepted but none leaves, coefficient sets are 1.0, blocks
-       already past the buffer still leave
+       already past the buffer still leave, and whether each uses the old or the
+       default coefficients and tap factors is free
    * - first two ``hclk`` cycles after ``hresetn`` rises
      - the port is still in reset, and an address phase is answered with ERROR
-     - the buffer refills at D = 16 from the first block after the fabric reset
-       ends on the ``clk`` side
+     - the buffer refills at D = 16, and the first block counted is the one at c4
+       or c5, c1 being the first ``clk`` edge after ``hresetn`` rises
    * - third ``hclk`` cycle after ``hresetn`` rises
      - served. Reads return reset values, reads that need the DSP domain end in
        ERROR until a snapshot arrives, and a write is applied once the DSP end
@@ -594,7 +604,9 @@ for pulses of one, two and three ``hclk`` cycles and for such a short one:
        ERROR, writes complete and reach the DSP copies
      - blocks are ignored and ``ifft_valid`` is low
    * - first ``hclk`` cycle after ``rst_n`` rises
-     - reads that need the DSP domain still end in ERROR, everything else works
+     - reads that need the DSP domain still end in ERROR, everything else works.
+       A read that needs the DSP domain and whose address phase ends at the
+       eighth ``hclk`` edge after ``rst_n`` rises, or later, is served.
      - blocks at r1 to r4 are ignored, the block at r5 is the first accepted.
        The tone is used from r5 at the latest, and whether samples at r3 and r4
        update the smoother is free.
@@ -628,9 +640,16 @@ the top is driven by a top register, except ``in_valid`` and ``in_data``, and
 ``west_in`` of ``u_part0`` and ``east_in`` of ``u_part7``, which come from the
 block's ports through port buffers. Every path of a kind therefore has the same
 register count in all eight copies. The eight copies have the same ports.
-The configuration inputs (``cfg_*``) of a partition never change on two
-``clk`` edges in a row outside a reset, because the write channel applies at
-most one write per round trip through its synchronizers.
+The configuration inputs (``cfg_*``) of a partition, apart from the one-cycle
+strobes ``cfg_coef_we`` and ``cfg_par_inject``, never change on two ``clk``
+edges in a row outside a reset, because the write channel applies at most one
+write per round trip through its synchronizers.
+
+A change of ``cfg_bin_base``, ``cfg_inv_ft`` or a coefficient takes effect on
+an edge not tied to a block. ``cfg_depth`` changes only while ``in_valid`` is
+low and clears the fill counter on the second edge that samples it. A
+``cfg_par_inject`` pulse marks the first block accepted after the edge that
+samples it.
 
 .. list-table::
    :header-rows: 1
@@ -707,7 +726,8 @@ most one write per round trip through its synchronizers.
    * - ``cfg_rst_n``
      - in
      - 1
-     - synchronous fabric reset, active low, synchronized into ``clk``
+     - synchronous fabric reset, active low, synchronized into ``clk``, acting on
+       the edge that samples it low, without the extra register of ``rst_n``
    * - ``cfg_depth``
      - in
      - 8

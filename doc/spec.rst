@@ -385,7 +385,9 @@ Resets
 ======
 
 Each clock domain can be reset alone. ``rst_n`` resets the DSP domain and
-``hresetn`` the fabric domain, both active low.
+``hresetn`` the fabric domain, both active low. ``rst_n`` may fall at any time
+and stay low for any length, and every pulse is a whole DSP reset, as for
+``hresetn``.
 
 ``rst_n`` is asynchronous. The top synchronizes it in ``clk`` (asynchronous
 assertion, release through two flops), registers it once, and drives the
