@@ -475,6 +475,16 @@ maximum delay that ignores clock latency, and its hold check is removed, because
 the held data is stable for at least two synchronizer cycles before its toggle
 is seen.
 
+The two ends of the status channel are reset at different times, so after a
+reset of either domain the channel restarts with no toggle in flight. The
+``hclk`` end clears its request synchronizer while the fabric reset or the DSP
+reset flag (one register after its synchronizer) is low, and signals the clear
+to the ``clk`` end through another ``fdeq_sync2``. After its own reset, the
+``clk`` end keeps its acknowledge synchronizer clear and sends no snapshot until
+it has seen that signal. The write channel needs no such step, because
+``hresetn`` alone resets both of its ends, at the same moment, and its DSP end
+ignores requests for eight cycles after the release.
+
 Clocking
 ========
 

@@ -3237,6 +3237,507 @@ module fdeq_tb;
              case_checked, model_depth, case_taps[0], case_taps[1], settled, case_disagreed);
   endtask
 
+  // Blocks that the buffer released before a fabric reset still leave, on the old or the default
+  // settings, and the buffer then refills at D = 16 in unbroken traffic.
+  task automatic test_fabric_flight();
+    longint delay_ps;
+    longint width_ps;
+    longint now_ps;
+    longint clk_ps;
+    longint fall_edge;
+    longint rise_edge;
+    longint last_flight;
+    longint resume_edge;
+    longint first_counted;
+    longint source_edge;
+    longint accepted_before;
+    int steady;
+    int flight;
+    int on_old;
+    int on_default;
+    int mixed;
+    int refill_checked;
+    int total_flight;
+    int total_left;
+    bit rose;
+    bit resumed;
+    bit part_ok;
+    stage_t expected;
+    logic [15:0] old_coef [2][24];
+    int old_base;
+    logic [15:0] old_inv_ft;
+    bit [575:0] candidate [4];
+    bit [575:0] taken [256];
+    longint taken_edge [256];
+    bit [575:0] reference;
+    logic [23:0] west;
+    logic [23:0] east;
+
+    total_flight = 0;
+    total_left = 0;
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      // SETTINGS THAT THE DEFAULTS DO NOT SHARE
+      configure(16, 1 + random_below(143), 16'(random_word()) | 16'h0100, random_below(8), 24'(random_below(4096)), 2'b11);
+      for (int index = 0; index < 24; index++)
+        bus_write(coef_addr(int'(!reg_active), index), {16'd0, random_coef(48)});
+      swap_sets();
+      traffic_mode = TRAFFIC_STREAM;
+      tone_mode = TONE_LIVE;
+      clk_wait(100);
+      tone_mode = TONE_OFF;
+      channel_writes_to_three(0);
+      clk_wait(40);
+
+      steady = 0;
+      for (int cycle = 0; cycle < 200 && steady < 20; cycle++) begin
+        @(negedge clk);
+        steady = (ifft_valid === 1'b1) ? steady + 1 : 0;
+      end
+      if (steady < 20)
+        fail($sformatf("fabric flight %0d: the output never ran steady before the pulse", pulse));
+      old_coef = model_coef;
+      old_base = model_base;
+      old_inv_ft = model_inv_ft;
+
+      // PULSE TIMING
+      // The first pulse falls 2 ps after a clk edge and lasts 3 ns. The others are drawn clear of
+      // the clock edges: one that no hclk edge samples, one of one to three hclk cycles that falls
+      // in the second half of a clk cycle, and one of about 30 ns.
+      case (pulse)
+        0: begin
+          @(posedge clk);
+          delay_ps = 2;
+          width_ps = 3000;
+        end
+        1: choose_pulse(0, HCLK_PERIOD_PS, delay_ps, width_ps);
+        default: begin
+          now_ps = longint'($realtime / 1ps);
+          clk_ps = longint'(period_ns * 1000.0);
+          do begin
+            delay_ps = EDGE_MARGIN_PS + random_below(HCLK_PERIOD_PS);
+            width_ps = (pulse == 2) ? HCLK_PERIOD_PS + random_below(2 * HCLK_PERIOD_PS) : 30000 + random_below(2000);
+          end while ((pulse == 2 && (now_ps + delay_ps - clk_ps / 2) % clk_ps < clk_ps / 2)
+                     || !clear_of_edges(now_ps + delay_ps) || !clear_of_edges(now_ps + delay_ps + width_ps));
+        end
+      endcase
+
+      // FALL
+      #(delay_ps * 1ps);
+      fall_edge = edge_count;
+      hresetn = 1'b0;
+      hresetn_fall_time = $realtime;
+      master_reset(hclk === 1'b1);
+      fabric_reset_model();
+      checking = 1'b0;
+
+      // RISE, WHILE THE OUTPUT IS WATCHED
+      rose = 1'b0;
+      rise_edge = -1;
+      resumed = 1'b0;
+      resume_edge = -1;
+      first_counted = -1;
+      last_flight = -1;
+      refill_checked = 0;
+      flight = 0;
+      on_old = 0;
+      on_default = 0;
+      mixed = 0;
+      accepted_before = accept_count;
+      fork
+        begin
+          #(width_ps * 1ps);
+          rise_edge = edge_count;
+          hresetn = 1'b1;
+          hresetn_rise_time = $realtime;
+          hresetn_release = bus_cycle;
+          rose = 1'b1;
+        end
+        begin
+          while (refill_checked < 8 && !(rose && edge_count > rise_edge + 60)) begin
+            @(negedge clk);
+            taken[edge_count % 256] = block_history[(accept_count - 1) % HISTORY];
+            taken_edge[edge_count % 256] = (accept_count == accepted_before + 1) ? edge_count : -1;
+            accepted_before = accept_count;
+            expected = pipe[STAGES];
+            if (edge_count == fall_edge)
+              continue;
+            if (ifft_valid !== 1'b0 && ifft_valid !== 1'b1)
+              fail($sformatf("fabric flight %0d: ifft_valid is %b after the fall", pulse, ifft_valid));
+
+            // Blocks released before the fall
+            if (expected.accept_edge <= fall_edge) begin
+              if (!expected.valid) begin
+                if (ifft_valid === 1'b1)
+                  fail($sformatf("fabric flight %0d: ifft_valid high at edge %0d, where no block was due", pulse, edge_count));
+                continue;
+              end
+              flight++;
+              if (ifft_valid !== 1'b1) begin
+                fail($sformatf("fabric flight %0d: block %0d, released at edge %0d before the fall at edge %0d, did not leave",
+                               pulse, expected.block, expected.accept_edge, fall_edge));
+                continue;
+              end
+              last_flight = edge_count;
+              west = block_bin(expected.data, BLOCK_BINS - 1);
+              east = block_bin(expected.data, 0);
+              for (int choice = 0; choice < 4; choice++) begin
+                for (int set = 0; set < 2; set++)
+                  for (int index = 0; index < 24; index++)
+                    model_coef[set][index] = choice[0] ? 16'h4000 : old_coef[set][index];
+                if (choice[1])
+                  candidate[choice] = equalize_block(expected.data, west, east, expected.set, 0, 16'd0, 1'b0);
+                else
+                  candidate[choice] = equalize_block(expected.data, west, east, expected.set, old_base, old_inv_ft, 1'b0);
+              end
+              model_coef = old_coef;
+              for (int part = 0; part < PARTS; part++) begin
+                part_ok = 1'b0;
+                for (int choice = 0; choice < 4; choice++)
+                  part_ok |= ifft_data[72*part +: 72] === candidate[choice][72*part +: 72];
+                if (!part_ok)
+                  fail($sformatf("fabric flight %0d: partition %0d of block %0d (released at edge %0d) matches neither the old nor the default coefficients and tap factors",
+                                 pulse, part, expected.block, expected.accept_edge));
+              end
+              if (ifft_data === candidate[0])
+                on_old++;
+              else if (ifft_data === candidate[3])
+                on_default++;
+              else
+                mixed++;
+              continue;
+            end
+
+            // Stop, then the refill
+            if (!resumed && ifft_valid === 1'b1) begin
+              first_counted = edge_count - (STAGES - 1) - model_depth;
+              if (!rose || first_counted < rise_edge + 3) begin
+                fail($sformatf("fabric flight %0d: a block left at edge %0d, %0d edges after the fall, released by an acceptance during the fabric reset",
+                               pulse, edge_count, edge_count - fall_edge));
+                continue;
+              end
+              if (first_counted > rise_edge + 4)
+                fail($sformatf("fabric flight %0d: the refill counts from the block at edge %0d after the rise, expected the third or fourth",
+                               pulse, first_counted - rise_edge));
+              resumed = 1'b1;
+              resume_edge = edge_count;
+            end
+            if (!resumed)
+              continue;
+
+            source_edge = edge_count - (STAGES - 1) - model_depth;
+            refill_checked++;
+            if (ifft_valid !== 1'b1) begin
+              fail($sformatf("fabric flight %0d: the output stopped again at edge %0d during the refill", pulse, edge_count));
+              continue;
+            end
+            if (taken_edge[source_edge % 256] != source_edge) begin
+              fail($sformatf("fabric flight %0d: bench has no block accepted at edge %0d", pulse, source_edge));
+              continue;
+            end
+            for (int set = 0; set < 2; set++)
+              for (int index = 0; index < 24; index++)
+                model_coef[set][index] = 16'h4000;
+            reference = taken[source_edge % 256];
+            reference = equalize_block(reference, block_bin(reference, BLOCK_BINS - 1), block_bin(reference, 0), 1'b0, 0, 16'd0, 1'b0);
+            model_coef = old_coef;
+            if (ifft_data !== reference)
+              fail($sformatf("fabric flight %0d: block accepted at edge %0d left at edge %0d with data other than its default equalization",
+                             pulse, source_edge, edge_count));
+          end
+        end
+      join
+      if (flight != STAGES - 1)
+        fail($sformatf("fabric flight %0d: %0d blocks released before the fall were due after it, expected %0d", pulse, flight, STAGES - 1));
+      if (!resumed)
+        fail($sformatf("fabric flight %0d: the output never resumed after the fabric reset", pulse));
+      total_flight += flight;
+      total_left += on_old + on_default + mixed;
+      $display("fabric flight %0d: fall %0d ps after clk edge %0d, width %0d ps, %0d blocks released before the fall due after it, %0d left (%0d on the old settings, %0d on the defaults, %0d mixed), the last at edge +%0d, refill from the block at edge %0d after the rise, output again from edge +%0d",
+               pulse, longint'(hresetn_fall_time / 1ps) - longint'(edge_time[fall_edge % 256] / 1ps), fall_edge, width_ps,
+               flight, on_old + on_default + mixed, on_old, on_default, mixed, last_flight - fall_edge, first_counted - rise_edge, resume_edge - fall_edge);
+
+      // REFERENCE BACK IN STEP
+      // The buffer holds D blocks again, so the reference takes the defaults with a full fill.
+      traffic_mode = TRAFFIC_OFF;
+      clk_wait(STAGES + 4);
+      settle();
+      fabric_hold = 1'b0;
+      fill = model_depth;
+      wait_status(32'h0000_0000, 32'h0000_0000, "a snapshot after the fabric reset");
+      check_status(32'h0000_00FF, 32'h0000_00FF, "all partitions filled after the refill");
+      checking = 1'b1;
+      traffic_mode = TRAFFIC_STREAM;
+      clk_wait(40);
+    end
+
+    traffic_mode = TRAFFIC_OFF;
+    clk_wait(30);
+    $display("fabric flight: 4 pulses in steady traffic at D = 16, %0d of %0d blocks released before a fall left after it", total_left, total_flight);
+  endtask
+
+  // A master that keeps the write channel busy across a swap. The SWAP reads are judged from the
+  // first STATUS read that shows the swap done, and against the bound from the swapping block.
+  task automatic test_swap_writes();
+    transfer_t transfer;
+    outcome_t outcome;
+    int ids [$];
+    logic [11:0] addrs [$];
+    int id;
+    int arm_id;
+    int swaps;
+    bit armed_seen;
+    bit swapped;
+    bit done_seen;
+    bit cleared;
+    bit previous_set;
+    logic [11:0] addr;
+    realtime sample;
+    real since;
+    real bound_ns;
+    real done_ns [2];
+    real held_ns [2];
+    real clear_ns [2];
+    longint edges [2];
+    string held;
+
+    bound_ns = real'(12 * HCLK_PERIOD_PS) / 1000.0;   // 12 hclk cycles from the swapping block
+    for (int index = 0; index < 2; index++) begin
+      done_ns[index] = -1.0;
+      held_ns[index] = -1.0;
+      clear_ns[index] = -1.0;
+      edges[index] = -1;
+    end
+
+    configure(20, 3, 16'h0400, 2, 24'h000400, 2'b11);
+    traffic_mode = TRAFFIC_STREAM;
+    clk_wait(40);
+    load_set(1, 48);
+    arm_swap();
+    clk_wait(random_below(8));
+    execute_swap();
+    swaps = 0;
+    edges[0] = swap_edge;
+    armed_seen = 1'b1;
+    swapped = 1'b1;
+    done_seen = 1'b0;
+    cleared = 1'b0;
+    previous_set = model_active;
+
+    // BACK-TO-BACK TRANSFERS
+    // Rounds 10 to 13 write the set not in use in place of the second SMOOTH write, and round 14 arms again.
+    arm_id = -1;
+    for (int round = 0; round < 26; round++) begin
+      for (int step = 0; step < 4; step++) begin
+        if (step == 0 || (step == 1 && (round < 10 || round > 14))) begin
+          transfer = make_transfer(1'b1, ADDR_SMOOTH, {29'd0, reg_smooth});
+        end else if (step == 1 && round < 14) begin
+          transfer = make_transfer(1'b1, coef_addr(int'(!model_active), round - 10), {16'd0, random_coef(48)});
+          transfer.response = RESPONSE_OKAY;
+        end else if (step == 1) begin
+          transfer = make_transfer(1'b1, ADDR_SWAP, 32'd1);
+          transfer.response = RESPONSE_OKAY;
+        end else begin
+          transfer = make_transfer(1'b0, (step == 2) ? ADDR_STATUS : ADDR_SWAP, 32'(random_word()));
+        end
+        id = bus_push(transfer);
+        if (round == 14 && step == 1)
+          arm_id = id;
+        ids.push_back(id);
+        addrs.push_back(transfer.addr);
+      end
+    end
+
+    // JUDGE IN ORDER
+    while (ids.size() > 0) begin
+      id = ids.pop_front();
+      addr = addrs.pop_front();
+      bus_wait(id, outcome);
+      if (!swapped && model_active != previous_set) begin
+        swapped = 1'b1;
+        arm_outstanding = 1'b0;
+        edges[swaps] = swap_edge;
+      end
+      if (outcome.error)
+        continue;
+      sample = outcome.address_end + HCLK_PERIOD_PS * 1ps;
+      since = (sample - swap_moment) / 1ns;
+
+      if (id == arm_id) begin
+        swaps = 1;
+        arm_outstanding = 1'b1;
+        armed_seen = 1'b0;
+        swapped = 1'b0;
+        done_seen = 1'b0;
+        cleared = 1'b0;
+        previous_set = model_active;
+      end else if (addr == ADDR_STATUS && swaps == 1 && !armed_seen && outcome.rdata[16]) begin
+        armed_seen = 1'b1;
+        model_armed = 1'b1;
+        take_coefficients();
+        swap_request = 1'b1;
+      end else if (addr == ADDR_STATUS && armed_seen && swapped && !done_seen && sample > swap_moment && !outcome.rdata[16]) begin
+        done_seen = 1'b1;
+        done_ns[swaps] = since;
+      end else if (addr == ADDR_SWAP && swapped && !cleared && sample > swap_moment) begin
+        if (!outcome.rdata[1]) begin
+          if (outcome.rdata[0] != model_active)
+            fail($sformatf("SWAP reads %08h after swap %0d, ACTIVE expected %0d", outcome.rdata, swaps, model_active));
+          cleared = 1'b1;
+          clear_ns[swaps] = since;
+          reg_pending = 1'b0;
+          reg_active = model_active;
+        end else if (done_seen) begin
+          fail($sformatf("SWAP reads %08h %0.1f ns after swap %0d, behind a STATUS read that showed the swap done at %0.1f ns",
+                         outcome.rdata, since, swaps, done_ns[swaps]));
+        end else if (since > bound_ns) begin
+          fail($sformatf("SWAP reads %08h %0.1f ns after swap %0d, PENDING must clear within %0.1f ns",
+                         outcome.rdata, since, swaps, bound_ns));
+        end else begin
+          held_ns[swaps] = since;
+        end
+      end
+    end
+
+    // RESULTS
+    for (int index = 0; index <= swaps; index++) begin
+      if (done_ns[index] < 0.0)
+        fail($sformatf("no STATUS read during the writes showed swap %0d done", index));
+      if (clear_ns[index] < 0.0)
+        fail($sformatf("SWAP.PENDING still set after the writes that followed swap %0d", index));
+      held = (held_ns[index] < 0.0) ? "no read" : $sformatf("%0.1f ns", held_ns[index]);
+      $display("swap writes: swap %0d on the block accepted at edge %0d, STATUS showed it done at %0.1f ns, SWAP read PENDING 1 last at %s and 0 first at %0.1f ns, bound %0.1f ns",
+               index, edges[index], done_ns[index], held, clear_ns[index], bound_ns);
+    end
+    if (swaps == 0)
+      fail("the second arm was refused");
+    if (!cleared)
+      wait_swap_reported();
+    clk_wait(model_depth + STAGES + 20);
+    traffic_mode = TRAFFIC_OFF;
+    clk_wait(30);
+  endtask
+
+  // A pulse of hresetn or rst_n shorter than an hclk cycle, at a phase given by the step, clear of
+  // the clock edges. The bench tracks the pulse as the other tests do for longer ones.
+  task automatic restart_pulse(bit dsp, int step);
+    longint now_ps;
+    longint fall_ps;
+    longint delay_ps;
+    longint width_ps;
+    bit found;
+
+    now_ps = longint'($realtime / 1ps);
+    found = 1'b0;
+    for (int attempt = 0; attempt < 4000 && !found; attempt++) begin
+      delay_ps = EDGE_MARGIN_PS + random_below(2 * HCLK_PERIOD_PS);
+      fall_ps = now_ps + delay_ps;
+      width_ps = 100 + random_below(dsp ? 1801 : 801);
+      if ((fall_ps - HCLK_FIRST_RISE_PS) % HCLK_PERIOD_PS * 8 / HCLK_PERIOD_PS != step % 8)
+        continue;
+      found = clear_of_edges(fall_ps) && clear_of_edges(fall_ps + width_ps);
+    end
+    if (!found)
+      fail("bench: no restart pulse found clear of the clock edges");
+
+    #(delay_ps * 1ps);
+    if (dsp) begin
+      rst_n = 1'b0;
+      dsp_resets++;
+      parity_quiet = 1'b0;
+      dsp_view = DSP_UNKNOWN;
+      #(width_ps * 1ps);
+      rst_n = 1'b1;
+      rst_n_release = bus_cycle;
+    end else begin
+      hresetn = 1'b0;
+      hresetn_fall_time = $realtime;
+      master_reset(hclk === 1'b1);
+      fabric_reset_model();
+      #(width_ps * 1ps);
+      hresetn = 1'b1;
+      hresetn_rise_time = $realtime;
+      hresetn_release = bus_cycle;
+    end
+  endtask
+
+  // With SMOOTH = 0 a step of the upper sideband moves J_up in one edge. Back-to-back TAP_UP reads
+  // straddle that edge, one cycle apart at random, so that some sample at each of the first hclk
+  // edges after it.
+  task automatic upper_step(int reads);
+    transfer_t transfer;
+    outcome_t outcome;
+    int last_id;
+    logic [23:0] upper;
+
+    if (random_below(2) == 1) begin
+      transfer = make_transfer(1'b0, ADDR_ID, 32'd0);
+      transfer.ours = 1'b0;
+      void'(bus_push(transfer));
+    end
+    for (int index = 0; index < reads; index++) begin
+      transfer = make_transfer(1'b0, ADDR_TAP_UP, 32'(random_word()));
+      transfer.early_check = 1'b1;
+      last_id = bus_push(transfer);
+    end
+    clk_wait(random_below(6));
+    do
+      upper = random_tone_bin(9);
+    while (upper == held_tone[71:48]);
+    held_tone = {upper, held_tone[47:0]};
+    bus_wait(last_id, outcome);
+  endtask
+
+  task automatic test_status_restart();
+    logic [31:0] rdata;
+    bit okay;
+    int rounds;
+    int read_count;
+    int samples_before;
+    int errors_before;
+    int failed_rounds [2];
+
+    // Defaults everywhere but SMOOTH and THRESH, so that a fabric reset changes only those two
+    configure(16, 0, 16'h0000, 0, 24'h000001, 2'b11);
+    held_tone = {24'h0C0_040, 24'hF80_0A0, 24'h400_100};
+    tone_mode = TONE_HOLD;
+    clk_wait(40);
+    rounds = 48;
+    read_count = 0;
+    samples_before = early_samples;
+    failed_rounds[0] = 0;
+    failed_rounds[1] = 0;
+
+    for (int round = 0; round < rounds; round++) begin
+      errors_before = errors;
+      restart_pulse(round % 2 == 1, round / 2);
+
+      // SMOOTH and THRESH again, then the steps
+      hclk_wait(4);
+      bus_write(ADDR_SMOOTH, 32'd0);
+      bus_write(ADDR_THRESH, 32'd1);
+      settle();
+      fabric_hold = 1'b0;
+      okay = 1'b0;
+      for (int attempt = 0; attempt < 20 && !okay; attempt++)
+        read_status(ADDR_TAP_UP, rdata, okay);
+      if (!okay)
+        fail($sformatf("TAP_UP still refused after the restart of round %0d", round));
+      for (int step = 0; step < 3; step++) begin
+        upper_step(12);
+        read_count += 12;
+        clk_wait(16);
+      end
+      failed_rounds[round % 2] += errors > errors_before;
+    end
+
+    tone_mode = TONE_OFF;
+    clk_wait(20);
+    check_taps();
+    $display("status restart: %0d rounds, %0d TAP_UP reads judged by their sampling edge, %0d of them within three hclk edges of a change",
+             rounds, read_count, early_samples - samples_before);
+    $display("status restart: rounds with a mismatch, after hresetn %0d, after rst_n %0d", failed_rounds[0], failed_rounds[1]);
+  endtask
+
   // RUN CONTROL
   initial begin
     test_name = "workload";
@@ -3460,13 +3961,16 @@ module fdeq_tb;
       "tone": test_tone();
       "latency": test_latency();
       "swap": test_swap();
+      "swap_writes": test_swap_writes();
       "dsp_reset": test_dsp_reset();
       "fabric_reset": test_fabric_reset();
       "fabric_pulse": test_fabric_pulse();
+      "fabric_flight": test_fabric_flight();
       "parity": test_parity();
       "register_port": test_register_port();
       "depth": test_depth();
       "model": test_model_case();
+      "status_restart": test_status_restart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
