@@ -132,25 +132,27 @@ PART_GDS := $(ECO12_FINAL)/fdeq_part.gds
 include tools/top.mk
 include tools/eco.mk
 
+include tools/eco_patch.mk
+include tools/eco_apply.mk
+include tools/eco_views.mk
+include eco/release_1_4.mk
+
 # RELEASE
-# The levels of release 1.3, which the project's own checks and the
-# hand-off take: the partition of release 1.2 and the new top around it.
-RELEASE_PART_FINAL := $(ECO12_FINAL)
-RELEASE_PART_VIEWS := $(ECO12_VIEWS)
-RELEASE_PART_SIGNOFF := $(PART12_SIGNOFF)
-RELEASE_PART_RTL := $(patsubst rtl/%,$(ECO12_SRC)/rtl/%,$(sort $(wildcard rtl/lib/*.sv rtl/mem/*.sv rtl/part/*.sv)))
-RELEASE_TOP_RTL := $(sort $(wildcard rtl/top/*.sv))
-RELEASE_TOP_FINAL := $(TOP_FINAL)
-RELEASE_TOP_VIEWS := $(TOP_VIEW_DIR)
-RELEASE_TOP_SIGNOFF := $(BUILD)/signoff/fdeq_top_1_3
+# The levels of release 1.4, which the project's own checks and the
+# hand-off take: the ECO'd partition and the ECO'd top around it.
+RELEASE_PART_FINAL := $(PART14_FINAL)
+RELEASE_PART_VIEWS := $(PART14_VIEWS)
+RELEASE_PART_SIGNOFF := $(PART14_SIGNOFF)
+RELEASE_PART_RTL := $(patsubst rtl/%,$(RELEASE_SRC)/rtl/%,$(sort $(wildcard rtl/lib/*.sv rtl/mem/*.sv rtl/part/*.sv)))
+RELEASE_TOP_RTL := $(patsubst rtl/%,$(RELEASE_SRC)/rtl/%,$(sort $(wildcard rtl/top/*.sv)))
+RELEASE_TOP_FINAL := $(TOP14_FINAL)
+RELEASE_TOP_VIEWS := $(TOP14_VIEWS)
+RELEASE_TOP_SIGNOFF := $(TOP14_SIGNOFF)
 PART_NETLIST := $(RELEASE_PART_FINAL)/fdeq_part.v
 
 include tools/depth_sweep.mk
 include formal/formal.mk
 include scripts/drc_windows.mk
-include tools/eco_patch.mk
-include tools/eco_apply.mk
-include tools/eco_views.mk
 include tools/equiv.mk
 include tools/scan_shift.mk
 include tools/fourstate.mk
@@ -158,6 +160,7 @@ include tools/flat.mk
 include tools/handoff.mk
 include tools/added_cells.mk
 include tools/mutant_proofs.mk
+include tools/status_channel.mk
 
 # TOP STAGES
 # The floorplan's scripts source each other, and so do the others, so every
@@ -220,12 +223,12 @@ ci-model:
 	python3 -m pytest -q model
 	python3 model/make_cases.py --check
 
-ci-function: $(PLATFORM_DIR)/.inputs.sha256 $(ECO12_SRC)/.applied
-	signoff run signoff/fdeq_top_1_3.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
-	signoff run signoff/fdeq_part_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_part_function
+ci-function: $(PLATFORM_DIR)/.inputs.sha256 $(RELEASE_SRC)/.applied
+	signoff run signoff/fdeq_top_1_4.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
+	signoff run signoff/fdeq_part_1_4.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_part_function
 
 ci-flow: check-floorplan check-floorplan-bad check-withdrawn check-withdrawn-bad ir-total-cases check-level-pass-cases verdict-cone-cases slvt-share-bad equiv-part early-part early-top \
-	depth-sweep-rtl depth-sweep-rtl-1-1 formal-buffer formal-buffer-1-1 formal-buffer-1-1-other
+	depth-sweep-rtl depth-sweep-rtl-1-1 formal-buffer formal-buffer-1-1 formal-buffer-1-1-other status-channel status-channel-bad
 
 # The withdrawn macro in no netlist; the check must also refuse a netlist
 # that names it.
@@ -243,15 +246,17 @@ early-top: $(TOP_DIR)/3_place.def $(ECO12_VIEWS)/fdeq_part_typical.lib
 FORCE:
 
 # SIGN-OFF
-# The partition from a clean checkout to GDS, the functional ECO of release
-# 1.2 on it, the top of release 1.3 around it, their hand-off views, the
-# sign-off command on both levels, the partition first because the top needs
-# its verdict, the hand-off set, and then the project's own checks. Every
-# step runs even after another has failed, and the target fails at the end,
-# but for the level check. The target stops there when the partition's
-# report does not pass on the GDS that the top reads, because the top's
-# power and IR drop would then count the partitions at 0 mW without failing.
-# Releases 1.0, 1.1 and 1.2 are rebuilt from their own release commits.
+# The partition from a clean checkout to GDS through the ECO stage, the
+# functional ECO of release 1.2 on it, the top of release 1.3 around that,
+# the functional ECOs of release 1.4 on the routed partition and top, their
+# hand-off views, the sign-off command on both levels of release 1.4, the
+# partition first because the top needs its verdict, the hand-off set, and
+# then the project's own checks. Every step runs even after another has
+# failed, and the target fails at the end, but for the level check. The
+# target stops there when the partition's report does not pass on the GDS
+# that the top reads, because the top's power and IR drop would then count
+# the partitions at 0 mW without failing. Releases 1.0 to 1.3 are rebuilt
+# from their own release commits.
 # SIGNOFF_FLAGS = --record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -260,30 +265,38 @@ ifndef RUN_LABEL
 RUN_LABEL := make signoff of $(HANDOFF_COMMIT), $(shell date -u '+%Y-%m-%d %H:%M:%S UTC')
 endif
 
-.PHONY: signoff signoff-part signoff-part-eco signoff-top check-level-pass check-level-pass-cases own-checks \
+.PHONY: signoff signoff-part signoff-part-eco signoff-part-1-4 signoff-top signoff-top-1-4 check-level-pass check-level-pass-cases own-checks \
 	slvt-share slvt-share-bad ir-total ir-total-cases ir-spread ir-spread-bad check-withdrawn-final check-withdrawn-bad
 
-signoff: final-part views-part eco-part-final eco-part-views final-top views-top
+signoff: final-part views-part eco-part-final eco-part-views final-top views-top part-1-4-final part-1-4-views top-1-4-final top-1-4-views
 	@failed=""; \
-	$(MAKE) --no-print-directory signoff-part-eco || failed="$$failed fdeq_part_eco"; \
+	$(MAKE) --no-print-directory signoff-part-1-4 || failed="$$failed fdeq_part_1_4"; \
 	$(MAKE) --no-print-directory check-level-pass || { echo "make signoff stopped before the top's sign-off:$$failed"; exit 1; }; \
-	$(MAKE) --no-print-directory signoff-top || failed="$$failed fdeq_top_1_3"; \
+	$(MAKE) --no-print-directory signoff-top-1-4 || failed="$$failed fdeq_top_1_4"; \
 	$(MAKE) --no-print-directory handoff HANDOFF_RUN="$(RUN_LABEL)" || failed="$$failed handoff"; \
 	$(MAKE) --no-print-directory own-checks HANDOFF_RUN="$(RUN_LABEL)" || failed="$$failed own-checks"; \
 	if [[ -n $$failed ]]; then echo "make signoff failed:$$failed"; exit 1; fi
 
-# The 1.0 partition alone, which is the base of release 1.2's ECO.
+# The 1.0 partition alone, which is the base of the partition's ECOs.
 signoff-part: final-part views-part
 	signoff run signoff/fdeq_part.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fdeq_part
 
+# The levels of release 1.3, around which release 1.4's ECOs start.
 signoff-part-eco: eco-part-final eco-part-views frozen-except-part-check
 	signoff run signoff/fdeq_part_eco.toml $(SIGNOFF_FLAGS) --out $(PART12_SIGNOFF)
 
-signoff-top: final-top views-top check-level-pass
-	signoff run signoff/fdeq_top_1_3.toml $(SIGNOFF_FLAGS) --out $(RELEASE_TOP_SIGNOFF)
+signoff-top: final-top views-top
+	signoff run signoff/fdeq_top_1_3.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fdeq_top_1_3
+
+# The levels of release 1.4.
+signoff-part-1-4: part-1-4-final part-1-4-views frozen-except-part-1-4-check
+	signoff run signoff/fdeq_part_1_4.toml $(SIGNOFF_FLAGS) --out $(PART14_SIGNOFF)
+
+signoff-top-1-4: top-1-4-final top-1-4-views frozen-except-top-1-4-check check-level-pass
+	signoff run signoff/fdeq_top_1_4.toml $(SIGNOFF_FLAGS) --out $(TOP14_SIGNOFF)
 
 # The partition's own report must say PASS on the GDS that the top reads.
-LEVEL_TOP_CONFIG ?= signoff/fdeq_top_1_3.toml
+LEVEL_TOP_CONFIG ?= signoff/fdeq_top_1_4.toml
 LEVEL_PART_REPORT ?= $(RELEASE_PART_SIGNOFF)/report.json
 
 check-level-pass:
@@ -309,8 +322,8 @@ check-level-pass-cases:
 OWN_CHECKS := scan-shift fourstate flat-timing flat-timing-bad flat-timing-port-bad flat-timing-balance-bad \
 	ir-total ir-total-cases ir-spread ir-spread-bad slvt-share slvt-share-bad \
 	check-withdrawn-final check-withdrawn-bad check-floorplan check-floorplan-bad handoff-check handoff-check-bad handoff-manifest-bad \
-	check-level-pass-cases verdict-cone verdict-cone-cases frozen-except-part-bad mutant-proofs \
-	handoff-sources-bad depth-sweep part-lef-check part-lef-check-bad eco-synth-same-part \
+	check-level-pass-cases verdict-cone verdict-cone-cases frozen-except-part-1-4-bad frozen-except-top-1-4-bad mutant-proofs \
+	handoff-sources-bad status-channel status-channel-bad depth-sweep part-1-4-lef-check part-lef-check-bad eco-synth-same-part eco-synth-same-top-1-4 \
 	formal-buffer formal-buffer-1-1 formal-buffer-1-1-other formal-buffer-netlist formal-buffer-netlist-1-1 formal-buffer-netlist-1-1-other
 
 own-checks:
@@ -374,7 +387,7 @@ VERDICT_DIR := $(BUILD)/verdict_cone
 
 .PHONY: verdict-cone verdict-cone-cases
 
-verdict-cone: $(TOP_DIR)/synth/fdeq_top.v $(RELEASE_TOP_FINAL)/fdeq_top.v
+verdict-cone: $(TOP14_DIR)/synth/fdeq_top.v $(RELEASE_TOP_FINAL)/fdeq_top.v
 	for netlist in $^; do $(VERDICT_TOP_CONE) $$netlist || exit 1; done
 
 verdict-cone-cases:

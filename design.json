@@ -1,31 +1,31 @@
 {
   "top": "fdeq_top",
   "files": [
-    "rtl/fdeq_pkg.sv",
-    "rtl/lib/fdeq_sync2.sv",
-    "rtl/lib/fdeq_reset_sync.sv",
-    "rtl/lib/fdeq_clock_gate.sv",
-    "rtl/mem/fdeq_rf64x64.sv",
+    "build/src/rtl/fdeq_pkg.sv",
+    "build/src/rtl/lib/fdeq_sync2.sv",
+    "build/src/rtl/lib/fdeq_reset_sync.sv",
+    "build/src/rtl/lib/fdeq_clock_gate.sv",
+    "build/src/rtl/mem/fdeq_rf64x64.sv",
     "build/src/rtl/part/fdeq_part_buffer.sv",
-    "rtl/part/fdeq_part_exchange.sv",
-    "rtl/part/fdeq_part_coef.sv",
-    "rtl/part/fdeq_part_factors.sv",
-    "rtl/part/fdeq_part_taps.sv",
-    "rtl/part/fdeq_part_lane.sv",
-    "rtl/part/fdeq_part.sv",
-    "rtl/est/fdeq_est_correlate.sv",
-    "rtl/est/fdeq_est_normalize.sv",
-    "rtl/est/fdeq_est_reciprocal.sv",
-    "rtl/est/fdeq_est_mult.sv",
-    "rtl/est/fdeq_est_round.sv",
-    "rtl/est/fdeq_est_smooth.sv",
-    "rtl/est/fdeq_est.sv",
-    "rtl/top/fdeq_parity_count.sv",
-    "rtl/top/fdeq_snapshot_send.sv",
-    "rtl/top/fdeq_snapshot_receive.sv",
-    "rtl/top/fdeq_cfg_dsp.sv",
-    "rtl/top/fdeq_reg_slave.sv",
-    "rtl/top/fdeq_top.sv"
+    "build/src/rtl/part/fdeq_part_exchange.sv",
+    "build/src/rtl/part/fdeq_part_coef.sv",
+    "build/src/rtl/part/fdeq_part_factors.sv",
+    "build/src/rtl/part/fdeq_part_taps.sv",
+    "build/src/rtl/part/fdeq_part_lane.sv",
+    "build/src/rtl/part/fdeq_part.sv",
+    "build/src/rtl/est/fdeq_est_correlate.sv",
+    "build/src/rtl/est/fdeq_est_normalize.sv",
+    "build/src/rtl/est/fdeq_est_reciprocal.sv",
+    "build/src/rtl/est/fdeq_est_mult.sv",
+    "build/src/rtl/est/fdeq_est_round.sv",
+    "build/src/rtl/est/fdeq_est_smooth.sv",
+    "build/src/rtl/est/fdeq_est.sv",
+    "build/src/rtl/top/fdeq_parity_count.sv",
+    "build/src/rtl/top/fdeq_snapshot_send.sv",
+    "build/src/rtl/top/fdeq_snapshot_receive.sv",
+    "build/src/rtl/top/fdeq_cfg_dsp.sv",
+    "build/src/rtl/top/fdeq_reg_slave.sv",
+    "build/src/rtl/top/fdeq_top.sv"
   ],
   "inc": [],
   "clocks": [

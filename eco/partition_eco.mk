@@ -1,13 +1,34 @@
 # SOURCES OF THE RELEASE
-# The committed RTL and bench are release 1.3's, but for the partition's
-# alignment buffer. The partition is still the functional ECO of release
-# 1.2 on the frozen partition of release 1.0, so its RTL stays as frozen and
-# the read-enable change is a patch, applied to a copy of the tree. The
-# copy is the release's source tree.
-ECO12_SRC := $(BUILD)/src
-ECO12_PATCHES := eco/read_enable.patch
+# The committed RTL is release 1.3's, but for the partition's alignment
+# buffer, which stays as frozen for the ECO base. The changes of releases
+# 1.2 and 1.4 are patches, applied in order to a copy of the tree, and the
+# copy under build/src is the release's source tree. The bench in tb/ is the
+# release's own. Release 1.2's tree, with the read-enable patch alone, is
+# the RTL of the partition that the top of release 1.3 was laid out around.
 ECO_COPIED := rtl tb sim
-ECO12_SOURCES := $(addprefix $(ECO12_SRC)/,$(shell git ls-files $(ECO_COPIED) 2>/dev/null))
+ECO_COPIED_FILES := $(shell git ls-files $(ECO_COPIED) 2>/dev/null)
+ECO12_PATCHES := eco/read_enable.patch
+RELEASE_PATCHES := $(ECO12_PATCHES) eco/fabric_flight.patch eco/swap_report.patch eco/status_restart.patch
+ECO12_SRC := $(BUILD)/src_1_2
+RELEASE_SRC := $(BUILD)/src
+
+# The copies are dated after the tree's stamp, so that make takes them as
+# up to date. Release 1.2's tree is needed for its RTL alone.
+# $(1) tree, $(2) patches, $(3) folders copied
+define source_tree
+$(1)/.applied: $(2) $(filter $(addsuffix /%,$(3)),$(ECO_COPIED_FILES))
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r $(3) $(1)/
+	for patch in $(2); do patch -s -p1 -d $(1) < $$$$patch || exit 1; done
+	touch $$@
+	find $(1) -type f ! -name .applied -exec touch {} +
+
+$(addprefix $(1)/,$(filter $(addsuffix /%,$(3)),$(ECO_COPIED_FILES))): $(1)/.applied ;
+endef
+
+$(eval $(call source_tree,$(ECO12_SRC),$(ECO12_PATCHES),rtl))
+$(eval $(call source_tree,$(RELEASE_SRC),$(RELEASE_PATCHES),$(ECO_COPIED)))
 
 # The checkout's own tree, with the partition of releases 1.0 and 1.1, is
 # the bad input of the buffer's sweeps and proofs.
@@ -15,16 +36,7 @@ BASE_SRC := .
 
 .PHONY: release-src
 
-release-src: $(ECO12_SRC)/.applied
-
-$(ECO12_SRC)/.applied: $(ECO12_PATCHES) $(shell git ls-files $(ECO_COPIED) 2>/dev/null)
-	rm -rf $(ECO12_SRC)
-	mkdir -p $(ECO12_SRC)
-	cp -r $(ECO_COPIED) $(ECO12_SRC)/
-	for patch in $(ECO12_PATCHES); do patch -s -p1 -d $(ECO12_SRC) < $$patch || exit 1; done
-	touch $@
-
-$(ECO12_SOURCES): $(ECO12_SRC)/.applied ;
+release-src: $(RELEASE_SRC)/.applied
 
 # PARTITION ECO
 # The functional ECO of release 1.2 starts from the routed partition of

@@ -1,6 +1,6 @@
 # BUFFER READ AND WRITE PROOFS
 FORMAL_DIR := $(BUILD)/formal
-FORMAL_NETLIST ?= $(ECO12_FINAL)/fdeq_part.v
+FORMAL_NETLIST ?= $(RELEASE_PART_FINAL)/fdeq_part.v
 FORMAL_1_1_NETLIST := $(PART_FINAL)/fdeq_part.v
 FORMAL_BAD_DEPTH := 65
 
@@ -54,8 +54,8 @@ formal_refuted = $(call formal_run,$(1),$(2),$(3),$(4)); \
 	echo "$(5): FAIL as required, counterexample at depth $$depth, step $$step ($$(sed 's/[^,]*u_buffer\.//g; s/:/ row /g; s/,/, /g' <<< "$$rows"))"
 
 # RTL
-formal-buffer: $(ECO12_SRC)/.applied $(FORMAL_BUFFER_INPUTS)
-	@$(call formal_proved,buffer_1_2,formal/buffer.sby,all,FORMAL_SRC=$(ECO12_SRC),formal buffer)
+formal-buffer: $(RELEASE_SRC)/.applied $(FORMAL_BUFFER_INPUTS)
+	@$(call formal_proved,buffer,formal/buffer.sby,all,FORMAL_SRC=$(RELEASE_SRC),formal buffer)
 
 formal-buffer-1-1: $(FORMAL_BUFFER_INPUTS)
 	@$(call formal_refuted,buffer_1_1,formal/buffer.sby,all,FORMAL_SRC=$(BASE_SRC),formal buffer 1.1,--depth buffer_read_write.depth)

@@ -174,8 +174,16 @@ if {[llength $faults] > 0} {
 
 # EDITS
 # Every net whose pins change is kept in touched, so that its wires are
-# routed again.
+# routed again. dont_touch nets, such as the broadcasts, take the patch's
+# pins all the same, and are marked again after the edits.
 global_route -start_incremental
+set fixed_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend fixed_nets [$net getName]
+  }
+}
 set touched {}
 set reconnected {}
 
@@ -236,6 +244,12 @@ foreach name [dict get $patch remove_nets] {
   }
   odb::dbNet_destroy $net
   dict unset touched $name
+}
+foreach name $fixed_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
 }
 
 # SCAN
@@ -406,9 +420,13 @@ foreach name [dict keys $new_insts] {
 proc route_touched {block round} {
   upvar touched touched
   foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
+      set fixed [$net isDoNotTouch]
+      $net setDoNotTouch 0
       odb::dbWire_destroy $wire
+      $net setDoNotTouch $fixed
     }
   }
   global_route -end_incremental
@@ -432,7 +450,10 @@ proc route_touched {block round} {
       foreach iterm [[$block findInst [file dirname $pin]] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          set fixed [$net isDoNotTouch]
+          $net setDoNotTouch 0
           odb::dbWire_destroy [$net getWire]
+          $net setDoNotTouch $fixed
           dict set touched [$net getName] 1
         }
       }
