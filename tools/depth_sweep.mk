@@ -5,7 +5,7 @@ DEPTH_SWEEP_LAST := 128
 DEPTH_SWEEP_SEED ?= 3
 DEPTH_SWEEP_JOBS ?= 2
 DEPTH_SWEEP_TIMEOUT ?= 600
-DEPTH_SWEEP_NETLIST ?= $(ECO12_FINAL)/fdeq_part.v
+DEPTH_SWEEP_NETLIST ?= $(RELEASE_PART_FINAL)/fdeq_part.v
 DEPTH_SWEEP_1_1_NETLIST := $(PART_FINAL)/fdeq_part.v
 
 # The partition of releases 1.0 and 1.1 leaves both banks read on every
@@ -68,8 +68,8 @@ DEPTH_SWEEP_EXPECT_1_1 := --expect-fail $(DEPTH_SWEEP_1_1_FAILS) --expect-messag
 depth-sweep: depth-sweep-rtl depth-sweep-rtl-1-1 depth-sweep-netlist depth-sweep-netlist-1-1
 
 # RTL
-depth-sweep-rtl: $(ECO12_SRC)/.applied scripts/depth_sweep_summary.py
-	$(call depth_sweep_run,$(DEPTH_SWEEP_DIR)/rtl_1_2,$(call depth_sweep_rtl,$(ECO12_SRC)) $(call depth_sweep_bench,$(ECO12_SRC)),,)
+depth-sweep-rtl: $(RELEASE_SRC)/.applied scripts/depth_sweep_summary.py
+	$(call depth_sweep_run,$(DEPTH_SWEEP_DIR)/rtl,$(call depth_sweep_rtl,$(RELEASE_SRC)) $(call depth_sweep_bench,$(RELEASE_SRC)),,)
 
 # The sweep of release 1.1 passes only when exactly the depths of row U1
 # fail, each with the model's message.
@@ -79,9 +79,9 @@ depth-sweep-rtl-1-1: scripts/depth_sweep_summary.py
 # NETLISTS
 # The top's RTL of the release with the partition netlist for all eight
 # partitions, in four states from X.
-depth-sweep-netlist: $(ECO12_SRC)/.applied $(DEPTH_SWEEP_NETLIST) $(DEPTH_SWEEP_CELLS) scripts/depth_sweep_summary.py
-	$(call depth_sweep_run,$(DEPTH_SWEEP_DIR)/netlist,$(call depth_sweep_top_rtl,$(ECO12_SRC)) \
-	  $(call depth_sweep_bench,$(ECO12_SRC)) $(DEPTH_SWEEP_CELLS) $(DEPTH_SWEEP_NETLIST),-nospecify,)
+depth-sweep-netlist: $(RELEASE_SRC)/.applied $(DEPTH_SWEEP_NETLIST) $(DEPTH_SWEEP_CELLS) scripts/depth_sweep_summary.py
+	$(call depth_sweep_run,$(DEPTH_SWEEP_DIR)/netlist,$(call depth_sweep_top_rtl,$(RELEASE_SRC)) \
+	  $(call depth_sweep_bench,$(RELEASE_SRC)) $(DEPTH_SWEEP_CELLS) $(DEPTH_SWEEP_NETLIST),-nospecify,)
 
 depth-sweep-netlist-1-1: $(DEPTH_SWEEP_1_1_NETLIST) $(DEPTH_SWEEP_CELLS) scripts/depth_sweep_summary.py
 	$(call depth_sweep_run,$(DEPTH_SWEEP_DIR)/netlist_1_1,$(call depth_sweep_top_rtl,$(BASE_SRC)) \

@@ -10,9 +10,9 @@ HANDOFF_PART_FINAL ?= $(RELEASE_PART_FINAL)
 HANDOFF_PART_VIEWS ?= $(RELEASE_PART_VIEWS)
 HANDOFF_TOP_FINAL ?= $(RELEASE_TOP_FINAL)
 HANDOFF_TOP_VIEWS ?= $(RELEASE_TOP_VIEWS)
-HANDOFF_RELEASE ?= 1.3
-HANDOFF_PART_RELEASE ?= 1.2
-HANDOFF_TOP_RELEASE ?= 1.3
+HANDOFF_RELEASE ?= 1.4
+HANDOFF_PART_RELEASE ?= 1.4
+HANDOFF_TOP_RELEASE ?= 1.4
 # Every call that writes a file of the set must name its run, for example
 # HANDOFF_RUN="run 23". make signoff gives its own label.
 HANDOFF_RUN ?=
@@ -33,8 +33,8 @@ HANDOFF_FILES := $(call handoff_files,fdeq_part) $(call handoff_files,fdeq_top)
 # partition's alignment buffer in the checkout's rtl/ stays as frozen, with
 # its change as a patch. Its files are the checkout's and those that the
 # patches add.
-HANDOFF_SRC ?= $(ECO12_SRC)
-HANDOFF_SRC_PATCHES ?= $(ECO12_PATCHES)
+HANDOFF_SRC ?= $(RELEASE_SRC)
+HANDOFF_SRC_PATCHES ?= $(RELEASE_PATCHES)
 HANDOFF_SOURCE_NAMES := $(sort $(shell git ls-files $(ECO_COPIED) 2>/dev/null) \
 	$(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(HANDOFF_SRC_PATCHES) /dev/null))
 HANDOFF_SOURCES := $(addprefix $(HANDOFF_DIR)/src/,$(HANDOFF_SOURCE_NAMES))
