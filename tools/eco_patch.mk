@@ -83,8 +83,8 @@ eco-patch-no-reuse$(8): $(4)/synth/$(2).v $(5) $(6)
 	@sed -n '/^SUMMARY/,/^$$$$/p' $(4)/patch_no_reuse.txt
 endef
 
-ECO_SYNTH_INPUTS_top = $(TOP_SDC) tools/synth_top.tcl $(PART_VIEWS)/fdeq_part_slow.lib $(PART_VIEWS)/fdeq_part.lef
-ECO_SYNTH_INPUTS_part = $(PART_SDC) tools/synth.tcl
+ECO_SYNTH_INPUTS_top = $(TOP_SDC) tools/synth_top.tcl $(PLATFORM_DIR)/.inputs.sha256 $(PART_VIEWS)/fdeq_part_slow.lib $(PART_VIEWS)/fdeq_part.lef
+ECO_SYNTH_INPUTS_part = $(PART_SDC) tools/synth.tcl $(PLATFORM_DIR)/.inputs.sha256
 
 # CASES
 # The patch is computed on the top's synthesized netlist and routed DEF,
