@@ -85,7 +85,8 @@ mutant_miter = mkdir -p $(1) && \
 # file $(2). Prints the proof's last line and returns its exit code: 0 proved,
 # 2 refuted, others undecided.
 MUTANT_CFG_DSP := $(filter %/fdeq_cfg_dsp.sv,$(RELEASE_TOP_RTL))
-MUTANT_TOP_RTL = rtl/fdeq_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/mem/*.sv rtl/est/*.sv rtl/part/*.sv)) \
+MUTANT_TOP_RTL = rtl/fdeq_pkg.sv $(patsubst rtl/%,$(RELEASE_SRC)/rtl/%,$(sort $(wildcard rtl/lib/*.sv))) \
+	$(sort $(wildcard rtl/mem/*.sv rtl/est/*.sv rtl/part/*.sv)) \
 	$(filter-out $(MUTANT_CFG_DSP),$(RELEASE_TOP_RTL)) sim/fakeregfile_64x64.sv sim/ICGx1_ASAP7_75t_L.sv \
 	$(MUTANT_TOOLS)/inv_ft_pacing.sv
 
