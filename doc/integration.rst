@@ -87,7 +87,7 @@ chain of delay buffers at the tap that brings their mean arrival into step
 with the partitions' registers at both corners. ``hclk`` enters two pins
 above ``clk``, and its tree stays in the southwest corner.
 
-Flat timing of the release 1.3 layout (run 47) gave these figures:
+Flat timing of the release 1.4 layout (run 49) gave these figures:
 
 .. list-table::
    :header-rows: 1
@@ -98,32 +98,32 @@ Flat timing of the release 1.3 layout (run 47) gave these figures:
      - FF
      - Limit
    * - ``clk`` insertion, pin to partition registers
-     - 483.3 to 502.3 ps
-     - 297.0 to 314.4 ps
+     - 483.1 to 502.3 ps
+     - 296.8 to 314.2 ps
      - 595 ps
    * - ``clk`` skew across all partitions
-     - 19.1 ps
+     - 19.2 ps
      - 17.4 ps
      - 100 ps
    * - ``clk`` insertion to the top's own registers, largest
      - 504.3 ps
-     - 317.8 ps
+     - 317.6 ps
      -
    * - ``clk`` mean arrival, the top's own registers
      - 494.9 ps
-     - 311.7 ps
+     - 311.6 ps
      -
    * - ``clk`` mean arrival, the partitions' registers
-     - 492.3 ps
-     - 305.3 ps
+     - 492.9 ps
+     - 305.8 ps
      - the top's within 10 ps
    * - ``clk`` mean arrival, all registers of the block
-     - 492.7 ps
-     - 306.2 ps
+     - 493.2 ps
+     - 306.6 ps
      -
    * - ``hclk`` mean arrival
-     - 138.9 ps
-     - 84.9 ps
+     - 139.0 ps
+     - 85.0 ps
      -
 
 The top's sign-off counts the port budgets from the mean arrival at the top's
@@ -415,10 +415,10 @@ out of the view that sign-off reads. The block draws 197.1 mW at TT on the
 sustained workload, each partition 22.5 mW (run 21). Power and drop rest on
 the 2.5 mW and are estimates.
 
-With release 1.3 (run 47) the top's lumped drop is 3.14% and 2.79%, so the
-sums with it are 3.79% and 3.44%. The spread-load check gives 0.92% and
-1.15%, and the sums 1.57% and 1.80%. The block draws 195.6 mW, of which the
-top's own cells draw 15.73 mW.
+With release 1.4 (run 49) the top's lumped drop is 3.15% and 2.79%, so the
+sums with it are 3.80% and 3.44%. The spread-load check gives 0.92% and
+1.15%, and the sums 1.57% and 1.80%. The block draws 195.7 mW, of which the
+top's own cells draw 15.75 mW.
 
 Test
 ====
@@ -427,17 +427,18 @@ The block has 19 scan chains on ``scan_in`` and ``scan_out``. Chains 0 to 17
 are on ``clk`` and chain 18 on ``hclk``. In shift mode ``test_mode`` and
 ``scan_en`` are 1 and ``rst_n`` and ``hresetn`` are held high. Ten synchronizer
 flops of the top are on no chain in release 1.0, and twelve from release
-1.1 on, which adds the register port's reset synchronizer. From release 1.3
-the top's own chains (16, 17 and 18) follow its clock leaves, and hold
-1,367, 1,366 and 1,140 flops.
+1.1 on, which adds the register port's reset synchronizer, and thirteen in
+release 1.4, whose status channel adds a synchronizer. From release 1.3 the
+top's own chains (16, 17 and 18) follow its clock leaves. In release 1.4 they
+hold 1,368, 1,367 and 1,143 flops.
 
 Hand-off views
 ==============
 
 ``make handoff`` collects the views of both levels in build/handoff/, one
-folder a level, and writes build/handoff/MANIFEST.rst. In release 1.3 the
-partition's views are those of the ECO'd partition of release 1.2, and the
-top's are those of the new top. ``HANDOFF_RUN`` names the run that writes the
+folder a level, and writes build/handoff/MANIFEST.rst. In release 1.4 both
+levels' views are those of release 1.4's functional ECOs of the partition and
+the top. ``HANDOFF_RUN`` names the run that writes the
 set, and is required. The manifest's header gives it, and ``make signoff``
 passes a label of its own with its commit and start time. ``make
 handoff-check`` reads the set that is there and needs no label.
@@ -585,6 +586,6 @@ The open items below concern chip integration.
   SDC derates its arcs by 10%. Paths through it, the partition's timing views,
   power and drop are estimates. The bank mux read path is given in the note
   on the rebanking of the alignment buffer.
-- Cell count. The block of release 1.3 has 258,180 placed cells (eight
-  partitions of 29,081 and 25,532 in the top, run 47), against the
+- Cell count. The block of release 1.4 has 258,233 placed cells (eight
+  partitions of 29,083 and 25,569 in the top, run 49), against the
   plan's 238,000.

@@ -1019,3 +1019,8 @@ hold buffers, 440 buffers of the broadcast distribution, 272 of the scan
 enable tree, 249 clock cells and 273 others (runs 45 and 47). The target of
 25,000 for the top's own cells is missed by 532 and stands open; run 36's
 layout, which missed hold and the power target, held 25,054.
+
+Release 1.4's ECOs add 12 cells to the routed partition and remove 13, and
+add 51 cells to the routed top and remove 14. A partition then has 29,083
+placed cells and the top 25,569, so the block has 258,233 (run 49). The
+resynthesized netlists of the 1.4 RTL have 24,305 and 17,684 cells.

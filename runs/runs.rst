@@ -12,7 +12,8 @@ are release 1.2's: its new tests on release 1.1, the functional ECO of the
 routed partition, the top's sign-off around it and the release run. Runs 32
 to 48 are release 1.3's: the new top around the 1.2 partition, its sign-off,
 the release run and a rebuild of the release's layouts for further DRC
-draws. Runs 11 to 13 were judged by a
+draws. Run 49 is release 1.4's: the functional ECOs of both levels and the
+release run. Runs 11 to 13 were judged by a
 timing session on the routed database with its extracted parasitics, the
 others by whole sign-off runs. The register file has only a typical view, so
 paths through it are estimates.
@@ -464,6 +465,15 @@ paths through it are estimates.
      - n/a (run 47's top DEF)
      - 0 (top, 15 sampled draws)
      - 8,896 / 96,654 die
+   * - 49
+     - release run of 1.4: ``make signoff`` with the functional ECOs of release 1.4 on the routed partition and top, and a rebuild of the layouts from a clean checkout
+     - GDS, whole sign-off runs, own checks, hand-off set
+     - 0 / 0 (worst +30.5 / +43.9, SS)
+     - 0 / 0
+     - +13.0 / +2.7 ps (FF)
+     - 0
+     - 0 / 0 (sampled windows)
+     - 8,896 / 96,654 die
 
 Records: ``first_synthesis.rst`` (run 1), ``partition_placement.rst``
 (runs 2 and 6), ``top_placement.rst`` (runs 3 to 7),
@@ -471,5 +481,5 @@ Records: ``first_synthesis.rst`` (run 1), ``partition_placement.rst``
 and 10), ``top_route.rst`` (runs 11 to 13), ``top_signoff.rst`` (runs 14
 to 17), ``closure.rst`` (runs 18 to 22), ``top_added_cells.rst`` (runs 17,
 19 and 20), ``flat_vs_signoff.rst`` (runs 17 and 21), ``mutant_proofs.rst``
-(the survivors of run 17), ``release_1_1.rst`` (runs 23 to 27), ``release_1_2.rst`` (runs 28 to 31), ``release_1_3.rst`` (runs 32 to 48). ``signoff.csv`` holds the figures of the recorded sign-off runs, which
+(the survivors of run 17), ``release_1_1.rst`` (runs 23 to 27), ``release_1_2.rst`` (runs 28 to 31), ``release_1_3.rst`` (runs 32 to 48), ``release_1_4.rst`` (run 49). ``signoff.csv`` holds the figures of the recorded sign-off runs, which
 later runs are compared with.

@@ -13,6 +13,20 @@ fdeq_part,setup_slack_ns,0.030454
 fdeq_part,synth_cells,24855
 fdeq_part,timed_endpoints,9204
 fdeq_part,wire_length_um,161399
+fdeq_part_1_4,bench_bins_per_cycle,24
+fdeq_part_1_4,bench_workload_end_ns,5825
+fdeq_part_1_4,cell_area_um2,3984.74
+fdeq_part_1_4,core_area_um2,8634.1
+fdeq_part_1_4,die_area_um2,8895.9
+fdeq_part_1_4,excepted_endpoints,0
+fdeq_part_1_4,exceptions,4
+fdeq_part_1_4,hold_slack_ns,0.012999
+fdeq_part_1_4,period_ns,1
+fdeq_part_1_4,power_mw,22.4973
+fdeq_part_1_4,setup_slack_ns,0.030452
+fdeq_part_1_4,synth_cells,24305
+fdeq_part_1_4,timed_endpoints,9212
+fdeq_part_1_4,wire_length_um,161555
 fdeq_part_eco,bench_bins_per_cycle,24
 fdeq_part_eco,bench_workload_end_ns,5825
 fdeq_part_eco,cell_area_um2,3984.73
@@ -81,6 +95,25 @@ fdeq_top_1_3,setup_slack_ns,0.0414
 fdeq_top_1_3,synth_cells,17456
 fdeq_top_1_3,timed_endpoints,20864
 fdeq_top_1_3,wire_length_um,243480
+fdeq_top_1_4,bench_bins_per_cycle,24
+fdeq_top_1_4,bench_fabric_status_ready_ns,15.7
+fdeq_top_1_4,bench_tap_latency_cycles,13
+fdeq_top_1_4,bench_workload_end_ns,5825
+fdeq_top_1_4,cell_area_um2,3770.04
+fdeq_top_1_4,core_area_um2,93823.3
+fdeq_top_1_4,die_area_um2,96654
+fdeq_top_1_4,die_aspect,2.00098
+fdeq_top_1_4,excepted_endpoints,1288
+fdeq_top_1_4,exceptions,12
+fdeq_top_1_4,hold_slack_ns,0.002738
+fdeq_top_1_4,max_delays_ns,2.9
+fdeq_top_1_4,own_power_mw,15.748
+fdeq_top_1_4,period_ns,1
+fdeq_top_1_4,power_mw,195.727
+fdeq_top_1_4,setup_slack_ns,0.04389
+fdeq_top_1_4,synth_cells,17684
+fdeq_top_1_4,timed_endpoints,20886
+fdeq_top_1_4,wire_length_um,244086
 fdeq_top_eco,bench_bins_per_cycle,24
 fdeq_top_eco,bench_fabric_status_ready_ns,15.1
 fdeq_top_eco,bench_tap_latency_cycles,13

@@ -13,43 +13,83 @@ clock-domain crossings. It is built on ASAP7.
 
 ![Routed top level, eight partitions west to east over the strip](runs/fdeq_top_routed.png)
 
-This is release 1.3, commit `91f2da2`. Its figures come from run 47, a `make
-signoff`, `make handoff` and `make handoff-check` from a clean checkout of that
-commit with an empty home folder, recorded in `runs/`. Run 45, a development
-run whose only difference was a branch of `flow/scripts/top_route_layers.tcl`
-that it did not enter (the power recovery of runs 42 and 43, taken out before
-the commit), gave the same top DEF byte for byte, so the DRC draws made on it
-count for the release. The commits after it record run 47 and the
-DRC draws and update the documents; they change no input of the layouts.
-Run 48 built the layouts of commit `e632bde` again on a replaced machine: the
-same top DEF byte for byte, the partition's `SIGNOFF PASS` with run 47's
-figures, the top's IR item with the same figures, and 15 further DRC draws
-of the top.
-Release 1.3's first release run (run 41, commit `4de4fcc`) left hold on 22
-tone inputs and both of the release's targets open; runs 42 to 46 closed hold
-and the power target.
+This is release 1.4. Its figures come from run 49, a `make signoff` of commit
+`f4596f7` in a build kept from this release's development runs, recorded in
+`runs/release_1_4.rst`. The commits after it carry the top's pending rows to
+the new level, order a clean build's ECO synthesis after the kit copy, mend
+the pacing proof's file list and record the run; they change no input of the
+layouts. The layouts of both levels built from a clean checkout of `9b7e39c`
+gave the same DEFs byte for byte (`runs/release_1.4_def.sha256`). The layout
+picture is of the top of release 1.3, which the ECO changed in 65 cells. Release 1.4 mends three faults that release 1.3 showed
+at its ports, and carries the mends into the routed partition and the routed
+top of release 1.3 as functional ECOs, so that release's closure stands.
 
-The shipped sources are the files in `rtl/`, `tb/` and `sim/`, but for the
-partition's alignment buffer. The partition is still the functional ECO of
-release 1.2 on the frozen partition of release 1.0, so
-`rtl/part/fdeq_part_buffer.sv` stays as frozen, and the shipped buffer is that
-file with `eco/read_enable.patch` applied: `make release-src` writes the whole
-source tree with it to `build/src/`, and the hand-off set carries it under
-`src/`. The testbench in `tb/` is the locked release 1.2 bench.
+The shipped sources are the files in `rtl/`, `tb/` and `sim/` with the
+patches in `eco/` applied: `eco/read_enable.patch` (release 1.2), then
+`eco/fabric_flight.patch`, `eco/swap_report.patch` and
+`eco/status_restart.patch` (release 1.4). `rtl/` holds the RTL that the ECO
+bases were laid out from, which the ECOs' synthesis must give again, and
+`make release-src` writes the patched tree to `build/src/`. The hand-off set
+carries it under `src/`. The testbench in `tb/` is the release's own.
 
-Releases 1.0, 1.1 and 1.2 are rebuilt from their own release commits
-(`17b45b6`, `93ecff5` and `e92118a`) with `make signoff` there. Their sign-off
-runs predate the lock of the testbench, so at those commits the lock item
-fails against today's lock, while their layouts and records stand.
+Releases 1.0 to 1.3 are rebuilt from their own release commits (`17b45b6`,
+`93ecff5`, `e92118a` and `91f2da2`) with `make signoff` there. The sign-off
+runs of 1.0 to 1.2 predate the lock of the testbench, so at those commits the
+lock item fails against today's lock, while their layouts and records stand.
 
 The design is **not signed off**. The partition gives `SIGNOFF PASS`. The top
 gives `SIGNOFF OPEN`: every check passed but the static IR drop, which the
 sign-off command measures with each partition's current drawn at its centre
 height (a fault of the command, with the project's spread-load check standing
-in), and the release's target on the top's own cells (25,532 against 25,000).
+in), and release 1.3's target on the top's own cells (25,569 against 25,000).
 These stand in `signoff/pending` with their figures and causes. The project's
 own checks all passed but the sum of both levels' IR drop, which takes the
-command's lumped figure.
+command's lumped figure, and the pacing proof of the mutant proofs, whose file
+list named the checkout's synchronizer; mended after the run, it passes
+(`runs/release_1_4.rst`).
+
+## Release 1.4
+
+Three faults of release 1.3 are mended in the RTL, each with a test of the
+testbench that fails without its mend (`runs/release_1_4.rst`):
+
+- A fabric reset dropped the blocks already past the buffer. The partition's
+  valid pipeline was cleared by `cfg_rst_n` as well as by its DSP reset; now
+  the DSP reset alone clears it, and the eleven blocks released before the
+  fall leave (test `fabric_flight`).
+- `SWAP.PENDING` and `ACTIVE` waited until no write was left in the channel.
+  The register port took only a snapshot that had seen every write sent; now
+  it takes one that has seen the arm, judged by the snapshot's lag behind the
+  writes sent and the writes sent since the arm (test `swap_writes`).
+- After a short reset of either domain the status channel could restart with
+  old toggles in its synchronizers, and the `hclk` copy could load the held
+  snapshot while it changed. The `hclk` end now clears its request
+  synchronizer in its reset and signals it, and the `clk` end clears its
+  acknowledge synchronizer and sends nothing until it has seen that signal
+  (test `status_restart`, and the unit bench `make status-channel`, which
+  also checks the write channel and found it free of the fault).
+
+The documents now also give the ERROR window after `rst_n` rises, the
+latency bounds of the channels and of `PENDING`, the clock tolerance behind
+the `hclk` figures, and the timing of the partition's configuration inputs.
+
+The tests run as extra runs of the testbench in both sign-off
+configurations, because design.json already lists the twelve runs that a
+bench may have. The partition's ECO changed 10 registers' cones and the 4
+read-enable pins of release 1.2, adding 12 cells and removing 13. The top's
+changed 8 registers' cones and added 6 registers, adding 51 cells and
+removing 14. Neither moved a cell of its base, and the router left no
+violation.
+
+| Figure | Release 1.3 (run 47) | Release 1.4 (run 49) |
+|---|---|---|
+| partition setup (SS) / hold (FF) | +30.5 / +13.0 ps | +30.5 / +13.0 ps |
+| top setup (SS) / hold (FF) | +41.4 / +2.7 ps | +43.9 / +2.7 ps |
+| flat setup (SS) / hold (FF) | +30.2 / +13.0 ps | +30.2 / +13.0 ps |
+| top mean less partitions' mean, `clk`, SS / FF | +2.6 / +6.4 ps | +2.0 / +5.8 ps |
+| top's own placed cells | 25,532 | 25,569 |
+| top's own power at the workload | 15.73 mW | 15.75 mW |
+| first `hclk` edge serving a DSP read after `hresetn` / `rst_n` rises (unit bench) | 4 to 6 / 6 to 8 | 6 / 7 |
 
 ## Release 1.3
 
@@ -136,42 +176,54 @@ and removed 545, and rerouted 1,794 nets (`runs/release_1_1.rst`).
 
 ## Targets and results
 
-Figures from run 47 unless the row names another source. Figures that rest
+Figures from run 49 unless the row names another source. Figures that rest
 on the register file's timing, power or drop are estimates, because its
 Liberty view is typical only and its power is the specification's 2.5 mW.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| DSP clock setup, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | partition +30.5 ps; top +41.4 ps | sign-off |
+| DSP clock setup, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.0 GHz | partition +30.5 ps; top +43.9 ps | sign-off |
 | hold at SS and FF, 8 ps | no violation | partition +13.0 ps; top +2.7 ps (FF) | sign-off |
 | fabric clock | 500 MHz | met in the top's sign-off timing | sign-off |
 | port budgets (fft 400, tone 550, ifft 400, edge 500, AHB 900 ps) | as stated | met at both levels | sign-off |
 | AHB inputs to AHB outputs | no path | none: every response output is a register's, and flat timing finds no port-to-port path in either mode | flat timing |
-| clock insertion, across all partitions | at most 595 ps | 502.3 ps at SS, 314.4 ps at FF | flat timing |
-| clock skew, across all partitions | at most 100 ps | 19.1 ps at SS, 17.4 ps at FF | flat timing |
-| top's mean `clk` arrival against the partitions' | within 10 ps at SS and FF | +2.6 ps at SS, +6.4 ps at FF | flat timing |
+| clock insertion, across all partitions | at most 595 ps | 502.3 ps at SS, 314.2 ps at FF | flat timing |
+| clock skew, across all partitions | at most 100 ps | 19.2 ps at SS, 17.4 ps at FF | flat timing |
+| top's mean `clk` arrival against the partitions' | within 10 ps at SS and FF | +2.0 ps at SS, +5.8 ps at FF | flat timing |
 | flat timing across the hierarchy, both modes, SS and FF | no violation | setup +30.2 ps (inside the partitions), hold +13.0 ps (FF) | flat timing |
 | partition utilization at start | 52% | 52.2% at the floorplan, 57.6% routed | run 2, sign-off |
 | block outline | 2:1, channels at most 12 um | 439.776 x 219.78 um (96,654 um2, aspect 2.001), channels 10.43 um; partition 8,895.9 um2 | sign-off goals |
 | pin sides | as specified | partition held by the floorplan check; top placed by script | own check |
 | routing layers | M5 partition, M7 top, M8/M9 power | no net above M5 or M7 | sign-off |
-| static IR drop, both levels added | at most 3% per rail | partition 0.65% / 0.65% (VDD / VSS); top 3.14% / 2.79% with each partition's current drawn at its centre height (sign-off, pending as a fault of the command), 0.92% / 1.15% with its current spread over its straps (own check), so 1.57% / 1.80% added | sign-off, own check |
+| static IR drop, both levels added | at most 3% per rail | partition 0.65% / 0.65% (VDD / VSS); top 3.15% / 2.79% with each partition's current drawn at its centre height (sign-off, pending as a fault of the command), 0.92% / 1.15% with its current spread over its straps (own check), so 1.57% / 1.80% added (run 49) | sign-off, own check |
 | SLVT share | at most 28% of cells | partition 9.2%, top 11.2% of logic cells | own check |
 | tone tap to taps in use | at most 14 cycles | 13 (`FIGURE tap_latency_cycles`) | bench, test=tone |
 | throughput | 24 bins a cycle | 24 (`FIGURE bins_per_cycle`) | bench, test=workload |
 | output latency at D = 16 and 128, every partition | D + 11 edges | checked cycle for cycle in every partition, on the RTL and both netlists, and at every depth from 16 to 128 on the RTL and the routed partition netlist | bench, test=latency, depth sweep |
-| register file read and written at one row on one edge | never, at any depth from 16 to 128 | proved by induction on the 1.2 RTL and the ECO'd partition netlist; all 113 depths pass the depth sweep | own checks |
+| register file read and written at one row on one edge | never, at any depth from 16 to 128 | proved by induction on the 1.4 RTL and the ECO'd partition netlist; all 113 depths pass the depth sweep | own checks |
 | withdrawn 128x64 macro | in no netlist or GDS | absent from the synthesized and routed netlists and the GDS of both levels | own check, CI |
 | scan shift through every chain | every chain | 19 of 19 chains at the top (flat, with all partitions), 2 of 2 in the partition | own check |
 | four-state, control outputs after reset | never unknown | known from the first cycle after each release, RTL and routed netlists | own check |
-| partition cells | under 30,000 (SPAN rule) | 25,300 synthesized (1.2 RTL, 24,855 for 1.0), 29,081 placed | sign-off |
-| top's own cells | planned 14,000; at most 25,000 placed in release 1.3 | 17,456 synthesized, 25,532 placed (pending) | sign-off |
+| partition cells | under 30,000 (SPAN rule) | 24,305 synthesized (1.4 RTL, 24,855 for 1.0), 29,083 placed | sign-off |
+| top's own cells | planned 14,000; at most 25,000 placed in release 1.3 | 17,684 synthesized, 25,569 placed (pending) | sign-off |
 | coverage of lines and branches | at least 90% | top 99.6% and 99.5%, partition 100% and 100% | sign-off, CI |
-| mutants caught, all and control | 85% of 30, 70% of 20 | top 100% and 95%, partition 100% and 85%; the survivors are proved equal after reset, mutant 109 at the top's outputs | sign-off, own check |
-| power, TT, sustained workload | none stated; the top's own at most 15.9 mW in release 1.3 | partition 22.5 mW, block 195.6 mW (register files at 2.5 mW each), the top's own 15.73 mW | sign-off |
+| mutants caught, all and control | 85% of 30, 70% of 20 | top 96.7% and 100%, partition 100% and 85%; the survivors are proved equal after reset, mutant 109 at the top's outputs | sign-off, own check |
+| power, TT, sustained workload | none stated; the top's own at most 15.9 mW in release 1.3 | partition 22.5 mW, block 195.7 mW (register files at 2.5 mW each), the top's own 15.75 mW | sign-off |
 | `hresetn` at any time and for any length | every pulse a whole fabric reset, no write applied twice | `test=fabric_pulse` passes on the RTL and both netlists (20 pulses of 1, 2, 3 and under 1 `hclk` cycle), with STATUS served again at most 15.7 ns after the release (`FIGURE fabric_status_ready_ns`, seed 12) | bench, gatesim |
+| `rst_n` at any time and for any length | every pulse a whole DSP reset | `test=status_restart` and the status channel's unit bench pass (2,000 pulse groups in each of six phases, none out of step, the first DSP read served at the sixth `hclk` edge after `hresetn` rises and the seventh after `rst_n`, against the eighth) | bench, own check |
+| blocks past the buffer at a fabric reset | still leave | the 11 released before the fall leave, in four pulses (`test=fabric_flight`) | bench |
+| `PENDING` and `ACTIVE` after a swap | from the first snapshot that has seen the arm, at most 12 `hclk` cycles after the swapping block | held with the write channel kept busy (`test=swap_writes`) | bench |
 
 ## Closed and open
+
+Closed in release 1.4:
+
+- A fabric reset lets the blocks already past the buffer leave.
+- `PENDING` and `ACTIVE` follow the first snapshot that has seen the arm,
+  however busy the write channel is.
+- The status channel restarts with no toggle in flight after a reset of
+  either domain of any length, so the held snapshot is stable for two
+  synchronizer cycles before each load, as its crossing's reason says.
 
 Closed in release 1.3:
 
@@ -191,24 +243,25 @@ Closed in release 1.3:
 
 Open:
 
-- `fdeq_top_1_3:ir` (tool): the sign-off command draws each hardened
+- `fdeq_top_1_4:ir` (tool): the sign-off command draws each hardened
   partition's 32.1 mA at its centre height, 3.2 mA on each of its ten VDD
-  straps, so its top-level drop, 3.14% / 2.79% against 2.0%, is that of ten
+  straps, so its top-level drop, 3.15% / 2.79% against 2.0% (run 49), is that of ten
   point loads on short strap segments. The own check `make ir-spread` spreads
   each partition's current over its supply straps as the partition's power
   map places it and gives 0.92% / 1.15%. It stands in until the command can
   take a block's current along its pins.
 - `ir_total`: the own sum of both levels takes the top's sign-off figure, so
-  it fails with the item above (3.79% and 3.44%). With the stand-in's figure
+  it fails with the item above (3.80% and 3.44%, run 49). With the stand-in's figure
   the sums are 1.57% / 1.80%.
-- `fdeq_top_1_3:goals:placed_cells` (25,532 against 25,000). Six layouts
+- `fdeq_top_1_4:goals:placed_cells` (25,569 against 25,000; release 1.3's
+  layout held 25,532 and the ECO added 37 net). Six layouts of release 1.3
   missed it; the best, run 36's, held 25,054 but missed hold and power. The
   cells added beyond synthesis are mostly rebuffers of the estimator's
   pipeline from timing-driven placement and setup repair (4,181), restructured
   logic (1,412) and hold buffers (572), and their count moves by several
   hundred from one layout to the next.
-- The block has 258,180 placed cells (eight partitions of 29,081 and the
-  top's 25,532), against the plan's 238,000.
+- The block has 258,233 placed cells (eight partitions of 29,083 and the
+  top's 25,569), against the plan's 238,000.
 
 Known weaknesses, listed so that they are not lost:
 
@@ -243,7 +296,18 @@ Known weaknesses, listed so that they are not lost:
   check them.
 - PAR_COUNT saturation at 65,535, and a clear in the same cycle as a parity
   error, are reached by no run.
-- Twelve synchronizer flops of the top stay off the scan chains.
+- Twelve synchronizer flops of the top stay off the scan chains, and the
+  first stage of the status channel's new synchronizer.
+- The DRC deck's samples of release 1.4 are the two draws of run 49. The
+  windows that the ECOs changed have not been listed and drawn as those of
+  release 1.2's ECO were.
+- After `rst_n` rises the first DSP read is served at the seventh `hclk`
+  edge against the eighth, a margin of one synchronizer cycle, and no bench
+  models a synchronizer that resolves late.
+- At the partition's own ports a one-cycle low `cfg_rst_n` at edge P still
+  withholds the block released at P-1, because `read_valid` keeps its
+  fabric clear. In the block that block is the one accepted on the first
+  edge after `hresetn` falls, which must not leave.
 - The scan simulation uses a stand-in for the register file with the same
   pins, because the project's model stops on the random enables that
   shifting drives.
@@ -261,58 +325,68 @@ The test command is
     make ci
 
 It runs the reference model's tests and the vector check, the sign-off
-command's design, bench, coverage and mutant checks on the 1.2 partition and
-the 1.3 top, the partition's flow to GDS with the floorplan and
-withdrawn-macro checks, the equivalence of the placed partition with its RTL,
-the partition's ECO of release 1.2 and the new top's placement with the early
+command's design, bench, coverage and mutant checks on both levels of release
+1.4 (with the tests of its three mends as extra bench runs), the partition's
+flow to GDS with the floorplan and withdrawn-macro checks, the equivalence of
+the placed partition with its RTL, the top's placement with the early
 constraint checks of both levels, the depth sweeps and buffer proofs on the
-RTL of the release and of the base partition, and the bad inputs of the own
-checks that need no layout. Products go to `build/`.
+RTL of the release and of the base partition, the status channel's unit bench
+on the RTL of releases 1.4 and 1.3, and the bad inputs of the own checks that
+need no layout. Products go to `build/`.
 
 `make signoff` rebuilds the partition from a clean checkout to GDS through the
 ECO stage, checks its DEF against run 27, makes the functional ECO of release
-1.2 and its timing views, builds the new top around it to GDS through its ECO
-stage with its views, runs the sign-off command on the partition and then on
-the top, writes the hand-off set, and then runs the project's own checks
-(`make own-checks`): scan shift, four-state, flat timing with the
-port-to-port and balance items, the added IR drop and the spread-load IR
-check, the SLVT share, the withdrawn macro in netlists and GDS, the floorplan
-check, the level check, the read verdict check, the frozen table, the
-hand-off read-back and sources, the mutant proofs, the depth sweeps, the
-buffer proofs, the partition's abstract and the ECO base's resynthesis, each
-with its bad input. A `build/` kept from an earlier run is reused stage by
-stage when its inputs' content has not changed.
+1.2 and its timing views, builds the top of release 1.3 around it to GDS
+through its ECO stage and closure round, checks that top's DEF against run 47,
+makes the functional ECOs of release 1.4 on the routed partition and the
+routed top, with their timing views, runs the sign-off command on the
+partition of release 1.4 and then on its top, writes the hand-off set, and
+then runs the project's own checks (`make own-checks`): scan shift,
+four-state, flat timing with the port-to-port and balance items, the added IR
+drop and the spread-load IR check, the SLVT share, the withdrawn macro in
+netlists and GDS, the floorplan check, the level check, the read verdict
+check, the frozen tables, the hand-off read-back and sources, the status
+channel's unit bench, the mutant proofs, the depth sweeps, the buffer proofs,
+the partition's abstract and the ECO bases' resynthesis, each with its bad
+input. A `build/` kept from an earlier run is reused stage by stage when its
+inputs' content has not changed.
 
 The hand-off set is written and read back with
 
-    make handoff HANDOFF_RUN="run 47"
+    make handoff HANDOFF_RUN="run 49"
     make handoff-check
 
-`make handoff` writes the set of release 1.3 into `build/handoff/` (the 1.2
-partition and the 1.3 top: GDS, LEF, Liberty and SPEF at each corner, the
-final netlist, a stand-alone SDC for each mode and corner, and the release's
-source tree under `src/`) with `MANIFEST.rst`, and names the run that wrote
-it. `make handoff-check` reads the set that is there, as chip integration
-would, and needs no run label. `doc/integration.rst` describes the set.
+`make handoff` writes the set of release 1.4 into `build/handoff/` (the
+partition and the top of release 1.4: GDS, LEF, Liberty and SPEF at each
+corner, the final netlist, a stand-alone SDC for each mode and corner, and
+the release's source tree under `src/`) with `MANIFEST.rst`, and names the
+run that wrote it. `make handoff-check` reads the set that is there, as chip
+integration would, and needs no run label. `doc/integration.rst` describes
+the set.
 
-`make drc-coverage-part` and `make drc-coverage-top` list every DRC window of
-each level and the draws of the sign-off deck that checked it, and `make
-drc-draws-part` and `make drc-draws-top` make further draws with other seeds.
+Some targets still name the levels of release 1.3 and belong to it: `make
+signoff-part-eco` and `make signoff-top` (its sign-off configurations
+`signoff/fdeq_part_eco.toml` and `signoff/fdeq_top_1_3.toml`), `make
+drc-coverage-part`, `make drc-coverage-top`, `make drc-draws-part` and `make
+drc-draws-top`. They are outside `make signoff` and CI, and they run as
+recorded at commit `23ba83c`.
 
 Other targets: `make counts` (both spans), `make final-part`, `make
 views-part`, `make release-src`, `make eco-patch-part`, `make
 functional-eco-part`, `make eco-part-final`, `make eco-part-views`, `make
-final-top`, `make views-top`, `make added-cells`, `make image-top-final`.
+final-top`, `make views-top`, `make part-1-4-final`, `make part-1-4-views`,
+`make top-1-4-final`, `make top-1-4-views`, `make status-channel`, `make
+added-cells`, `make image-top-final`.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of release 1.3: `part/` partition (its buffer as frozen for the ECO base), `est/` estimator, `top/` top level, `mem/` macro wrapper, `lib/` synchronizers and clock gate |
-| `eco/` | the partition's read-enable patch of release 1.2, its bench description and the ECO's make rules |
+| `rtl/` | SystemVerilog of the ECO bases (release 1.3, with the partition's buffer of release 1.0): `part/` partition, `est/` estimator, `top/` top level, `mem/` macro wrapper, `lib/` synchronizers and clock gate |
+| `eco/` | the RTL patches of releases 1.2 and 1.4, the partition's design description and the ECOs' make rules |
 | `formal/` | the proof that no register file is read and written at one row on one edge |
 | `sim/` | simulation models of the register-file macro and the clock-gate cell |
-| `tb/` | the self-checking top-level testbench (the locked release 1.2 bench), and the benches of the scan and four-state checks |
+| `tb/` | the self-checking top-level testbench, and the benches of the scan, four-state and status channel checks |
 | `model/` | the bit-exact reference model and its tests |
 | `tests/cases/` | vector files from the model and the checks' bad inputs |
 | `constraints/` | SDC for both levels and both modes |
