@@ -249,6 +249,14 @@ files differ in their dates alone, as noted in ``release_1_1.rst``. A first
 attempt of that build stopped because the ECO's synthesis started before the
 kit copy existed; ``9b7e39c`` orders it after the copy.
 
+At commit ``264d0e6``, which records the run, ``make handoff
+HANDOFF_RUN="run 49"`` wrote the set in 29 s from the same build, and ``make
+handoff-check`` read it back::
+
+    PASS MANIFEST.rst: 30 views and 33 sources agree with their rows
+
+with every mode and corner of both levels passing its read-back.
+
 What was not run: a whole ``make signoff`` from a clean checkout (its stages
 were run in two parts, the layouts in the clean checkout and the sign-off in
 the development build, whose layouts are the same), further DRC draws of the
