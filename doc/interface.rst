@@ -727,7 +727,9 @@ samples it.
      - in
      - 1
      - synchronous fabric reset, active low, synchronized into ``clk``, acting on
-       the edge that samples it low, without the extra register of ``rst_n``
+       the edge that samples it low, without the extra register of ``rst_n``.
+       The acceptance on the edge before the one that samples it low releases
+       no block either.
    * - ``cfg_depth``
      - in
      - 8

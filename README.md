@@ -304,10 +304,6 @@ Known weaknesses, listed so that they are not lost:
 - After `rst_n` rises the first DSP read is served at the seventh `hclk`
   edge against the eighth, a margin of one synchronizer cycle, and no bench
   models a synchronizer that resolves late.
-- At the partition's own ports a one-cycle low `cfg_rst_n` at edge P still
-  withholds the block released at P-1, because `read_valid` keeps its
-  fabric clear. In the block that block is the one accepted on the first
-  edge after `hresetn` falls, which must not leave.
 - The scan simulation uses a stand-in for the register file with the same
   pins, because the project's model stops on the random enables that
   shifting drives.
