@@ -161,6 +161,7 @@ include tools/handoff.mk
 include tools/added_cells.mk
 include tools/mutant_proofs.mk
 include tools/status_channel.mk
+include tools/parity_reset.mk
 
 # TOP STAGES
 # The floorplan's scripts source each other, and so do the others, so every
@@ -228,7 +229,7 @@ ci-function: $(PLATFORM_DIR)/.inputs.sha256 $(RELEASE_SRC)/.applied
 	signoff run signoff/fdeq_part_1_4.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_part_function
 
 ci-flow: check-floorplan check-floorplan-bad check-withdrawn check-withdrawn-bad ir-total-cases check-level-pass-cases verdict-cone-cases slvt-share-bad equiv-part early-part early-top \
-	depth-sweep-rtl depth-sweep-rtl-1-1 formal-buffer formal-buffer-1-1 formal-buffer-1-1-other status-channel status-channel-bad
+	depth-sweep-rtl depth-sweep-rtl-1-1 formal-buffer formal-buffer-1-1 formal-buffer-1-1-other status-channel status-channel-bad parity-reset parity-reset-bad
 
 # The withdrawn macro in no netlist; the check must also refuse a netlist
 # that names it.
@@ -323,7 +324,7 @@ OWN_CHECKS := scan-shift fourstate flat-timing flat-timing-bad flat-timing-port-
 	ir-total ir-total-cases ir-spread ir-spread-bad slvt-share slvt-share-bad \
 	check-withdrawn-final check-withdrawn-bad check-floorplan check-floorplan-bad handoff-check handoff-check-bad handoff-manifest-bad \
 	check-level-pass-cases verdict-cone verdict-cone-cases frozen-except-part-1-4-bad frozen-except-top-1-4-bad mutant-proofs \
-	handoff-sources-bad status-channel status-channel-bad depth-sweep part-1-4-lef-check part-lef-check-bad eco-synth-same-part eco-synth-same-top-1-4 \
+	handoff-sources-bad status-channel status-channel-bad parity-reset parity-reset-bad depth-sweep part-1-4-lef-check part-lef-check-bad eco-synth-same-part eco-synth-same-top-1-4 \
 	formal-buffer formal-buffer-1-1 formal-buffer-1-1-other formal-buffer-netlist formal-buffer-netlist-1-1 formal-buffer-netlist-1-1-other
 
 own-checks:

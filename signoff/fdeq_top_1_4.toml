@@ -48,6 +48,16 @@ top = "fdeq_tb"
 files = ["sim/fakeregfile_64x64.sv", "sim/ICGx1_ASAP7_75t_L.sv", "tb/fdeq_tb_pkg.sv", "tb/fdeq_tb.sv"]
 plusargs = ["+test=fabric_flight +seed=13", "+test=swap_writes +seed=13", "+test=status_restart +seed=13"]
 
+# PARITY COUNTS ACROSS A DSP RESET
+# A bench of its own, since the main bench is locked: a failing block's
+# parity pulse meets the fall of rst_n, swept over 12 edges, and every parity
+# count must read 0 after each release (the specification, section Resets).
+# The project's own check runs it as well, and on a bad input.
+[[extra_bench]]
+top = "parity_reset_tb"
+files = ["sim/fakeregfile_64x64.sv", "sim/ICGx1_ASAP7_75t_L.sv", "tb/parity_reset_tb.sv"]
+plusargs = ["+seed=14"]
+
 # CROSSINGS OF RELEASE 1.4
 # The status channel restarts with no toggle in flight: the hclk end clears
 # its request synchronizer from one register after the DSP reset flag, and

@@ -18,8 +18,13 @@ This is release 1.4. Its figures come from run 49, a `make signoff` of commit
 `runs/release_1_4.rst`. The commits after it carry the top's pending rows to
 the new level, order a clean build's ECO synthesis after the kit copy, mend
 the pacing proof's file list and record the run; they change no input of the
-layouts. The layouts of both levels built from a clean checkout of `9b7e39c`
-gave the same DEFs byte for byte (`runs/release_1.4_def.sha256`). The layout
+layouts. A later commit adds the bench `tb/parity_reset_tb.sv`, in which a
+failing block's parity pulse meets the fall of `rst_n`. It runs as an extra
+bench in the sign-off command's coverage and mutant checks of the top and as
+the own check `make parity-reset` (`make ci`), on the RTL only: no whole
+sign-off run and no netlist has run it yet.
+The layouts of both levels built from a clean checkout of `9b7e39c` gave the
+same DEFs byte for byte (`runs/release_1.4_def.sha256`). The layout
 picture is of the top of release 1.3, which the ECO changed in 65 cells. Release 1.4 mends three faults that release 1.3 showed
 at its ports, and carries the mends into the routed partition and the routed
 top of release 1.3 as functional ECOs, so that release's closure stands.
@@ -210,6 +215,7 @@ Liberty view is typical only and its power is the specification's 2.5 mW.
 | mutants caught, all and control | 85% of 30, 70% of 20 | top 96.7% and 100%, partition 100% and 85%; the survivors are proved equal after reset, mutant 109 at the top's outputs | sign-off, own check |
 | power, TT, sustained workload | none stated; the top's own at most 15.9 mW in release 1.3 | partition 22.5 mW, block 195.7 mW (register files at 2.5 mW each), the top's own 15.75 mW | sign-off |
 | `hresetn` at any time and for any length | every pulse a whole fabric reset, no write applied twice | `test=fabric_pulse` passes on the RTL and both netlists (20 pulses of 1, 2, 3 and under 1 `hclk` cycle), with STATUS served again at most 15.7 ns after the release (`FIGURE fabric_status_ready_ns`, seed 12) | bench, gatesim |
+| parity counts after `rst_n` | cleared | all eight read 0 after each of 12 DSP resets whose fall sweeps the edges around a failing block's parity pulse; with the parity register's reset lost, the reset after stream edge 18 leaves a count of 1 in every partition (`tb/parity_reset_tb.sv`, seed 14, RTL only) | own check, extra bench |
 | `rst_n` at any time and for any length | every pulse a whole DSP reset | `test=status_restart` and the status channel's unit bench pass (2,000 pulse groups in each of six phases, none out of step, the first DSP read served at the sixth `hclk` edge after `hresetn` rises and the seventh after `rst_n`, against the eighth) | bench, own check |
 | blocks past the buffer at a fabric reset | still leave | the 11 released before the fall leave, in four pulses (`test=fabric_flight`) | bench |
 | `PENDING` and `ACTIVE` after a swap | from the first snapshot that has seen the arm, at most 12 `hclk` cycles after the swapping block | held with the write channel kept busy (`test=swap_writes`) | bench |
@@ -327,8 +333,9 @@ flow to GDS with the floorplan and withdrawn-macro checks, the equivalence of
 the placed partition with its RTL, the top's placement with the early
 constraint checks of both levels, the depth sweeps and buffer proofs on the
 RTL of the release and of the base partition, the status channel's unit bench
-on the RTL of releases 1.4 and 1.3, and the bad inputs of the own checks that
-need no layout. Products go to `build/`.
+on the RTL of releases 1.4 and 1.3, the parity reset bench on the release's
+RTL and on a copy with the parity register's reset lost, and the bad inputs of
+the own checks that need no layout. Products go to `build/`.
 
 `make signoff` rebuilds the partition from a clean checkout to GDS through the
 ECO stage, checks its DEF against run 27, makes the functional ECO of release
@@ -342,9 +349,9 @@ four-state, flat timing with the port-to-port and balance items, the added IR
 drop and the spread-load IR check, the SLVT share, the withdrawn macro in
 netlists and GDS, the floorplan check, the level check, the read verdict
 check, the frozen tables, the hand-off read-back and sources, the status
-channel's unit bench, the mutant proofs, the depth sweeps, the buffer proofs,
-the partition's abstract and the ECO bases' resynthesis, each with its bad
-input. A `build/` kept from an earlier run is reused stage by stage when its
+channel's unit bench, the parity reset bench, the mutant proofs, the depth
+sweeps, the buffer proofs, the partition's abstract and the ECO bases'
+resynthesis, each with its bad input. A `build/` kept from an earlier run is reused stage by stage when its
 inputs' content has not changed.
 
 The hand-off set is written and read back with
@@ -372,7 +379,7 @@ views-part`, `make release-src`, `make eco-patch-part`, `make
 functional-eco-part`, `make eco-part-final`, `make eco-part-views`, `make
 final-top`, `make views-top`, `make part-1-4-final`, `make part-1-4-views`,
 `make top-1-4-final`, `make top-1-4-views`, `make status-channel`, `make
-added-cells`, `make image-top-final`.
+parity-reset`, `make added-cells`, `make image-top-final`.
 
 ## Contents
 
@@ -382,7 +389,7 @@ added-cells`, `make image-top-final`.
 | `eco/` | the RTL patches of releases 1.2 and 1.4, the partition's design description and the ECOs' make rules |
 | `formal/` | the proof that no register file is read and written at one row on one edge |
 | `sim/` | simulation models of the register-file macro and the clock-gate cell |
-| `tb/` | the self-checking top-level testbench, and the benches of the scan, four-state and status channel checks |
+| `tb/` | the self-checking top-level testbench, and the benches of the scan, four-state, status channel and parity reset checks |
 | `model/` | the bit-exact reference model and its tests |
 | `tests/cases/` | vector files from the model and the checks' bad inputs |
 | `constraints/` | SDC for both levels and both modes |
